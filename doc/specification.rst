@@ -1,0 +1,350 @@
+Specification
+=============
+
+GARGZDAI-SED is the spike event detector of a four-shank neural probe's
+base chip. It sits in a strip between the ADC bank to the south and the
+serializer to the north, takes one 10-bit sample per cycle from each
+shank, finds troughs, keeps the largest trough of each neighbourhood and
+reports it once. Every report leaves as a 32-bit event record for the
+stimulation controller and as a snippet of the ten sites around it for
+telemetry. The kit is sky130hd and the core clock is 82 MHz at the slow
+corner (ss, 1.60 V, 100 C).
+
+Ports, registers, resets and every rule that verification needs are in
+the Interface document. This document is the plan: the units, their
+pipeline, the floorplan, clocking, power and scan, and the budgets that
+join the two levels.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Hardened
+     - Instances
+   * - partition
+     - ``sed_shank``
+     - yes, one master
+     - ``u_shank0`` to ``u_shank3``, west to east
+   * - top
+     - ``sed_top``
+     - no
+     - the strip
+
+The sign-off configurations are ``signoff/sed_shank.toml`` and
+``signoff/sed_top.toml``.
+
+Partition units
+---------------
+
+The partition serves one shank at one sample per cycle. Its units, in
+pipeline order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - input register
+     - ``sed_shank``
+     - ``adc_sample``, ``adc_valid``, ``adc_frame`` at the south pins
+   * - beat counter
+     - ``sed_beat_counter``
+     - beat number, restarted at every frame start, the accept flag and
+       the 13-bit frame number
+   * - threshold unit
+     - ``sed_threshold_unit``
+     - the 96-site state file (30 bits a site), each site's word behind
+       its own clock gate, one 96-to-1 read multiplexer, the state update
+   * - trough detector
+     - ``sed_trough_detector``
+     - candidate test and candidate register
+   * - suppression window
+     - ``sed_suppression_window``
+     - ``WINDOW_ENTRIES`` entries, one-cycle compare and update
+   * - event stage
+     - ``sed_event_stage``
+     - confirmation at frame start, one retirement every four cycles
+   * - lanes
+     - ``sed_shank``
+     - history and event stations, configuration lane
+
+The state file is addressed by the beat number, not by a ring pointer, so
+a short, long or restarted burst cannot move one site's state onto
+another. Beats that are not accepted never write it.
+
+The window compares a candidate with all entries in one cycle, so that
+the next candidate, which can come in the next cycle, sees the result.
+The compare uses log-depth logic: a row difference and a frame difference
+per entry, an amplitude comparison per entry, an OR tree for "dominated"
+and a priority encoder for the free entry. At the slow corner a mux4 or a
+full adder takes about 1.2 ns, so a ripple comparator would not fit.
+
+The event stage confirms, at each frame start, every entry that is six
+frames old or older, and retires the confirmed entries lowest first. The
+first record is registered onto east lane 0 in the cycle after the
+frame-start beat is registered.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - lane landing and merge
+     - ``sed_event_landing``
+     - delay of lane ``j`` by ``3-j`` registers, a holding register per
+       lane, round-robin merge, overflow sum
+   * - history writers
+     - ``sed_history_writer``
+     - one per shank, beat counter, packing of three samples, port 0
+       writes, frame number ``F`` and count ``n`` of its shank
+   * - memories
+     - ``sed_sram``
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8``, eight in all
+   * - snippet request queue
+     - ``sed_snippet_queue``
+     - 192 entries of 22 bits, late drop at the head
+   * - snippet extractor
+     - ``sed_snippet_extractor``
+     - port 1 reads, packing, stale marking, expiry
+   * - output framer
+     - ``sed_output_framer``
+     - ``evt_data`` and ``snip_data`` output registers
+   * - registers
+     - ``sed_apb_regs``
+     - APB3 slave, configuration and snapshot handshakes
+   * - core control
+     - ``sed_core_control``
+     - core side of the handshakes, counters, configuration lane driver
+   * - clock and reset roots
+     - ``sed_clock_mux``, ``sed_reset_sync``
+     - root muxes for ``clk`` and ``pclk``, reset synchronizers
+
+SRAM ``2s+c`` holds column ``c`` of shank ``s``. The word of frame ``f``,
+rows ``3g`` to ``3g+2``, lies at address ``{f[4:0], g}`` with the rows in
+bits 9:0, 19:10 and 29:20. A writer fills a word every six beats, so a
+memory sees at most one write every six cycles. Port 0 only writes. Port 1
+only reads, for the extractor, with one address for both columns of a
+shank. The memories register their inputs on the rising edge and give
+read data after the falling edge. The capture flip-flops sit next to
+``dout1`` and take the data on the next rising edge. Only a typical view
+of the memories exists, so every figure on these paths is an estimate.
+
+A snippet needs at most three reads a frame (five rows span at most three
+groups of three) and 72 reads in all, against 81 output words, so the
+read port keeps up with the output port.
+
+Event latency
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 1
+     - partition input register takes the frame-start beat
+   * - 2
+     - event stage registers the first confirmed entry onto east lane 0
+   * - 3 to 5
+     - stations of the partitions east of it and the landing's lane
+       delays, three for every shank
+   * - 6
+     - merge register west of the SRAM block
+   * - 7
+     - framer output register at the east end drives ``evt_data``,
+       ``evt_valid``
+
+The receiver samples ``evt_valid`` at edge 8, so the latency is 7 cycles
+for every shank without contention, against at most 10. A record that
+loses the round-robin waits in its lane's holding register for at most
+three cycles. The merge-to-framer hop is about 3.3 mm and has a whole
+cycle.
+
+Configuration
+-------------
+
+The core side of the configuration handshake holds the value received
+from the APB side. It puts that value on the configuration lane into
+``u_shank3`` in the cycle after a frame-start beat of shank 3 lands at
+the top, which is edge 3 after the port. The lane passes west through one
+register per partition, so ``u_shank0`` has it by edge 7. Each partition
+takes the lane's value at its next frame start, 2,700 cycles later, so all
+four shanks change in the same frame.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+   * - ``clk``
+     - 12.195 ns
+     - ``func``
+   * - ``pclk``
+     - 100 ns
+     - ``func``
+   * - ``scan_clk``
+     - 50 ns
+     - ``shift``, through both root muxes
+
+Modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1). In ``shift`` the partition sees
+``scan_clk`` on its ``clk`` pin, so its own constraints time ``clk`` at
+50 ns in that mode.
+
+The root mux of ``clk`` sits above the landing region. One buffered spine
+runs west in the north band with a tap above each partition's ``clk``
+pin. The taps are balanced to within 100 ps at every corner, because the
+station and scan hops between partitions have almost no logic and their
+hold depends on that balance. The east branch runs through the middle
+channel to the memories and the top logic. ``pclk`` has its own small tree
+at the east end behind its own root mux.
+
+The crossings between ``clk`` and ``pclk`` are request and acknowledge
+handshakes with held data, plus the synchronized core reset into
+``pclk``. Each is bounded by ``set_max_delay`` of one core period.
+
+Floorplan
+---------
+
+The strip is about 5.5 times as long as it is tall. From west to east it
+holds the four partitions, a landing region, the SRAM block and the top
+logic, with the event, snippet and APB ports on the north edge above the
+top logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Notes
+   * - die height
+     - about 1,000 um
+     - 2 x 416.54 um of memory, a 100 um middle channel, two 25 um outer
+       margins and edge clearance
+   * - partition
+     - width from its synthesized area at 48% start utilization, about
+       920 um tall
+     - 30 um channels between partitions, 20 um above the south edge
+   * - north band
+     - about 50 um, over the partitions only
+     - clock spine, reset, ``scan_en``, ``test_mode``
+   * - landing region
+     - 100 to 200 um
+     - lane delays, merge, clock and reset roots
+   * - SRAM block
+     - 2 rows x 4 columns of 683.1 x 416.54 um, gaps of 60 um or more
+     - column ``s`` holds shank ``s``; lower row column 0 (R0), upper row
+       column 1 (MX), so every ``dout1`` faces the middle channel
+   * - middle channel
+     - about 100 um
+     - read capture flops, merged records, read address
+   * - outer margins
+     - 25 um or more
+     - history lanes, port 0 pins, ``addr1[8:7]``
+   * - top logic
+     - about 400 um
+     - queue, extractor, framer, registers
+
+Length that the aspect ratio leaves over goes to the column gaps and the
+landing region, never to the partitions.
+
+The memories block met1 to met4, so everything that passes the block uses
+the middle channel or the outer margins. The event lanes merge at the
+landing into one stream of 33 wires, and the history lanes, 12 wires a
+shank, run in the outer margins to writers in the column gaps. Address and
+mask pins of the memories have a 0.04 ns transition limit that no cell
+meets. A strong driver sits within about 20 um of each of them.
+
+Power
+-----
+
+Each partition has met1 rails and met4 straps, with its supply pins on
+met4. The top adds met5 straps over the whole strip, joined to the
+partitions' and memories' met4. The chip feeds the met5 straps at the
+west and east ends of the strip. The 3% static drop is shared as 2.0% for
+the top and 1.0% inside a partition, counting 4 mW per memory. With feeds
+only at the ends, each net needs about 25 um of met5 strap width in total.
+
+Scan
+----
+
+Full scan uses scan flops swapped in after the floorplan and chains
+stitched by location after global placement. Each partition has eight
+chains from west to east, each ending in a lock-up latch, so chain ``i``
+runs from ``scan_in[i]`` through all four partitions and the top's core
+flops to ``scan_out[i]``. The ``pclk`` flops form one more chain, from
+``scan_apb_in`` to ``scan_apb_out``. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` with ``SCE`` on ``scan_en``. Memories, clock
+gates and synchronizers sit behind wrappers.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ADC inputs
+     - 4.9 ns outside, register at the partition's south pins
+   * - event and snippet outputs, ``snip_ready``
+     - 5.5 ns outside, registers next to the ports
+   * - APB
+     - 50 ns outside, against ``pclk``
+   * - partition east outputs
+     - launched by a station register, at the pin within 3.0 ns of the
+       edge at the partition's ``clk`` pin
+   * - partition west inputs
+     - arrive up to 4.0 ns after the edge at ``clk``, leaving about 7 ns
+       inside
+   * - partition insertion delay
+     - at most 1.5 ns at ss from ``clk`` pin to register
+   * - ``clk`` pin arrival at the four partitions
+     - within 100 ps of each other at every corner
+   * - memory read
+     - launched on the falling edge, capture flops next to ``dout1``
+   * - window compare and update
+     - one cycle, about 7.5 ns of logic estimated at ss
+
+Uncertainty is 0.37 ns for setup and 50 ps for hold, with 5% OCV on cells
+and nets and 10% on the memories.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+   * - threshold state file, 96 sites x 30 bits, with read multiplexer
+     - about 2,900 flops, 4,500 cells
+   * - window of 40 entries and event stage
+     - about 5,500 cells
+   * - stations and configuration lane
+     - about 250 flops
+   * - snippet request queue, 192 x 22 bits
+     - about 4,200 flops, 8,000 cells
+   * - extractor, writers, framer, registers
+     - about 5,000 cells
+
+The requirements estimate 18,000 cells for the partition and 14,000 for
+the top. The units above add to about 10,000 for the partition, so that
+estimate may be high by nearly half. Trial synthesis counts both levels,
+and ``WINDOW_ENTRIES`` is then set within 32 to 48 to come nearest the
+partition's estimate. If the count stays off, the planned size is
+corrected here, and the partition is sized from its real area at 48%.
+The design is neither padded nor cut.
