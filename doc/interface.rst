@@ -207,8 +207,14 @@ that frame.
 
 Frames are numbered with 13 bits. The first frame start after the core
 leaves reset begins frame 0, and each later one adds 1, modulo 8,192.
-Frame starts must be at least 200 cycles apart. Closer frame starts are
-not checked, and the detection result is then not specified.
+
+The ADC bank must leave at least 8 idle cycles (``adcN_valid`` low) before
+every frame-start beat. The nominal burst leaves about 2,600. The result
+of a frame-start beat with less room before it is not specified, because
+the last candidates of the frame before may still be in the pipeline when
+the frame start confirms window entries. Short frames, restarted bursts
+and long bursts are otherwise allowed, and a frame may be as short as its
+frame-start beat.
 
 Detection
 ---------
