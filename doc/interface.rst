@@ -403,6 +403,14 @@ the edge that samples the frame-start beat at its port. A word first
 presented within that window may be marked either way for the change that
 this frame start causes.
 
+The history keeps each shank's column in words of three rows (``3g`` to
+``3g+2``). A word is written when the beat of its last row arrives, with
+the three samples of that frame. A sample in a snippet is therefore
+specified only when the beats of all three rows of its word, in its
+column, were accepted in its frame. Otherwise the slot may hold a sample
+of another frame or no sample at all, and the stale bit does not cover
+it.
+
 A snippet counts in ``SNIPPETS_SENT`` when its last word is taken. With
 ``snip_ready`` held high the extractor sends at least 16 snippets per
 frame.
