@@ -1,0 +1,21 @@
+# Tool commands
+
+# Synthesis
+SYNTH_EXE     := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>&1 | head -n 1)
+SYNTH          = $(SYNTH_EXE) tools/synth.tcl
+
+# Place and route
+PNR_EXE     := laypnr
+PNR_VERSION := $(shell $(PNR_EXE) --version 2>&1 | head -n 1)
+PNR          = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
+
+# Equivalence
+EQUIV_EXE     := eqcheck
+EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>&1 | head -n 1)
+EQUIV          = tools/eqcheck.sh
+
+# Log screens
+LOG_CHECK = tools/check_log.sh
+
+TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
