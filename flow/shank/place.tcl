@@ -1,0 +1,36 @@
+# Partition placement
+
+source flow/common/stage.tcl
+source flow/common/checks.tcl
+source flow/shank/settings.tcl
+
+load_stage scan_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Buffer the ports and repair slew, load and fanout
+# The fanout limit also gives scan_en and rst_n their buffer trees.
+buffer_ports -inputs -outputs
+set_max_fanout $max_fanout [current_design]
+repair_design
+
+# Repair setup ahead of the clock tree
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalize
+# The kit's tie cell breaks a well rule beside some cells, so it gets a site
+# of room on each side.
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing place
+check_constraints $::env(FLOW_RESULTS)/reports/place.check_setup.rpt
+check_supply_pins
+flow_note [format "cell area %.1f um2, utilization %.1f%%" [block_area] \
+    [expr {100.0 * [block_area] / [core_area]}]]
+
+save_stage place

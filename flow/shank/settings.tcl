@@ -1,0 +1,87 @@
+# Partition settings
+
+# Floorplan
+# 338 rows of 2.72 um give a die of 919.36 um, the Specification's "about
+# 920 um". Two rows at the north and south edges and twelve sites at the
+# east and west edges stay free of cells.
+set die_rows 338
+set core_margin_rows 2
+set core_margin_sites 12
+set core_utilization 0.48
+set site_name unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+# Taps stand 14 um apart in each row, inside the kit's 15 um.
+set tap_distance 14
+
+# Pins
+set pin_layer_sides met3
+set pin_layer_ends met2
+# Track offset and pitch of those layers
+set pin_tracks_sides {0.34 0.68}
+set pin_tracks_ends {0.23 0.46}
+set pin_corner_keepout 20.0
+set adc_pin_pitch 4.6
+set control_pin_pitch 4.6
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Power grid
+set rail_layer met1
+set rail_width 0.48
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 27.14
+set strap_offset 13.57
+set supply_pin_layer met4
+
+# Scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+set scan_flop_map {
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+}
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_*
+# Chains are laid out by place in columns of this width, each walked in turn
+# up and down.
+set scan_column_width 20.0
+# A synchronizer's first stage never ends a chain.
+set scan_no_chain_end {*sync*}
+
+# Global placement
+set place_density 0.62
+
+# Placement
+set max_fanout 24
+set setup_margin 0.0
+set padded_cells sky130_fd_sc_hd__conb_1
+
+# Timing corners
+# The flow repairs both corners in one session. The partition's views are
+# written one corner a session.
+set corners {slow fast}
+
+# Clock tree
+# The Specification's budget for insertion delay is 1.5 ns at ss from the
+# clk pin to any register.
+set clock_port clk
+set clock_max_insertion 1.5
+set clock_max_skew 0.15
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Repair after the tree
+set post_tree_setup_margin 0.05
+set hold_margin 0.08
