@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work,
+by working concrete cases through it. Each row gives the failing case,
+its severity, the fix or the reason for none, and the test or run that
+covers it. A row stays open until that test or run passes. The status
+column names the run or commit that closed it, or says what is still
+missing.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Spikes on shanks 1 and 2 in one frame reach the framer in the same
+       cycle six frames later, and a single output register loses one.
+     - high
+     - A holding register per lane at the landing and a round-robin
+       merge. A lone shank keeps 7 cycles, a record waits at most three
+       more.
+     - bench run ``contention`` (all four shanks in one frame) and run
+       ``latency`` (one shank at a time)
+   * - R2
+     - A 95-beat burst leaves a ring-addressed state file one site out of
+       step for good, and extra beats push the history past row group 15.
+     - high
+     - The state file is addressed by a beat number that restarts at every
+       frame start. Beats after beat 95 and before the first frame start
+       are ignored and counted, in the partitions and the history writers.
+     - bench run ``framing`` (short, long and restarted bursts, core reset
+       released mid-burst)
+   * - R3
+     - A threshold written just before a frame start reaches shanks 3 and
+       2 in frame ``f`` and shanks 1 and 0 in frame ``f+1``.
+     - medium
+     - The top changes the configuration lane only in the cycle after a
+       frame start lands, and every partition takes it at the next frame
+       start.
+     - bench run ``config`` (a write at every phase of a frame)
+   * - R4
+     - A core reset alone returns the core configuration to its defaults
+       while APB reads back the written value; it can also clear a
+       snapshot under a read; a 61 ns pulse is missed by ``pclk``.
+     - high
+     - ``rst_n`` is also synchronized into ``pclk``, both resets last at
+       least three ``pclk`` periods, the configuration is sent again when
+       the core leaves reset, defaults are sent after an APB reset, and
+       held-data registers have no reset.
+     - bench run ``resets`` (each reset alone and both, in mid-traffic, at
+       300 ns, in each cycle of both transfers, an access in the first
+       cycle after each) and the four-state run from a random start state
+   * - R5
+     - A snippet stalled for ten frames resumes with overwritten samples
+       as if they were old, and an 8,192-frame stall wraps the frame
+       number so late requests look fresh.
+     - medium
+     - Stale bit on every overwritten word, late requests dropped at the
+       queue head even while stalled.
+     - bench run ``stall``
+   * - R6
+     - The SRAM column (933 um) and a 50 um north band do not fit a 980 um
+       die.
+     - high
+     - Die height from the SRAM column, about 1,000 um, with 25 um outer
+       margins. The north band runs over the partitions only.
+     - top floorplan script and the floorplan check; top global route with
+       no overflow at the SRAM block (not yet run)
+   * - R7
+     - Four event lanes, snippet data and read address need 176 tracks in
+       a middle channel of 147.
+     - high
+     - The event lanes merge at the landing into one 33-wire stream.
+       History lanes run in the outer margins.
+     - top global route with no overflow and its congestion map (not yet
+       run)
+   * - R8
+     - The plan's units add to about 8,600 cells against 18,000, so a
+       48% start makes the strip aspect 4.6.
+     - high
+     - The partition is sized from its synthesized area at 48%, the spare
+       length goes to the SRAM gaps and the landing region.
+     - trial synthesis counts in runs/ and the floorplan check
+   * - R9
+     - With 4 ns of insertion an east output budget of 2.0 ns leaves
+       nothing, and 30 um station and scan hops have no hold margin.
+     - medium
+     - Outputs within 3.0 ns, inputs up to 4.0 ns, minimum delays on
+       every port, partition insertion at most 1.5 ns, ``clk`` pins within
+       100 ps, lock-up latches at scan outputs.
+     - flat timing in both modes at both corners, the ``clk`` pin arrival
+       check, the budget check in all four positions (not yet run)
+   * - R10
+     - 176 SRAM address and mask pins have a 0.04 ns transition limit and
+       no room for drivers.
+     - medium
+     - Pins listed under ``[[timing.macro_pin]]`` with an SDC limit, a
+       strong driver within about 20 um, in the gaps and margins.
+     - sign-off electrical check and the transitions at those pins (not
+       yet run)
+   * - R11
+     - An event at row 0 gets rows 0 to 2 only, six sites.
+     - medium
+     - The five rows start at ``min(max(r-2, 0), 43)`` and the header gives
+       the start row.
+     - bench run ``edges`` (rows 0, 1, 46, 47)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In a full window a larger candidate removes its neighbour and is
+       then dropped for want of a free entry, so the spike is lost.
+     - high
+     - Entries of neighbours removed in the same cycle count as free.
+       Overflow only when nothing is removed and nothing is free.
+     - bench run ``window``
+   * - S2
+     - Output registers at the east end see about 5.5 ns of insertion from
+       the ``clk`` port, which leaves too little of the 6.3 ns for the
+       5.5 ns output delay.
+     - medium
+     - Port budgets count from the mean clock arrival at the port
+       registers, and the tree must keep every port register (ADC inputs
+       in the partitions, outputs at the east end) within 300 ps of that
+       mean, which the sign-off clock check holds.
+     - flat timing after the top's clock tree (not yet run)
+   * - S3
+     - Snippets soon after reset read frames that were never written and
+       mark them good.
+     - medium
+     - Each writer counts frame starts since reset, held at 32, and a
+       frame older than that count is stale.
+     - bench run ``resets``
+   * - S4
+     - A core reset in mid-snippet leaves the receiver, which counts
+       words, misaligned for good.
+     - medium
+     - Bit 30 marks the header, and a header always starts a new snippet.
+     - bench run ``resets``
+   * - S5
+     - A stall of 8,192 frames wraps the frame number, and the snippet in
+       service then passes overwritten samples as good.
+     - medium
+     - At each frame start during service the age of the snippet is
+       checked. From ``p+47`` on, every later word is stale.
+     - bench run ``stall``
+
+Findings of this implementation
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - N1
+     - The neighbour rule (two rows, four frames) lets a shank keep at most
+       one event per three rows per five frames, 12.8 events per frame
+       for the strip. A workload of 16 events in every frame cannot
+       exist.
+     - low
+     - None needed. The extractor's throughput of 16 snippets per frame
+       is measured while its queue is backlogged, fed by bursts of
+       events.
+     - bench run ``workload``
+   * - N2
+     - A frame-start beat right after the last beat of a frame confirms
+       window entries while that frame's last candidates are still in the
+       pipeline, so the result depends on the pipeline depth.
+     - low
+     - The interface requires 8 idle cycles before every frame-start beat.
+       The nominal burst leaves about 2,600.
+     - the bench keeps the rule in every run
+   * - N3
+     - A history word is written once its third row arrives, so a short
+       burst leaves words with samples of another frame that no stale bit
+       marks.
+     - low
+     - The interface states that such samples are not specified.
+     - bench run ``framing``
