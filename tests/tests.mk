@@ -1,0 +1,5 @@
+# Project tests
+
+.PHONY: unit
+unit:
+	tests/unit/run.sh $(BUILD)/unit
