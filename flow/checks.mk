@@ -1,0 +1,180 @@
+# Checks across levels
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 2
+CHECK_STAGE ?= final
+CHECK_DIR = $(CHECKS)/$(CHECK_STAGE)
+CHECK_INPUTS = $(CHECK_DIR)/inputs
+CHECK_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CHECK_SRAM_MODEL := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# Inputs of each stage
+# The final checks read the routed layouts with extracted parasitics and
+# propagated clocks. The placed stage serves while the layouts are built:
+# its parasitics are estimates, so its figures are not sign-off figures.
+# Its clocks are ideal unless CHECK_CLOCKS=propagated is given for
+# databases that already hold both clock trees.
+ifeq ($(CHECK_STAGE),final)
+CHECK_SHANK_DB ?= $(SHANK)/finish.odb
+CHECK_TOP_DB ?= $(TOP)/finish.odb
+CHECK_PARASITICS := extract
+CHECK_CLOCKS := propagated
+else ifeq ($(CHECK_STAGE),place)
+CHECK_SHANK_DB ?= $(SHANK)/place.odb
+CHECK_TOP_DB ?= $(TOP)/place.odb
+CHECK_PARASITICS := estimate
+CHECK_CLOCKS := ideal
+else
+$(error CHECK_STAGE is final or place, not $(CHECK_STAGE))
+endif
+
+# Either level can be taken at another stage, with its own parasitics
+CHECK_SHANK_PARASITICS ?= $(CHECK_PARASITICS)
+CHECK_TOP_PARASITICS ?= $(CHECK_PARASITICS)
+
+check-%: THREADS := $(CHECK_THREADS)
+
+.PHONY: checks checks-fail check-inputs check-flat-timing check-clock-arrival check-bus-plan \
+    check-scan-shift check-scan-shift-partitions check-event-latency check-event-latency-synth \
+    check-flat-timing-fails check-clock-arrival-fails check-bus-plan-fails check-scan-shift-fails \
+    check-event-latency-fails
+
+checks: check-flat-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency
+	@echo "[checks] passed on $(CHECK_SHANK_DB) and $(CHECK_TOP_DB)"
+
+checks-fail: check-flat-timing-fails check-clock-arrival-fails check-bus-plan-fails \
+    check-scan-shift-fails check-event-latency-fails
+	@echo "[checks bad cases] every check failed on its faulty input"
+
+# One export session: database, corner, output folder, Liberty files, parasitics
+level_export = EXPORT_DB=$(1) EXPORT_CORNER=$(2) EXPORT_DIR=$(3) EXPORT_LIBS="$(4)" \
+    EXPORT_PARASITICS=$(5) $(PNR) scripts/export_level.tcl
+
+# Run a script once for each mode and corner
+# Arguments: label, modes, corners, log folder, environment, script, prefix
+# of the mode and corner variables, prefix of the script's lines. Every
+# session runs, and the step fails after the last one if any failed or if
+# its log shows a constraint that matches nothing.
+define sessions
+	@mkdir -p $(4)
+	@failed=0; \
+	for mode in $(2); do for corner in $(3); do \
+	    log=$(4)/$${mode}_$${corner}.log; \
+	    echo "[$(1) $$mode $$corner] started"; \
+	    if env $(5) $(7)_MODE=$$mode $(7)_CORNER=$$corner $(PNR) $(6) > $$log 2>&1 \
+	            && $(LOG_CHECK) pnr $$log; then \
+	        status=passed; else status=FAILED; failed=1; fi; \
+	    grep -h -E '^($(8): |Error)' $$log | sed "s/^$(8):/[$(1) $$mode $$corner]/" || true; \
+	    echo "[$(1) $$mode $$corner] $$status, see $$log"; \
+	done; done; \
+	if [[ $$failed == 1 ]]; then echo "[$(1)] FAILED"; exit 1; fi
+endef
+
+# Expect a check to fail on a faulty input
+# Arguments: label, command, log, pattern that names the fault
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@echo "[$(1)] running the check on the faulty input, which must fail"
+	@if $(2) > $(3) 2>&1; then \
+	    tail -n 20 $(3); echo "[$(1)] FAILED: the check passed a faulty input"; exit 1; fi
+	@if ! grep -q -E '$(4)' $(3); then \
+	    tail -n 20 $(3); echo "[$(1)] FAILED: the check failed, but not on the fault"; exit 1; fi
+	@grep -h -E '$(4)' $(3) | head -n 4 | sed 's/^/[$(1)] /'
+	@echo "[$(1)] the check failed on the fault, as it must"
+endef
+
+# Netlists and parasitics of both levels
+check-inputs:
+	@for database in $(CHECK_SHANK_DB) $(CHECK_TOP_DB); do \
+	    if [[ ! -f $$database ]]; then \
+	        echo "[check inputs] FAILED: $$database is not there yet, so the $(CHECK_STAGE) checks cannot run"; exit 1; fi; \
+	done
+	$(call logged,check inputs sed_shank slow,$(CHECK_DIR)/logs/export_sed_shank_slow.log,$(call level_export,$(CHECK_SHANK_DB),slow,$(CHECK_INPUTS),$(LIB_SLOW),$(CHECK_SHANK_PARASITICS)))
+	$(call logged,check inputs sed_shank fast,$(CHECK_DIR)/logs/export_sed_shank_fast.log,$(call level_export,$(CHECK_SHANK_DB),fast,$(CHECK_INPUTS),$(LIB_FAST),$(CHECK_SHANK_PARASITICS)))
+	$(call logged,check inputs sed_top slow,$(CHECK_DIR)/logs/export_sed_top_slow.log,$(call level_export,$(CHECK_TOP_DB),slow,$(CHECK_INPUTS),$(LIB_SLOW) $(CHECK_SRAM_LIB) $(TOP_SHANK_LIB_SLOW),$(CHECK_TOP_PARASITICS)))
+	$(call logged,check inputs sed_top fast,$(CHECK_DIR)/logs/export_sed_top_fast.log,$(call level_export,$(CHECK_TOP_DB),fast,$(CHECK_INPUTS),$(LIB_FAST) $(CHECK_SRAM_LIB) $(TOP_SHANK_LIB_FAST),$(CHECK_TOP_PARASITICS)))
+	@grep -h -E '^export: [0-9]+ of' $(CHECK_DIR)/logs/export_*_slow.log | sed 's/^export:/[check inputs]/'
+
+# Flat timing and the partition's port budgets
+FLAT_ENV = FLAT_INPUTS=$(CHECK_INPUTS) FLAT_CLOCKS=$(CHECK_CLOCKS) SRAM_LIB=$(CHECK_SRAM_LIB)
+
+check-flat-timing: check-inputs
+	$(call sessions,flat timing,func shift,slow fast,$(CHECK_DIR)/flat,$(FLAT_ENV) FLAT_OUTPUT=$(CHECK_DIR)/flat,scripts/flat_timing.tcl,FLAT,flat)
+	@echo "[flat timing] PASS, $(CHECK_SHANK_DB) and $(CHECK_TOP_DB), $(CHECK_CLOCKS) clocks, reports in $(CHECK_DIR)/flat"
+
+# Clock arrival at the four partitions
+CLOCK_ENV = CLOCK_DB=$(CHECK_TOP_DB) CLOCK_SPEF=$(CHECK_INPUTS)/sed_top_$${corner}.spef \
+    CLOCK_OUTPUT=$(CHECK_DIR)/clock SRAM_LIB=$(CHECK_SRAM_LIB) \
+    SHANK_LIB_SLOW=$(TOP_SHANK_LIB_SLOW) SHANK_LIB_FAST=$(TOP_SHANK_LIB_FAST)
+
+check-clock-arrival: check-inputs
+	$(call sessions,clock arrival,func shift,slow fast,$(CHECK_DIR)/clock,$(CLOCK_ENV),scripts/check_clock_arrival.tcl,CLOCK,clock)
+	@echo "[clock arrival] PASS, $(CHECK_TOP_DB)"
+
+# Bus plan segments
+check-bus-plan: check-inputs
+	$(call logged,bus plan layout,$(CHECK_DIR)/bus_plan/layout.log,BUS_PLAN_DB=$(CHECK_TOP_DB) BUS_PLAN_OUTPUT=$(CHECK_DIR)/bus_plan $(PNR) scripts/bus_plan_layout.tcl)
+	$(call sessions,bus plan slack,func,slow fast,$(CHECK_DIR)/bus_plan,$(FLAT_ENV) BUS_PLAN_OUTPUT=$(CHECK_DIR)/bus_plan,scripts/bus_plan_slack.tcl,FLAT,bus plan)
+	@python3 scripts/bus_plan_table.py --layout $(CHECK_DIR)/bus_plan/layout.tsv \
+	    --slack $(CHECK_DIR)/bus_plan/func_slow.tsv --slack $(CHECK_DIR)/bus_plan/func_fast.tsv \
+	    --table $(CHECK_DIR)/bus_plan/table.txt \
+	    --source "$(CHECK_SHANK_DB) and $(CHECK_TOP_DB), $(if $(filter extract,$(CHECK_TOP_PARASITICS)),extracted,estimated) top parasitics, $(CHECK_CLOCKS) clocks, func mode" \
+	    $(if $(filter estimate,$(CHECK_TOP_PARASITICS)),--placed) | sed 's/^bus plan:/[bus plan]/'
+
+# Scan shift on the partition alone and on the strip
+check-scan-shift: check-inputs
+	$(call logged,scan shift sed_shank,$(CHECK_DIR)/logs/scan_shift_sed_shank.log,python3 scripts/scan_shift.py --top sed_shank --netlist $(CHECK_INPUTS)/sed_shank.v --work $(CHECK_DIR)/scan/sed_shank)
+	@grep -h -E '^scan shift: (chain|PASS)' $(CHECK_DIR)/logs/scan_shift_sed_shank.log | sed 's/^scan shift:/[scan shift sed_shank]/'
+	$(call logged,scan shift sed_top,$(CHECK_DIR)/logs/scan_shift_sed_top.log,python3 scripts/scan_shift.py --top sed_top --netlist $(CHECK_INPUTS)/sed_shank.v --netlist $(CHECK_INPUTS)/sed_top.v --sram-model $(CHECK_SRAM_MODEL) --work $(CHECK_DIR)/scan/sed_top)
+	@grep -h -E '^scan shift: (.*chain|PASS)' $(CHECK_DIR)/logs/scan_shift_sed_top.log | sed 's/^scan shift:/[scan shift sed_top]/'
+
+# Strip chains as far as u_shank3, while the top is not stitched
+check-scan-shift-partitions: check-inputs
+	$(call logged,scan shift through partitions,$(CHECK_DIR)/logs/scan_shift_partitions.log,python3 scripts/scan_shift.py --top sed_top --netlist $(CHECK_INPUTS)/sed_shank.v --netlist $(CHECK_INPUTS)/sed_top.v --sram-model $(CHECK_SRAM_MODEL) --observe u_shank3 --work $(CHECK_DIR)/scan/partitions)
+	@grep -h -E '^scan shift: (chain|PASS)' $(CHECK_DIR)/logs/scan_shift_partitions.log | sed 's/^scan shift:/[scan shift through partitions]/'
+
+# Event latency on the netlists
+check-event-latency: check-inputs
+	$(call logged,event latency,$(CHECK_DIR)/logs/event_latency.log,python3 scripts/event_latency.py --netlist $(CHECK_INPUTS)/sed_shank.v --netlist $(CHECK_INPUTS)/sed_top.v --work $(CHECK_DIR)/latency)
+	@grep -h -E '^event latency: (shank|PASS)' $(CHECK_DIR)/logs/event_latency.log | sed 's/^event latency:/[event latency]/'
+
+check-event-latency-synth:
+	$(call logged,event latency synth,$(CHECKS)/synth/logs/event_latency.log,python3 scripts/event_latency.py --netlist $(SHANK)/synth/sed_shank.v --netlist $(TOP)/synth/sed_top.v --work $(CHECKS)/synth/latency)
+	@grep -h -E '^event latency: (shank|PASS)' $(CHECKS)/synth/logs/event_latency.log | sed 's/^event latency:/[event latency synth]/'
+
+# Faulty inputs
+# Each is made from the current layouts into the build folder. The faulty
+# top's parasitics are estimates, because the cells put in are not routed.
+BAD := $(CHECKS)/bad
+BAD_LANE := $(BAD)/late_lane
+BAD_CLOCK := $(BAD)/late_clock
+
+$(BAD_LANE)/inputs/sed_top_slow.spef: FORCE
+	@for database in $(CHECK_SHANK_DB) $(CHECK_TOP_DB); do \
+	    if [[ ! -f $$database ]]; then echo "[late lane] FAILED: $$database is not there yet"; exit 1; fi; done
+	$(call logged,late lane,$(BAD_LANE)/logs/make.log,BAD_SOURCE_DB=$(CHECK_TOP_DB) BAD_DB=$(BAD_LANE)/sed_top.odb SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB=$(TOP_SHANK_LIB_SLOW) $(PNR) tests/cases/late_lane.tcl)
+	$(call logged,late lane inputs sed_shank,$(BAD_LANE)/logs/export_sed_shank.log,$(call level_export,$(CHECK_SHANK_DB),slow,$(BAD_LANE)/inputs,$(LIB_SLOW),estimate))
+	$(call logged,late lane inputs sed_top,$(BAD_LANE)/logs/export_sed_top.log,$(call level_export,$(BAD_LANE)/sed_top.odb,slow,$(BAD_LANE)/inputs,$(LIB_SLOW) $(CHECK_SRAM_LIB) $(TOP_SHANK_LIB_SLOW),estimate))
+
+check-flat-timing-fails: $(BAD_LANE)/inputs/sed_top_slow.spef
+	$(call expect_failure,flat timing bad case,FLAT_INPUTS=$(BAD_LANE)/inputs FLAT_CLOCKS=ideal SRAM_LIB=$(CHECK_SRAM_LIB) FLAT_OUTPUT=$(BAD_LANE)/flat FLAT_MODE=func FLAT_CORNER=slow $(PNR) scripts/flat_timing.tcl,$(BAD_LANE)/logs/flat_timing.log,u_shank2/evt_w_record\[0\] arrives|setup slack -)
+
+check-bus-plan-fails: $(BAD_LANE)/inputs/sed_top_slow.spef
+	$(call logged,bus plan bad case layout,$(BAD_LANE)/logs/bus_plan_layout.log,BUS_PLAN_DB=$(BAD_LANE)/sed_top.odb BUS_PLAN_OUTPUT=$(BAD_LANE)/bus_plan $(PNR) scripts/bus_plan_layout.tcl)
+	$(call logged,bus plan bad case slack,$(BAD_LANE)/logs/bus_plan_slack.log,FLAT_INPUTS=$(BAD_LANE)/inputs FLAT_CLOCKS=ideal SRAM_LIB=$(CHECK_SRAM_LIB) BUS_PLAN_OUTPUT=$(BAD_LANE)/bus_plan FLAT_MODE=func FLAT_CORNER=slow $(PNR) scripts/bus_plan_slack.tcl)
+	$(call expect_failure,bus plan bad case,python3 scripts/bus_plan_table.py --placed --layout $(BAD_LANE)/bus_plan/layout.tsv --slack $(BAD_LANE)/bus_plan/func_slow.tsv --table $(BAD_LANE)/bus_plan/table.txt,$(BAD_LANE)/logs/bus_plan_table.log,FAIL: u_shank1 to u_shank2: setup slack)
+	@grep -h 'u_shank1 to u_shank2' $(BAD_LANE)/bus_plan/table.txt | sed 's/^/[bus plan bad case] /'
+
+check-clock-arrival-fails:
+	@if [[ ! -f $(CHECK_TOP_DB) ]]; then echo "[clock arrival bad case] FAILED: $(CHECK_TOP_DB) is not there yet"; exit 1; fi
+	$(call logged,late clock branch,$(BAD_CLOCK)/logs/make.log,BAD_SOURCE_DB=$(CHECK_TOP_DB) BAD_DB=$(BAD_CLOCK)/sed_top.odb SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB=$(TOP_SHANK_LIB_SLOW) $(PNR) tests/cases/late_clock_branch.tcl)
+	$(call logged,late clock branch inputs,$(BAD_CLOCK)/logs/export_sed_top.log,$(call level_export,$(BAD_CLOCK)/sed_top.odb,slow,$(BAD_CLOCK)/inputs,$(LIB_SLOW) $(CHECK_SRAM_LIB) $(TOP_SHANK_LIB_SLOW),estimate))
+	@mkdir -p $(BAD_CLOCK)/constraints
+	@cat constraints/sed_top_func.sdc tests/cases/clock_slew_limit.sdc > $(BAD_CLOCK)/constraints/sed_top_func.sdc
+	$(call expect_failure,clock arrival bad case,CLOCK_DB=$(BAD_CLOCK)/sed_top.odb CLOCK_SPEF=$(BAD_CLOCK)/inputs/sed_top_slow.spef CLOCK_OUTPUT=$(BAD_CLOCK)/clock CLOCK_SDC_DIR=$(BAD_CLOCK)/constraints SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB_SLOW=$(TOP_SHANK_LIB_SLOW) SHANK_LIB_FAST=$(TOP_SHANK_LIB_FAST) CLOCK_MODE=func CLOCK_CORNER=slow $(PNR) scripts/check_clock_arrival.tcl,$(BAD_CLOCK)/logs/clock_arrival.log,arrivals spread|over the clock limit)
+
+check-scan-shift-fails: check-inputs
+	$(call expect_failure,scan shift bad case,python3 scripts/scan_shift.py --top sed_shank --netlist $(CHECK_INPUTS)/sed_shank.v --break-chain 3 --work $(BAD)/broken_chain,$(BAD)/logs/scan_shift.log,chain 3 is broken|chain 3: the pattern never)
+
+check-event-latency-fails:
+	$(call expect_failure,event latency bad case,python3 scripts/event_latency.py --netlist $(SHANK)/synth/sed_shank.v --netlist $(TOP)/synth/sed_top.v --late-shank 2 --work $(BAD)/late_shank,$(BAD)/logs/event_latency.log,shank 2 takes 11 cycles|the shanks differ)

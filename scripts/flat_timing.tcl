@@ -1,0 +1,240 @@
+# Flat timing across both levels
+
+source scripts/flat_design.tcl
+set output $::env(FLAT_OUTPUT)
+file mkdir $output
+set name ${mode}_$corner
+set failures {}
+
+# Report the worst paths
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $output/$name.paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $output/$name.paths.rpt
+foreach {side slack} [list setup $setup hold $hold] {
+    # The timer gives a huge slack where no path is timed at all
+    if {abs($slack) > 1e6} {
+        lappend failures "no $side path was timed"
+        continue
+    }
+    puts [format "flat: worst %s slack %.3f ns (%s)" $side $slack $name]
+    if {$slack < 0} {
+        lappend failures [format "%s slack %.3f ns" $side $slack]
+    }
+}
+
+# Read the partition's port budgets for this mode
+# The partition's constraints run in a safe interpreter that only records
+# clocks and port delays, so that the budgets come from that file alone.
+# A command that the recorder does not know stops the check.
+set budget_file constraints/sed_shank.sdc
+set recorder [interp create -safe]
+$recorder eval [list set ::SIGNOFF_MODE $mode]
+set port_delays {}
+set partition_period {}
+proc record_delay {kind args} {
+    global port_delays
+    set side both
+    set edge rise
+    set words {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+            -max { set side max }
+            -min { set side min }
+            -clock_fall { set edge fall }
+            -add_delay {}
+            -clock - -reference_pin { incr index }
+            default { lappend words $word }
+        }
+    }
+    if {[llength $words] != 2} {
+        error "flat: cannot read the port delay '$args' of the partition"
+    }
+    lassign $words value ports
+    lappend port_delays [list $kind $side $edge $value $ports]
+}
+proc record_clock {args} {
+    global partition_period
+    set partition_period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+}
+$recorder alias set_input_delay record_delay input
+$recorder alias set_output_delay record_delay output
+$recorder alias create_clock record_clock
+$recorder alias at_mean_arrival list -clock
+foreach command {get_ports get_clocks} {
+    $recorder alias $command lindex
+}
+foreach command {set_clock_uncertainty set_timing_derate set_case_analysis set_load set_driving_cell source} {
+    $recorder alias $command list
+}
+foreach command {all_inputs all_outputs} {
+    $recorder alias $command list
+}
+set file [open $budget_file]
+$recorder eval [read $file]
+close $file
+interp delete $recorder
+if {$partition_period eq "" || ![llength $port_delays]} {
+    error "flat: no clock or port delay was read from $budget_file"
+}
+
+# Budget of each lane port, the last matching delay of each side winning
+proc port_budget {port} {
+    global port_delays partition_period
+    set found {}
+    foreach delay $port_delays {
+        lassign $delay kind side edge value patterns
+        foreach pattern $patterns {
+            if {![string match $pattern $port]} continue
+            foreach bound [expr {$side eq "both" ? {max min} : $side}] {
+                dict set found $bound [list $kind $edge $value]
+            }
+        }
+    }
+    set budget {}
+    foreach bound {max min} {
+        if {![dict exists $found $bound]} {
+            error "flat: $port has no -$bound delay in the partition's constraints"
+        }
+        lassign [dict get $found $bound] kind edge value
+        if {$edge ne "rise"} {
+            error "flat: $port is timed from the falling edge, which this check does not handle"
+        }
+        # An output delay leaves the rest of the cycle to the pin
+        if {$kind eq "output"} {
+            set value [expr {$bound eq "max" ? $partition_period - $value : -$value}]
+        }
+        dict set budget $bound $value
+        dict set budget kind $kind
+    }
+    return $budget
+}
+
+# Arrivals from the rising edge of a clock, earliest and latest
+# At a clock pin only the rising transition counts, at a data pin both.
+proc rising_arrival {text clock where {transitions {r f}}} {
+    set early {}
+    set late {}
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*\((\S+) ([\^v])\)\s+r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)\s*$} $line -> name mark \
+                times(r,early) times(r,late) times(f,early) times(f,late)]} {
+            error "flat: cannot read the arrival '$line' at $where"
+        }
+        if {$name ne $clock || $mark ne "^"} continue
+        foreach transition $transitions {
+            if {[string is double -strict $times($transition,early)]} { lappend early $times($transition,early) }
+            if {[string is double -strict $times($transition,late)]} { lappend late $times($transition,late) }
+        }
+    }
+    if {![llength $early] || ![llength $late]} {
+        return {}
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+# Arrival at a partition pin
+# The timer gives a hierarchical pin the arrival of its net's driver. An
+# output is therefore measured at its driver inside the partition, and an
+# input at the cells that it reaches inside, which counts the top's wire.
+proc pin_arrival {instance port clock direction {transitions {r f}}} {
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $instance/$port] -filter "direction == $direction"]
+    set early {}
+    set late {}
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -digits 4 $pin}
+        set arrival [rising_arrival $text $clock [get_full_name $pin] $transitions]
+        if {$arrival eq ""} continue
+        lappend early [lindex $arrival 0]
+        lappend late [lindex $arrival 1]
+    }
+    if {![llength $early]} {
+        return {}
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+# Check the lane ports of every partition against their budgets
+# Late data is compared with the late edge at the clk pin and early data
+# with the early edge, as the partition's own timing sees an input delay
+# against that pin.
+set clock [dict get {func clk shift scan_clk} $mode]
+set budget_report [open $output/$name.budgets.txt w]
+puts $budget_report [format "%-9s %-10s %5s %9s %9s %9s %9s" instance group pins late budget early floor]
+foreach instance $partitions {
+    set edge [pin_arrival $instance clk $clock input r]
+    if {$edge eq ""} {
+        error "flat: no $clock edge reaches $instance/clk"
+    }
+    lassign $edge edge_early edge_late
+    set groups {}
+    foreach pin [get_pins $instance/*] {
+        set port [string range [get_full_name $pin] [string length $instance/] end]
+        if {![regexp {^(hist|evt|cfg)_[we]_} $port group]} continue
+        set budget [port_budget [regsub {\[\d+\]$} $port {}]]
+        set arrival [pin_arrival $instance $port $clock [expr {[dict get $budget kind] eq "input" ? "input" : "output"}]]
+        # The top ties the west lanes of the westmost partition
+        if {$arrival eq ""} {
+            if {$instance eq "u_shank0" && $group in {hist_w_ evt_w_}} {
+                incr tied
+            } else {
+                lappend failures "$instance/$port has no arrival from $clock"
+            }
+            continue
+        }
+        lassign $arrival early late
+        set key [string trimright $group _]
+        set late [expr {$late - $edge_late}]
+        set early [expr {$early - $edge_early}]
+        if {![dict exists $groups $key]} {
+            dict set groups $key [list 0 -1e9 [dict get $budget max] 1e9 [dict get $budget min]]
+        }
+        lassign [dict get $groups $key] count worst_late limit worst_early floor
+        dict set groups $key [list [incr count] [expr {max($worst_late, $late)}] $limit \
+            [expr {min($worst_early, $early)}] $floor]
+        set late_margin [expr {[dict get $budget max] - $late}]
+        set early_margin [expr {$early - [dict get $budget min]}]
+        if {![info exists least_late] || $late_margin < [lindex $least_late 0]} {
+            set least_late [list $late_margin $instance/$port]
+        }
+        if {![info exists least_early] || $early_margin < [lindex $least_early 0]} {
+            set least_early [list $early_margin $instance/$port]
+        }
+        if {$late > [dict get $budget max]} {
+            lappend failures [format "%s/%s arrives %.3f ns after the edge, over its %.2f ns budget" \
+                $instance $port $late [dict get $budget max]]
+        }
+        if {$early < [dict get $budget min]} {
+            lappend failures [format "%s/%s can change %.3f ns after the edge, under its %.2f ns floor" \
+                $instance $port $early [dict get $budget min]]
+        }
+    }
+    dict for {key values} $groups {
+        lassign $values count worst_late limit worst_early floor
+        set line [format "%-9s %-10s %5d %9.3f %9.2f %9.3f %9.2f" $instance $key $count $worst_late $limit $worst_early $floor]
+        puts $budget_report $line
+    }
+}
+close $budget_report
+if {![info exists least_late]} {
+    error "flat: no lane pin of any partition has an arrival"
+}
+puts [format "flat: lane budgets: least margin %.3f ns late (%s), %.3f ns early (%s), table in %s" \
+    {*}$least_late {*}$least_early $name.budgets.txt]
+if {[info exists tied]} {
+    puts "flat: u_shank0 has $tied tied west lane inputs, which have no budget to meet"
+}
+
+# Verdict
+set summary [open $output/$name.txt w]
+puts $summary [format "setup %.4f\nhold %.4f\nfailures %d" $setup $hold [llength $failures]]
+close $summary
+foreach failure [lrange $failures 0 19] {
+    puts "flat: FAIL $failure"
+}
+if {[llength $failures]} {
+    puts "flat: FAIL $name, [llength $failures] misses"
+    exit 1
+}
+puts "flat: PASS $name"
