@@ -306,10 +306,12 @@ Timing budgets
      - 50 ns outside, against ``pclk``
    * - partition east outputs
      - launched by a station register, at the pin within 3.0 ns of the
-       edge at the partition's ``clk`` pin
+       mean clock arrival at the partition's registers, and no earlier
+       than 0.15 ns after it
    * - partition west inputs
-     - arrive up to 4.0 ns after the edge at ``clk``, leaving about 7 ns
-       inside
+     - arrive up to 4.0 ns after the mean clock arrival at the
+       partition's registers, leaving about 7 ns inside, and no earlier
+       than 0.05 ns after it
    * - partition insertion delay
      - at most 1.5 ns at ss from ``clk`` pin to register
    * - ``clk`` pin arrival at the four partitions
@@ -321,6 +323,17 @@ Timing budgets
 
 Uncertainty is 0.37 ns for setup and 50 ps for hold, with 5% OCV on cells
 and nets and 10% on the memories.
+
+Every port budget counts from the mean clock arrival at the registers
+behind the ports, as the sign-off timing does. The four partitions share
+one master and so one internal clock tree, and the top balances their
+``clk`` pins to within 100 ps, so the partition's reference lies at the
+same time in all four positions and one set of budgets serves them all. A
+neighbour's output that leaves by 3.0 ns reaches the next partition's west
+pin well within its 4.0 ns, because the 30 um channel adds only the wire.
+The floors follow from the same balance: an output must not change before
+0.15 ns (0.10 ns of pin skew and 0.05 ns of hold), so an input from a
+neighbour changes no earlier than 0.05 ns.
 
 Size
 ----
