@@ -13,7 +13,8 @@ PNR          = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
 # Equivalence
 EQUIV_EXE     := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>&1 | head -n 1)
-EQUIV          = tools/eqcheck.sh
+EQUIV_SCRIPT   = tools/eqcheck.sh
+EQUIV          = $(EQUIV_SCRIPT)
 
 # Log screens
 LOG_CHECK = tools/check_log.sh
