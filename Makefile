@@ -60,10 +60,11 @@ SHANK_RTL = rtl/lib/sed_clock_gate.sv $(sort $(wildcard rtl/shank/*.sv))
 SHANK_SDC := constraints/sed_shank.sdc
 SHANK_TCL := flow/shank/settings.tcl $(wildcard flow/common/*.tcl)
 
-.PHONY: sed_shank sed_shank-synth sed_shank-abstract sed_shank-eqcheck sed_shank-early \
-    sed_shank-check check-floorplan-fails eqcheck-fails flow-checks-fail ci-flow clean-sed_shank
+.PHONY: sed_shank sed_shank-synth sed_shank-abstract sed_shank-equiv sed_shank-early \
+    sed_shank-check check-floorplan-fails equiv-fails flow-checks-fail ci-flow clean-sed_shank \
+    sed_shank-finish sed_shank-gds sed_shank-clock-check check-clock-insertion-fails
 
-sed_shank: sed_shank-place sed_shank-abstract
+sed_shank: sed_shank-gds sed_shank-abstract
 
 # Synthesis
 $(SHANK)/synth.sum: $(SHANK_RTL) $(SHANK_SDC) tools/synth.tcl FORCE
@@ -79,7 +80,7 @@ $(SHANK)/synth/sed_shank.v: $(SHANK)/synth.sum
 sed_shank-synth: $(SHANK)/synth/sed_shank.v
 
 # Layout stages, each from the one before
-SHANK_JOBS := $(SHANK)/% flow-checks-fail check-floorplan-fails eqcheck-fails
+SHANK_JOBS := $(SHANK)/% flow-checks-fail check-floorplan-fails equiv-fails
 $(SHANK_JOBS): export FLOW_RESULTS = $(SHANK)
 $(SHANK_JOBS): export FLOW_SDC = $(SHANK_SDC)
 $(SHANK_JOBS): export FLOW_NETLIST = $(SHANK)/synth/sed_shank.v
@@ -102,9 +103,43 @@ $(eval $(call shank_stage,pdn,$(SHANK)/scan_swap.odb))
 $(eval $(call shank_stage,global_place,$(SHANK)/pdn.odb))
 $(eval $(call shank_stage,scan_stitch,$(SHANK)/global_place.odb))
 $(eval $(call shank_stage,place,$(SHANK)/scan_stitch.odb))
+$(eval $(call shank_stage,cts,$(SHANK)/place.odb))
+$(eval $(call shank_stage,route,$(SHANK)/cts.odb))
+$(eval $(call shank_stage,eco,$(SHANK)/route.odb))
+
+# Stages after the tree load both corners
+$(SHANK)/cts.sum $(SHANK)/route.sum $(SHANK)/eco.sum: flow/shank/corners.tcl
+
+# Fill, final database and reports
+$(SHANK)/finish.sum: $(SHANK)/eco.odb flow/shank/finish.tcl flow/shank/corners.tcl $(SHANK_TCL) \
+        $(SHANK_SDC) FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(SHANK)/final.odb: $(SHANK)/finish.sum
+	$(call logged,sed_shank finish,$(SHANK)/logs/finish.log,$(PNR) flow/shank/finish.tcl)
+	@$(LOG_CHECK) pnr $(SHANK)/logs/finish.log
+
+$(SHANK)/final.def: $(SHANK)/final.odb
+
+sed_shank-finish: $(SHANK)/final.odb
+
+# GDS with the kit's cell layouts
+PYTHON_EXE ?= python3
+KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)
+SHANK_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+$(SHANK)/gds.sum: $(SHANK)/final.def scripts/gds_merge.py $(SHANK_CELL_GDS) FORCE
+	$(call stamp,klayout $(KLAYOUT_VERSION))
+
+$(SHANK)/final.gds: $(SHANK)/gds.sum
+	$(call logged,sed_shank gds,$(SHANK)/logs/gds.log,$(PYTHON_EXE) scripts/gds_merge.py \
+	    --def $(SHANK)/final.def --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	    --cells $(SHANK_CELL_GDS) --out $@)
+
+sed_shank-gds: $(SHANK)/final.gds
 
 # Abstract for the top, one corner a session
-$(SHANK)/abstract.sum: $(SHANK)/place.odb flow/shank/abstract.tcl $(SHANK_TCL) $(SHANK_SDC) FORCE
+$(SHANK)/abstract.sum: $(SHANK)/final.odb flow/shank/abstract.tcl $(SHANK_TCL) $(SHANK_SDC) FORCE
 	$(call stamp,$(PNR_VERSION))
 
 $(SHANK)/abstract/sed_shank_slow.lib: $(SHANK)/abstract.sum
@@ -121,27 +156,27 @@ sed_shank-abstract: $(SHANK)/abstract/sed_shank_slow.lib $(SHANK)/abstract/sed_s
     $(SHANK)/abstract/sed_shank.lef
 
 # Equivalence of the placed netlist with the RTL
-$(SHANK)/eqcheck.sum: $(SHANK)/place.odb $(SHANK_RTL) tools/eqcheck.sh FORCE
+$(SHANK)/equiv.sum: $(SHANK)/place.odb $(SHANK_RTL) $(EQUIV_SCRIPT) FORCE
 	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(PNR_VERSION))
 
-$(SHANK)/eqcheck/passed: $(SHANK)/eqcheck.sum
+$(SHANK)/equiv/passed: $(SHANK)/equiv.sum
 	@rm -f $@
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SHANK_RTL) > $(@D)/files.f
-	$(call logged,sed_shank eqcheck,$(SHANK)/logs/eqcheck.log,$(EQUIV) sed_shank $(@D)/files.f $(SHANK)/place.odb $(@D) $(THREADS))
+	$(call logged,sed_shank equiv,$(SHANK)/logs/equiv.log,$(EQUIV) sed_shank $(@D)/files.f $(SHANK)/place.odb $(@D) $(THREADS))
 	@touch $@
 
-sed_shank-eqcheck: $(SHANK)/eqcheck/passed
+sed_shank-equiv: $(SHANK)/equiv/passed
 
 # The equivalence check must fail on a changed gate
-eqcheck-fails: $(SHANK)/place.odb
-	$(call logged,eqcheck bad case,$(SHANK)/logs/eqcheck_bad_case.log,$(PNR) tests/cases/eqcheck_bad.tcl)
+equiv-fails: $(SHANK)/place.odb
+	$(call logged,equiv bad case,$(SHANK)/logs/equiv_bad_case.log,$(PNR) tests/cases/equiv_bad.tcl)
 	@printf '%s\n' $(SHANK_RTL) > $(SHANK)/bad/files.f
-	@echo "[eqcheck bad case] proving the faulty netlist, which must fail"
-	@if $(EQUIV) sed_shank $(SHANK)/bad/files.f $(SHANK)/bad/place.odb $(SHANK)/bad/eqcheck $(THREADS) \
-	        > $(SHANK)/logs/eqcheck_bad.log 2>&1; then status=0; else status=$$?; fi; \
-	if [[ $$status == 1 ]]; then echo "[eqcheck bad case] not equivalent, as it must be"; \
-	else tail -n 5 $(SHANK)/logs/eqcheck_bad.log; echo "[eqcheck bad case] FAILED: exit $$status, not 1"; exit 1; fi
+	@echo "[equiv bad case] proving the faulty netlist, which must fail"
+	@if $(EQUIV) sed_shank $(SHANK)/bad/files.f $(SHANK)/bad/place.odb $(SHANK)/bad/equiv $(THREADS) \
+	        > $(SHANK)/logs/equiv_bad.log 2>&1; then status=0; else status=$$?; fi; \
+	if [[ $$status == 1 ]]; then echo "[equiv bad case] not equivalent, as it must be"; \
+	else tail -n 5 $(SHANK)/logs/equiv_bad.log; echo "[equiv bad case] FAILED: exit $$status, not 1"; exit 1; fi
 
 # Early sign-off of constraints and taps
 SIGNOFF := signoff
@@ -183,9 +218,34 @@ flow-checks-fail: $(SHANK)/global_place.odb
 	    echo "[flow checks bad case] FAILED: the log screen passed an unmatched constraint"; exit 1; fi
 	@echo "[flow checks bad case] the log screen found the unmatched constraint"
 
+# Clock insertion check on the final layout
+CHECK_CLOCK = CHECK_SETTINGS=flow/shank/settings.tcl CHECK_SDC=$(SHANK_SDC)
+
+sed_shank-clock-check: $(SHANK)/final.odb
+	@echo "[sed_shank clock check] started"
+	@if CHECK_DEF=$(SHANK)/final.def $(CHECK_CLOCK) $(PNR) scripts/check_clock_insertion.tcl \
+	        > $(SHANK)/logs/check_clock.log 2>&1; then status=0; else status=1; fi; \
+	grep -h -E '^(PASS|FAIL|INFO|CHECK|  over)' $(SHANK)/logs/check_clock.log | sed 's/^/[sed_shank clock check] /'; \
+	if [[ $$status != 0 ]] || ! grep -q '^CHECK [0-9]* passed, 0 failed' $(SHANK)/logs/check_clock.log; then \
+	    tail -n 5 $(SHANK)/logs/check_clock.log; echo "[sed_shank clock check] FAILED"; exit 1; fi
+
+# The clock check must fail on a tree with a slowed branch
+# The fault is made in the unrouted tree, because extraction refuses the open
+# nets that a fault in the routed layout would leave.
+check-clock-insertion-fails: $(SHANK)/cts.odb
+	@mkdir -p $(SHANK)/bad
+	$(call logged,clock check bad case,$(SHANK)/logs/clock_bad_case.log,CHECK_DB=$(SHANK)/cts.odb \
+	    CHECK_BAD_DEF=$(SHANK)/bad/clock_insertion.def $(PNR) tests/cases/clock_insertion_bad.tcl)
+	@echo "[clock check bad case] running the check on the slowed tree, which must fail"
+	@if CHECK_DEF=$(SHANK)/bad/clock_insertion.def $(CHECK_CLOCK) $(PNR) scripts/check_clock_insertion.tcl \
+	        > $(SHANK)/logs/check_clock_bad.log 2>&1; then \
+	    echo "[clock check bad case] FAILED: the check passed a slowed tree"; exit 1; fi
+	@tests/cases/clock_insertion_bad.sh $(SHANK)/logs/clock_bad_case.log $(SHANK)/logs/check_clock_bad.log
+
 # Continuous integration
 ci-flow: sed_shank-place flow-checks-fail sed_shank-check check-floorplan-fails \
-    sed_shank-eqcheck eqcheck-fails sed_shank-early
+    sed_shank-equiv equiv-fails sed_shank-early sed_shank-gds sed_shank-abstract \
+    check-clock-insertion-fails
 	@echo "[ci-flow] passed"
 
 clean-sed_shank:
@@ -196,3 +256,6 @@ clean-sed_shank:
 
 # Checks across levels
 -include flow/checks.mk
+
+# Tests
+include tests/tests.mk

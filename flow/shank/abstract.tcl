@@ -9,14 +9,26 @@ source flow/shank/settings.tcl
 set corner $::env(ABSTRACT_CORNER)
 set liberty [dict get [list slow $::env(LIB_SLOW) fast $::env(LIB_FAST)] $corner]
 read_libraries [list $liberty]
-read_db $::env(FLOW_RESULTS)/place.odb
+read_db $::env(FLOW_RESULTS)/final.odb
 read_rc_values
+
+# Write the LEF abstract ahead of extraction, which drops the router's patches
+set output $::env(FLOW_RESULTS)/abstract
+file mkdir $output
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $output/sed_shank.lef
+    flow_note "wrote the LEF abstract"
+}
+
+# Extract
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(FLOW_RESULTS)/abstract_$corner.spef
+write_spef $spef
+read_spef $spef
 
 # Read the constraints without their driving cells
 # A driving cell on the clock port would be counted into every arc of the
 # view, and the top gives its own drivers.
-set output $::env(FLOW_RESULTS)/abstract
-file mkdir $output
 set file [open $::env(FLOW_SDC)]
 set text [read $file]
 close $file
@@ -24,13 +36,9 @@ regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
 set file [open $output/sed_shank_$corner.sdc w]
 puts $file $text
 close $file
+set ::clock_tree_built 1
 read_sdc $output/sed_shank_$corner.sdc
+read_spef $spef
 
-estimate_parasitics -placement
 write_timing_model -library_name sed_shank_$corner $output/sed_shank_$corner.lib
 flow_note "wrote the $corner timing view"
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $output/sed_shank.lef
-    flow_note "wrote the LEF abstract"
-}

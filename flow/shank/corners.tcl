@@ -1,16 +1,27 @@
 # Two-corner stage helpers
 
 # Open a saved stage with the slow and the fast library
-# Set ::clock_tree_built first on a stage after the tree, so that the SDC
-# takes its port budgets from the tree.
 proc load_corner_stage {name} {
     define_corners {*}$::corners
     read_liberty -corner slow $::env(LIB_SLOW)
     read_liberty -corner fast $::env(LIB_FAST)
     read_db $::env(FLOW_RESULTS)/$name.odb
-    read_sdc $::env(FLOW_SDC)
     read_rc_values
     set_dont_use $::env(KIT_DONT_USE)
+}
+
+# Read the constraints once the wires are annotated
+# Behind the tree (::clock_tree_built set to 1) the SDC counts the port
+# budgets from the register whose clock arrives nearest the mean, so the
+# wires must be known first. The loads that it sets on the outputs count
+# only once the wires are annotated again.
+proc read_constraints {{spef ""}} {
+    read_sdc $::env(FLOW_SDC)
+    if {$spef eq ""} {
+        estimate_parasitics -placement
+    } else {
+        read_spef $spef
+    }
 }
 
 # Report the worst paths and slacks of each corner
@@ -27,4 +38,30 @@ proc report_corner_timing {name} {
             $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
     flow_note "paths in reports/$name.timing.rpt"
+}
+
+# Report clock latency and skew of each corner
+proc report_clock_insertion {name} {
+    set file $::env(FLOW_RESULTS)/reports/$name.clock.rpt
+    close [open $file w]
+    foreach corner $::corners {
+        with_output_to_variable latency [list report_clock_latency -corner $corner -digits 3]
+        with_output_to_variable skew [list report_clock_skew -corner $corner -digits 3]
+        set output [open $file a]
+        puts $output "Corner $corner\n$latency\n$skew"
+        close $output
+        if {![regexp {\n\s*([-\d.]+)\s+([-\d.]+) latency\n\s+([-\d.]+) skew} $latency -> early late spread]} {
+            error "no clock latency found for the $corner corner in $file"
+        }
+        flow_note "$corner corner: clock latency $early to $late ns, spread $spread ns"
+    }
+}
+
+# Extract the routed layout and time it with the result
+proc read_extracted_parasitics {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set file $::env(FLOW_RESULTS)/$name.spef
+    write_spef $file
+    read_spef $file
+    return $file
 }

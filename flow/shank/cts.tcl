@@ -7,35 +7,31 @@ source flow/shank/corners.tcl
 
 load_corner_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+read_constraints
 
 # Build the tree from the clk pin
-set_placement_padding -masters $padded_cells -left 1 -right 1
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+set_placement_padding -masters $spaced_cells -left 1 -right 1
+clock_tree_synthesis -buf_list $clock_cells -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_latency -digits 3
-report_clock_skew -digits 3
 
 # Time the ports from the tree
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+read_constraints
 
-# Repair both corners
+# Repair slew, setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $post_tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Legalize
 detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
 report_corner_timing cts
-report_clock_latency -digits 3
-report_clock_skew -digits 3
+report_clock_insertion cts
 check_constraints $::env(FLOW_RESULTS)/reports/cts.check_setup.rpt
 check_supply_pins
 flow_note [format "cell area %.1f um2, utilization %.1f%%" [block_area] \

@@ -75,13 +75,43 @@ set corners {slow fast}
 
 # Clock tree
 # The Specification's budget for insertion delay is 1.5 ns at ss from the
-# clk pin to any register.
+# clk pin to any register. The tree is built of inverters alone, because
+# each clock buffer is two stages and the tree of buffers came out longer.
 set clock_port clk
 set clock_max_insertion 1.5
 set clock_max_skew 0.15
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cells {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
+    sky130_fd_sc_hd__inv_16}
+
+# Legalization from the tree on
+# Beside some cells and in some flips, and2_0 and conb_1 break the kit's
+# npc.2 rule (0.27 um), so each keeps a site free on both sides. Among the
+# kit's cells, every pair that breaks it holds one of the two.
+set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # Repair after the tree
 set post_tree_setup_margin 0.05
 set hold_margin 0.08
+
+# Global routing
+# Capacity left to the router on each layer, cut most on met1, where the
+# cell pins and the rails are
+set route_layer_adjustments {met1 0.5 met2 0.3 met3 0.2 met4 0.2}
+
+# Antennas
+# Diodes are added until each ratio is 30% under the rule.
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# Detailed routing
+set route_bottom_layer met1
+set route_top_layer met4
+
+# Finish
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_8}
+
+# ECO
+# The round repairs the routed layout where hold slack at either corner is
+# under this margin, or where a slew, capacitance or fanout limit is broken.
+set eco_hold_margin 0.05
