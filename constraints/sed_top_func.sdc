@@ -11,8 +11,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
 # Tie the scan inputs low
-# Functional use may tie scan_clk, scan_in and scan_apb_in low (Interface, Strip ports).
-set_case_analysis 0 [get_ports {scan_clk scan_in[*] scan_apb_in}]
+# Functional use may tie scan_clk, scan_in and scan_apb_in low (Interface, Strip ports),
+# and sign-off holds them so. The flow leaves scan_in and scan_apb_in free and times them
+# below, so that the shift paths from them also get hold repair.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports {scan_clk scan_in[*] scan_apb_in}]
+} else {
+    set_case_analysis 0 [get_ports scan_clk]
+}
 
 # Hold scan_en low at sign-off only
 # The flow leaves scan_en free, so that the scan paths also get hold repair.
@@ -65,6 +71,26 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 set_input_delay {*}$core -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
+# Scan inputs in the flow
+# They keep the shift mode's hold budget and half the core period for setup, against
+# the functional clock of their chain.
+if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+    set_input_delay {*}$core -max 6.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$apb -max 6.0 [get_ports scan_apb_in]
+    set_input_delay {*}$apb -min 0.0 [get_ports scan_apb_in]
+}
+
+# Scan outputs
+# The chains end in lock-up latches that open on the falling edge and still follow
+# their last flops in this mode, though nothing reads them. Half the core period
+# outside, counted from the falling edge that opens the latches, leaves the latch and
+# its port wire the other half.
+set_output_delay {*}$core -clock_fall -max 6.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -clock_fall -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$apb -clock_fall -max 6.0 [get_ports scan_apb_out]
+set_output_delay {*}$apb -clock_fall -min 0.0 [get_ports scan_apb_out]
+
 # Crossings between clk and pclk
 # Every path between the two clocks is a request or acknowledge flop into a two-flop
 # synchronizer, or held data (configuration, counters) that is sampled only after the
@@ -73,8 +99,15 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 # the pclk clock gates and falls under the same bound.
 set_max_delay 12.195 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 12.195 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Keep hold on the crossings in the flow
+# In shift mode scan_clk drives both trees, and the same paths are timed for hold
+# within one clock, at their data pins too. The flow checks them here against edges at
+# time zero, which the shift mode also has, so that they get hold repair.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
 
 # Asynchronous resets
 # rst_n and presetn are asserted at any time and released through synchronizers of their

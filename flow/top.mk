@@ -1,31 +1,35 @@
 # Top level
 
 TOP := $(BUILD)/sed_top
-TOP_THREADS := 3
+TOP_THREADS := 4
 TOP_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/sed_top_func.sdc
-TOP_TCL := flow/top/settings.tcl
+TOP_TCL := flow/top/settings.tcl flow/top/clock.tcl $(wildcard flow/common/*.tcl)
 
-# Partition abstract
+# Partition abstract and layout
 SHANK_ABSTRACT ?= $(SHANK)/abstract
-export TOP_SHANK_LEF ?= $(SHANK_ABSTRACT)/sed_shank.lef
+SHANK_LEF := $(SHANK_ABSTRACT)/sed_shank.lef
+SHANK_GDS ?= $(SHANK)/final.gds
+export TOP_SHANK_LEF := $(TOP)/views/sed_shank.lef
 export TOP_SHANK_LIB_SLOW ?= $(SHANK_ABSTRACT)/sed_shank_slow.lib
 export TOP_SHANK_LIB_FAST ?= $(SHANK_ABSTRACT)/sed_shank_fast.lib
 
 # Memory views
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-export TOP_SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_GDS := $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+export TOP_SRAM_LEF := $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 export TOP_SRAM_LIB := $(TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
-TOP_VIEWS = $(TOP_SHANK_LEF) $(TOP_SHANK_LIB_SLOW) $(TOP_SHANK_LIB_FAST) $(TOP_SRAM_LIB)
+TOP_VIEWS = $(TOP_SHANK_LEF) $(TOP_SHANK_LIB_SLOW) $(TOP_SHANK_LIB_FAST) $(TOP_SRAM_LEF) $(TOP_SRAM_LIB)
 
 # Hold every top step to its own thread count
 $(TOP)/%: THREADS := $(TOP_THREADS)
 sed_top%: THREADS := $(TOP_THREADS)
 
-.PHONY: sed_top sed_top-views sed_top-synth clean-sed_top
+.PHONY: sed_top sed_top-views sed_top-synth sed_top-gds clean-sed_top
 
-sed_top: sed_top-place
+sed_top: sed_top-gds
 
 # Memory view without the address pin limit
 # Its 0.04 ns limit on addr0, addr1 and wmask0 is met by no cell and stops repair.
@@ -37,6 +41,35 @@ $(TOP_SRAM_LIB): $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.l
 	@if [[ $$(grep -c 'max_transition' $<) -ne $$(( $$(grep -c 'max_transition' $@.new) + 3 )) ]]; then \
 	    echo "sed_top: expected to drop exactly three limits from $<"; exit 1; fi
 	mv $@.new $@
+
+# Macro LEFs with gate areas on their inputs
+# The memory LEF gives no antenna values, and an abstract may give none either, so the
+# router would leave nets into them unchecked. A LEF without them gets 0.06 um2 on
+# every input pin, half the smallest input gate of the kit's cells. One that gives them
+# on every input is taken as it is, and one that gives them on only some fails.
+define antenna_lef
+	@mkdir -p $(@D)
+	@inputs=$$(grep -c 'DIRECTION INPUT' $<); \
+	missing=$$(awk '/^ *PIN /{pin=$$2; input=0; area=0} /DIRECTION INPUT/{input=1} /ANTENNAGATEAREA/{area=1} \
+	    /^ *END /{if ($$2 == pin && input && !area) count++} END{print count + 0}' $<); \
+	if [[ $$missing -eq 0 ]]; then \
+	    echo "sed_top: $< gives gate areas on all $$inputs inputs"; cp $< $@.new; \
+	elif [[ $$missing -eq $$inputs ]]; then \
+	    sed '/^ *DIRECTION INPUT *;/a\    ANTENNAGATEAREA 0.06 ;' $< > $@.new; \
+	    if [[ $$(grep -c 'ANTENNAGATEAREA 0.06' $@.new) -ne $$inputs ]]; then \
+	        echo "sed_top: not every input pin of $< got a gate area"; exit 1; fi; \
+	    echo "sed_top: gave $$inputs inputs of $< a gate area of 0.06 um2"; \
+	else \
+	    echo "sed_top: $< gives gate areas on only $$(( inputs - missing )) of $$inputs inputs"; exit 1; \
+	fi
+	@mv $@.new $@
+endef
+
+$(TOP_SRAM_LEF): $(SRAM_LEF)
+	$(antenna_lef)
+
+$(TOP_SHANK_LEF): $(SHANK_LEF)
+	$(antenna_lef)
 
 sed_top-views: $(TOP_VIEWS)
 
@@ -66,9 +99,36 @@ sed_top-$(1): $(TOP)/$(1).odb
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP)/synth/sed_top.v))
-$(eval $(call top_stage,pdn,$(TOP)/floorplan.odb))
+$(eval $(call top_stage,scan_swap,$(TOP)/floorplan.odb))
+$(eval $(call top_stage,pdn,$(TOP)/scan_swap.odb))
 $(eval $(call top_stage,global_place,$(TOP)/pdn.odb))
-$(eval $(call top_stage,place,$(TOP)/global_place.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP)/global_place.odb))
+$(eval $(call top_stage,place,$(TOP)/scan_stitch.odb))
+$(eval $(call top_stage,cts,$(TOP)/place.odb))
+$(eval $(call top_stage,route,$(TOP)/cts.odb))
+$(eval $(call top_stage,finish,$(TOP)/route.odb))
+
+# GDS of the strip
+# The merge takes every cell's layout from its GDS: the kit's cells, the memory and
+# the partition, whose pin shapes are also put on the drawing datatype.
+PYTHON_EXE ?= python3
+TOP_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+TOP_GDS_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)
+TOP_GDS_INPUTS = $(TOP)/finish.def flow/top/merge_gds.py $(TOP_SRAM_LEF) $(TOP_SHANK_LEF) \
+    $(TOP_CELL_GDS) $(SRAM_GDS) $(SHANK_GDS)
+
+$(TOP)/gds.sum: $(TOP)/finish.odb $(TOP_GDS_INPUTS) FORCE
+	$(call stamp,klayout $(TOP_GDS_VERSION))
+
+$(TOP)/sed_top.gds: $(TOP)/gds.sum
+	$(call logged,sed_top gds,$(TOP)/logs/gds.log,$(PYTHON_EXE) flow/top/merge_gds.py \
+	    --def $(TOP)/finish.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_SHANK_LEF) \
+	    --gds $(TOP_CELL_GDS) --gds $(SRAM_GDS) --gds $(SHANK_GDS) --join-pins sed_shank --out $@)
+
+$(TOP)/finish.def: $(TOP)/finish.odb
+
+sed_top-gds: $(TOP)/sed_top.gds
 
 clean-sed_top:
 	rm -rf $(TOP)

@@ -138,14 +138,82 @@ foreach inst [$block getInsts] {
 }
 check_macros
 
-# Keep the placer out of the gap mouths
-# Cells placed where the column gaps meet the middle channel block the wires that cross there.
+# Keep the placer out of the gap mouths and the channel exit
+# Cells placed where the column gaps meet the middle channel block the wires that cross
+# there, and so do cells where the channel opens into the top logic.
+set mouths {}
 for {set column 0} {$column < 3} {incr column} {
-    set x0 [expr {round(($sram_x($column) + $sram_width) * $dbu)}]
-    set x1 [expr {round($sram_x([expr {$column + 1}]) * $dbu)}]
-    set blockage [odb::dbBlockage_create $block $x0 [expr {round($lower_top * $dbu)}] $x1 [expr {round($upper_y * $dbu)}]]
+    lappend mouths [expr {$sram_x($column) + $sram_width}] $sram_x([expr {$column + 1}])
+}
+lappend mouths $top_logic_x [expr {$top_logic_x + $channel_exit}]
+foreach {x0 x1} $mouths {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($lower_top * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($upper_y * $dbu)}]]
     $blockage setSoft
 }
+
+# Keep each capture flop next to its memory's dout1 pins
+# The flops of the lower memory stand in the lower half of the channel, those of the
+# upper memory in the upper half, each within the span of the dout1 pins.
+set dout_first 1e9
+set dout_last 0
+foreach mterm [$sram getMTerms] {
+    if {![string match dout1* [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    set dout_first [expr {min($dout_first, [microns [$box xMin]])}]
+    set dout_last [expr {max($dout_last, [microns [$box xMax]])}]
+}
+set channel_middle [expr {($lower_top + $upper_y) / 2}]
+set captures 0
+foreach inst [$block getInsts] {
+    if {![regexp $capture_pattern [string map {\\ {}} [$inst getName]] -> shank bit]} continue
+    set row [expr {$bit / $sram_word_bits}]
+    set name "capture_${shank}_$row"
+    if {![info exists capture_group($name)]} {
+        set region [odb::dbRegion_create $block $name]
+        set y0 [expr {$row == 0 ? $lower_top : $channel_middle}]
+        set y1 [expr {$row == 0 ? $channel_middle : $upper_y}]
+        odb::dbBox_create $region [expr {round(($sram_x($shank) + $dout_first) * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round(($sram_x($shank) + $dout_last) * $dbu)}] [expr {round($y1 * $dbu)}]
+        $region setRegionType INCLUSIVE
+        set capture_group($name) [odb::dbGroup_create $region $name]
+    }
+    $capture_group($name) addInst $inst
+    incr captures
+}
+if {$captures != 8 * $sram_word_bits} { error "floorplan: found $captures read capture flops, expected [expr {8 * $sram_word_bits}]" }
+flow_note "$captures read capture flops held next to their dout1 pins"
+
+# Keep the first read data mux level in the channel
+# Each cell of the first level combines the captured data of two shanks. It stands in
+# the channel along their two memory columns, where half as many read data wires then
+# start for the east end, 120 instead of 240. The cells gather at the east end of the
+# region, which reaches half into the next gap so that they leave the last dout1 pins
+# of the column room.
+set pair_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp $capture_pattern [string map {\\ {}} [$inst getName]] -> shank]} continue
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { dict lappend pair_cells [[$iterm getInst] getName] $shank }
+    }
+}
+set mux_cells 0
+dict for {name pair} $pair_cells {
+    set pair [lsort -unique $pair]
+    if {[llength $pair] != 2} continue
+    if {![info exists mux_group($pair)]} {
+        lassign $pair west east
+        set region [odb::dbRegion_create $block "read_mux_[join $pair _]"]
+        odb::dbBox_create $region [expr {round($sram_x($west) * $dbu)}] [expr {round($lower_top * $dbu)}] \
+            [expr {round(($sram_x($east) + $sram_width + $sram_gap / 2) * $dbu)}] [expr {round($upper_y * $dbu)}]
+        $region setRegionType INCLUSIVE
+        set mux_group($pair) [odb::dbGroup_create $region "read_mux_[join $pair _]"]
+    }
+    $mux_group($pair) addInst [$block findInst $name]
+    incr mux_cells
+}
+if {$mux_cells == 0} { error "floorplan: no cell combines the captured data of two shanks" }
+flow_note "read data mux holds $mux_cells cells in [array size mux_group] channel regions"
 
 # Keep the east logic at the east end
 # Only registers keep their module names after synthesis, so the group takes the registers
@@ -163,14 +231,15 @@ odb::dbBox_create $region [expr {round(($top_logic_x + $east_logic_margin) * $db
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region east_logic]
 set pending {}
+set registers 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp $east_logic_pattern $name] && ![regexp $east_logic_except $name]} {
         $group addInst $inst
+        incr registers
         lappend pending $inst
     }
 }
-set registers [llength $pending]
 set gates 0
 while {[llength $pending]} {
     set inst [lindex $pending end]
@@ -190,6 +259,25 @@ while {[llength $pending]} {
     }
 }
 flow_note "east logic region holds $registers registers and $gates gates of their cones"
+
+# Keep the core clock and reset roots above the landing region
+# The reset synchronizer feeds the partitions over the north band and the east logic
+# through the middle channel, and the clock spine starts at the root mux.
+set region [odb::dbRegion_create $block landing_roots]
+odb::dbBox_create $region [expr {round(($shank_east + $landing_roots_margin) * $dbu)}] \
+    [expr {round(($core_y1 - $landing_roots_height) * $dbu)}] \
+    [expr {round(($sram_x(0) - $landing_roots_margin) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region landing_roots]
+set roots 0
+foreach inst [$block getInsts] {
+    if {[regexp $landing_roots_pattern [$inst getName]]} {
+        $group addInst $inst
+        incr roots
+    }
+}
+if {$roots == 0} { error "floorplan: no instance matches $landing_roots_pattern" }
+flow_note "landing roots region holds $roots cells"
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo

@@ -1,7 +1,7 @@
 # sed_top power grid
 
 source flow/top/settings.tcl
-open_stage $build/floorplan.odb
+open_stage $build/scan_swap.odb
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

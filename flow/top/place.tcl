@@ -1,7 +1,7 @@
 # sed_top placement
 
 source flow/top/settings.tcl
-open_stage $build/global_place.odb
+open_stage $build/scan_stitch.odb
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -40,8 +40,11 @@ foreach inst [$block getInsts] {
 }
 flow_note "[llength $drivers] memory pin drivers"
 
+# Repair slew, load and fanout
+# The fanout limit also builds the buffer trees of scan_en and the resets.
+set_max_fanout $max_fanout [current_design]
 repair_design
-repair_timing -setup -skip_gate_cloning -copy_registers off
+repair_timing -setup -skip_gate_cloning
 
 # Repair slew again
 # Logic that timing repair rebuilt can come out just over a slew limit.
@@ -75,5 +78,4 @@ check_constraints $build/reports/place_check_setup.rpt
 
 estimate_parasitics -placement
 report_stage place
-report_failing_paths -format tsv -max_count 200 -scene slow -file $build/reports/place_failing.tsv
 write_stage place

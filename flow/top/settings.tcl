@@ -28,6 +28,7 @@ set shank_libs(fast) $::env(TOP_SHANK_LIB_FAST)
 # Constraints
 set sdc_file $::env(TOP_SDC)
 set signal_layers met1-met4
+set clock_layers met3-met4
 
 # Floorplan
 set aspect_ratio 5.5
@@ -40,7 +41,9 @@ set north_band_min 50.0
 set landing_min 100.0
 set landing_max 200.0
 set sram_gap_min 60.0
-set sram_outer_margin 25.0
+# At 25 um the north margin, which carries the upper memories' port 0 and long buses
+# toward the top logic, overflowed in global routing.
+set sram_outer_margin 30.0
 set sram_channel 100.0
 set sram_top_grid 6.9
 set sram_top_offset 0.8
@@ -49,10 +52,22 @@ set tap_distance 14.0
 set macro_row_halo 1.0
 
 # East logic registers, less the read capture flops
-set east_logic_pattern {^u_(snippet_queue|snippet_extractor|output_framer|apb_regs)\.}
+set east_logic_pattern {^u_(snippet_queue|snippet_extractor|output_framer|apb_regs|core_control|apb_clock_mux|apb_reset_sync|core_reset_apb_sync)\.}
 set east_logic_except {capture}
 set east_logic_cone_fanout 32
-set east_logic_margin 30.0
+# Wires from the middle channel climb along the last memory column into the top logic,
+# so the region and the cells keep clear of that edge and of the channel exit.
+set east_logic_margin 45.0
+set channel_exit 45.0
+
+# Read capture flops, with the shank and the bit of the two memory words
+set capture_pattern {^u_snippet_extractor\.g_capture\[(\d)\]\.capture_q\[(\d+)\]}
+set sram_word_bits 30
+
+# Core clock mux and reset synchronizer, in the north of the landing region
+set landing_roots_pattern {^u_(core_clock_mux|core_reset_sync)\.}
+set landing_roots_margin 10.0
+set landing_roots_height 60.0
 
 # Memory slot 2s+c from the instance name, for column c of shank s
 set sram_name_pattern {^u_sram(\d)\.}
@@ -62,6 +77,28 @@ set pin_layer_vertical met2
 set pin_layer_horizontal met3
 set east_ports {evt_* snip_* apb_* pclk presetn scan_out* scan_apb_in scan_apb_out}
 set landing_ports {clk rst_n scan_clk scan_en test_mode}
+
+# Scan
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_out_port scan_out
+set scan_apb_in_port scan_apb_in
+set scan_apb_out_port scan_apb_out
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_*
+set scan_flop_map {
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+}
+set scan_column_width 20.0
+set scan_no_chain_end {*sync.meta_q*}
 
 # Power grid
 set rail_width 0.48
@@ -76,8 +113,57 @@ set feed_length 10.0
 # Placement
 set place_density 0.55
 set place_seed 1
+set gated_net_weight 8
 set sram_pin_driver sky130_fd_sc_hd__buf_4
 set sram_pin_reach 20.0
+set max_fanout 24
+
+# Clock trees
+set core_clock_mux u_core_clock_mux.u_mux
+set apb_clock_mux u_apb_clock_mux.u_mux
+set spine_buffer sky130_fd_sc_hd__clkbuf_16
+set spine_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set spine_tap_height 5.0
+set spine_feed_offset 10.0
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing 700.0
+set trunk_head_offset 10.0
+# Pad stage delays at the slow corner pick the pad cell. The measured arrival decides
+# when padding stops.
+set pad_coarse_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
+set pad_coarse_delay 0.8
+set pad_fine_buffer sky130_fd_sc_hd__clkbuf_2
+set pad_fine_delay 0.17
+set pad_rounds 16
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.15
+# No limit asks for shielded or spaced clock wires, and the wide rule on the tree
+# roots left the east logic short of tracks.
+set clock_ndr none
+set port_skew_aim 0.3
+# The placement estimate prices the long wires of the clk trunk higher than extraction
+# does, which took 0.3 to 0.5 ns off its delay at the slow corner.
+set trunk_estimate_excess 0.3
+
+# Repair after the tree
+set post_tree_setup_margin 0.05
+set hold_margin 0.08
+
+# Routing
+# The router's capacity already leaves out the rails and blocked pin area, so the cuts
+# only keep a tenth of each layer for detailed routing.
+set route_adjustments {met1 0.1 met2 0.1 met3 0.1 met4 0.1}
+# The router ends early once its rounds gain little. The strip needs the full count.
+set route_rounds 100
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_setup_margin 0.0
+set route_hold_margin 0.05
+
+# Finish
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Read both corners
 # Only a typical view of the memory exists, so it stands in at both corners under the
@@ -94,13 +180,17 @@ proc read_corners {} {
 }
 
 # Open a saved stage
-proc open_stage {db} {
-    global platform sdc_file signal_layers
+# Behind the clock tree the port budgets follow the tree, so the constraints are read
+# with clock_tree_built set.
+proc open_stage {db {tree 0}} {
+    global platform sdc_file signal_layers clock_layers
     read_corners
     read_db $db
+    if {$tree} { set ::clock_tree_built 1 }
     read_sdc $sdc_file
+    if {$tree} { set_propagated_clock [all_clocks] }
     source $platform/setRC.tcl
-    set_routing_layers -signal $signal_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 # Save a stage
@@ -128,4 +218,40 @@ proc report_stage {name} {
         > $reports/${name}_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
     report_design_area > $reports/${name}_area.rpt
+}
+
+# Fail on gaps in the constraints once the tree is built
+# With a reference pin on its input delay, an input port that drives nothing is listed
+# by the place-and-route tool as an unconstrained endpoint, which OpenSTA does not do.
+# Such ports are named in the log and pass. Every other line of the report fails.
+proc check_tree_constraints {report} {
+    set block [ord::get_db_block]
+    file mkdir [file dirname $report]
+    check_setup -verbose > $report
+    set file [open $report]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set expected 0
+    set unloaded {}
+    foreach line $lines {
+        if {$line eq ""} continue
+        if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+            incr expected $count
+            continue
+        }
+        if {$expected > [llength $unloaded] && [regexp {^\s+(\S+)$} $line -> name]} {
+            set term [$block findBTerm $name]
+            if {$term ne "NULL" && [$term getIoType] eq "INPUT" && [$term getNet] ne "NULL"
+                && [llength [[$term getNet] getITerms]] == 0} {
+                lappend unloaded $name
+                continue
+            }
+        }
+        error "constraints have gaps, see $report: $line"
+    }
+    if {[llength $unloaded] != $expected} {
+        error "constraints have gaps, see $report: $expected unconstrained endpoints, [llength $unloaded] of them unloaded inputs"
+    }
+    if {[llength $unloaded]} { flow_note "constraints: unloaded inputs listed as endpoints: $unloaded" }
+    flow_note "constraints: no unconstrained endpoint, no missing port delay"
 }

@@ -1,0 +1,391 @@
+# sed_top clock trees
+
+source flow/top/settings.tcl
+source flow/top/clock.tcl
+open_stage $build/place.odb
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Put a pad buffer right in front of a pin
+proc pad_pin {pin master name} {
+    insert_buffer -buffer_cell $master -load_pins $pin -location [pin_center [sta::sta_to_db_pin $pin]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
+# Find the roots
+set core_mux [$block findInst $core_clock_mux]
+set apb_mux [$block findInst $apb_clock_mux]
+if {$core_mux eq "NULL" || $apb_mux eq "NULL"} { error "cts: no root mux $core_clock_mux or $apb_clock_mux" }
+set root_net [[$core_mux findITerm X] getNet]
+set apb_root_net [[$apb_mux findITerm X] getNet]
+lassign [pin_center [$core_mux findITerm X]] mux_x mux_y
+flow_note [format "clk root mux at %.1f %.1f, pclk root mux at %.1f %.1f" $mux_x $mux_y \
+    {*}[pin_center [$apb_mux findITerm X]]]
+
+# Find the partitions and the strip outline
+set shanks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $shank_master} { lappend shanks [list $inst [lindex [$inst getLocation] 0]] }
+}
+set shanks [lmap entry [lsort -integer -index 1 $shanks] { lindex $entry 0 }]
+set shank_top [microns [[[lindex $shanks 0] getBBox] yMax]]
+set core [$block getCoreArea]
+set core_top [microns [$core yMax]]
+set spine_y [expr {($shank_top + $core_top) / 2}]
+
+# Build the spine
+# A feed buffer beside the root mux drives west along the north band to the spine
+# driver, which stands midway between the outer partition clk pins. The driver feeds a
+# single wire with a tap buffer on it above each clk pin. Driven from its middle, the
+# wire adds nearly the same delay to every tap, at every corner.
+set taps {}
+set pin_xs {}
+foreach shank $shanks {
+    set iterm [$shank findITerm clk]
+    if {[$iterm getNet] ne $root_net} { error "cts: [$shank getName]/clk is not on the clk root net" }
+    set x [lindex [pin_center $iterm] 0]
+    lappend pin_xs $x
+    lappend taps [insert_buffer -buffer_cell $spine_tap_buffer -load_pins [sta_pin $iterm] \
+        -location [list $x [expr {$shank_top + $spine_tap_height}]] -buffer_name clk_tap -net_name clk_tap]
+}
+set spine_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs end]) / 2}]
+set spine [insert_buffer -buffer_cell $spine_buffer -load_pins [lmap tap $taps { get_pins [get_full_name $tap]/A }] \
+    -location [list $spine_x $spine_y] -buffer_name clk_spine -net_name clk_spine]
+set spine_feed [insert_buffer -buffer_cell $spine_buffer -load_pins [get_pins [get_full_name $spine]/A] \
+    -location [list [expr {$mux_x - $spine_feed_offset}] $spine_y] -buffer_name clk_spine_feed -net_name clk_spine_feed]
+flow_note [format "spine at y %.1f driven at x %.1f, fed from x %.1f, taps at y %.1f" $spine_y $spine_x \
+    [expr {$mux_x - $spine_feed_offset}] [expr {$shank_top + $spine_tap_height}]]
+
+# Lay out the east trunk
+# It runs south from the root mux through the landing region to the middle channel,
+# then east along the channel to the middle of the top logic. Its head buffer stands
+# beside the mux, which then drives only that and the spine feed.
+set lower_top 0
+set upper_bottom 1e9
+set sram_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set lower_top [expr {max($lower_top, [microns [$box yMax]])}]
+    } else {
+        set upper_bottom [expr {min($upper_bottom, [microns [$box yMin]])}]
+    }
+    set sram_east [expr {max($sram_east, [microns [$box xMax]])}]
+}
+set channel_y [expr {($lower_top + $upper_bottom) / 2}]
+set trunk_end_x [expr {($sram_east + [microns [$core xMax]]) / 2}]
+set bends [list [list $mux_x $mux_y] [list $mux_x $channel_y] [list $trunk_end_x $channel_y]]
+set points [list [list $mux_x [expr {$mux_y - $trunk_head_offset}]]]
+set travelled 0.0
+foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set next [expr {$trunk_spacing * (int($travelled / $trunk_spacing) + 1) - $travelled}]
+    while {$next <= $length} {
+        set share [expr {$next / $length}]
+        lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        set next [expr {$next + $trunk_spacing}]
+    }
+    set travelled [expr {$travelled + $length}]
+}
+if {[lindex $points end] ne [lindex $bends end]} { lappend points [lindex $bends end] }
+flow_note [format "east trunk of %d buffers along %.0f um, channel at y %.1f" [llength $points] $travelled $channel_y]
+
+# Hang each remaining sink on the nearest trunk point
+set groups {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq [sta::sta_to_db_inst $spine_feed]} continue
+    lassign [pin_center $iterm] x y
+    set best -1
+    set nearest 0
+    set index 0
+    foreach point $points {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+        incr index
+    }
+    dict lappend groups $nearest [sta_pin $iterm]
+}
+
+# Build the taps and the trunk from the east end back
+set east_taps {}
+set trunk {}
+set previous ""
+for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $points $index] x y
+    set loads {}
+    if {[dict exists $groups $index]} {
+        set tap [insert_buffer -buffer_cell $trunk_tap_buffer -load_pins [dict get $groups $index] \
+            -location [list $x $y] -buffer_name clk_east_tap -net_name clk_east_tap]
+        dict set east_taps $index $tap
+        lappend loads [get_pins [get_full_name $tap]/A]
+    }
+    if {$previous ne ""} { lappend loads [get_pins [get_full_name $previous]/A] }
+    set previous [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name clk_trunk -net_name clk_trunk]
+    set trunk [linsert $trunk 0 $previous]
+}
+flow_note "[dict size $east_taps] taps on the east trunk"
+
+# Build the trees behind the clock gates first
+# The trees above the gates are built next, so that they can allow for the time behind
+# each gate.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_cell [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+
+# Build the trees below the taps and the pclk root
+set tap_nets [lmap tap [dict values $east_taps] { get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]] }]
+lappend tap_nets [$apb_root_net getName]
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+flow_note "trees on [llength $gated_nets] gated nets, then on [llength $tap_nets] tap and root nets"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the registers and macro clock pins below a clock net
+proc clock_sinks {net} {
+    global clock_gate_cell
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match $clock_gate_cell $master]} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {![[$inst getMaster] isBlock] && [get_property [lindex [get_lib_cells $master] 0] is_buffer]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Add pad buffers in front of a pin until a measured arrival at the slow corner comes
+# within half a fine step of a target
+proc pad_to {pin measure target name} {
+    global pad_coarse_buffer pad_coarse_delay pad_fine_buffer pad_fine_delay pad_rounds
+    set added {}
+    for {set round 0} {$round < $pad_rounds} {incr round} {
+        set residual [expr {$target - [{*}$measure]}]
+        if {$residual > $pad_coarse_delay - $pad_fine_delay / 2} {
+            set master $pad_coarse_buffer
+        } elseif {$residual > $pad_fine_delay / 2} {
+            set master $pad_fine_buffer
+        } else {
+            return $added
+        }
+        lappend added [pad_pin $pin $master $name]
+        estimate_parasitics -placement
+    }
+    error "cts: $name still [format %.3f [expr {$target - [{*}$measure]}]] ns short after $pad_rounds pads"
+}
+
+# Measure the tree below each east tap
+# Pads go in front of a tap and leave its tree alone, so each tap keeps the offset of
+# its registers' mean arrival from its own.
+set tap_registers {}
+dict for {index tap} $east_taps {
+    set sinks [clock_sinks [[[sta::sta_to_db_inst $tap] findITerm X] getNet]]
+    set flops [lmap iterm $sinks { if {[[$iterm getMTerm] getName] ne "CLK"} continue; set iterm }]
+    if {[llength $flops]} { set sinks $flops }
+    set pins [lmap iterm $sinks { sta_pin $iterm }]
+    dict set tap_registers $index [llength $flops]
+    foreach corner {slow fast} {
+        set sum 0.0
+        foreach pin $pins { set sum [expr {$sum + [rise_arrival $pin clk $corner]}] }
+        dict set tree_offset $index $corner \
+            [expr {$sum / [llength $pins] - [rise_arrival [get_pins [get_full_name $tap]/X] clk $corner]}]
+    }
+}
+
+proc tap_mean {index corner} {
+    global east_taps tree_offset
+    expr {[rise_arrival [get_pins [get_full_name [dict get $east_taps $index]]/X] clk $corner] \
+        + [dict get $tree_offset $index $corner]}
+}
+
+# Balance the east taps
+# Each tap is padded up to the tap whose registers see the edge last at the slow corner.
+set latest ""
+dict for {index tap} $east_taps {
+    if {$latest eq "" || [tap_mean $index slow] > [tap_mean $latest slow]} { set latest $index }
+}
+set target [tap_mean $latest slow]
+set pads {}
+dict for {index tap} $east_taps {
+    if {$index == $latest} continue
+    lappend pads {*}[pad_to [get_pins [get_full_name $tap]/A] [list tap_mean $index slow] $target clk_east_pad]
+}
+flow_note "[llength $pads] pad buffers balance the east taps to tap $latest"
+dict for {index tap} $east_taps {
+    flow_note [format "east tap %d: %d registers, mean arrival %.3f ns at slow and %.3f ns at fast" \
+        $index [dict get $tap_registers $index] [tap_mean $index slow] [tap_mean $index fast]]
+}
+
+# Read the partition's own insertion delay from its timing view
+# The view gives it as max_clock_tree_path on clk, a table over the input edge. The
+# first entry, for the sharpest edge, is taken.
+proc view_insertion {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)} \
+            $text -> value]} {
+        error "cts: $file gives no max_clock_tree_path"
+    }
+    return $value
+}
+foreach corner {slow fast} {
+    set insertion($corner) [view_insertion $shank_libs($corner)]
+}
+flow_note [format "partition view gives %.3f ns of insertion at slow and %.3f ns at fast" $insertion(slow) $insertion(fast)]
+
+proc shank_mean {corner} {
+    global shanks insertion
+    set sum 0.0
+    foreach shank $shanks { set sum [expr {$sum + [rise_arrival [get_pins [$shank getName]/clk] clk $corner]}] }
+    expr {$sum / [llength $shanks] + $insertion($corner)}
+}
+
+# Line the partitions' registers up with the top's
+# The spine is padded at its feed, or the east trunk at its head, whichever is early.
+set ::clock_tree_built 1
+set top_mean [mean_clock_arrival clk slow]
+set offset [expr {$top_mean - [shank_mean slow]}]
+if {$offset > 0} {
+    set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} $top_mean clk_spine_pad]
+    flow_note "[llength $head_pads] pad buffers delay the spine by [format %.3f $offset] ns"
+} else {
+    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] {mean_clock_arrival clk slow} \
+        [shank_mean slow] clk_trunk_pad]
+    flow_note "[llength $head_pads] pad buffers delay the east trunk by [format %.3f [expr {-$offset}]] ns"
+}
+
+# Buffer scan_clk at its port
+# Held at 0 in functional mode, the port gets no input buffer in placement, and would
+# drive the core root mux and the long wire to the pclk mux by itself.
+set scan_port [$block findBTerm scan_clk]
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [[$scan_port getNet] getName]] \
+    -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $core_top] \
+    -buffer_name scan_clk_feed -net_name scan_clk_feed
+
+# Hold the scan_clk wires to the root muxes as they stand
+# They carry a constant in functional mode, and repair would rebuild them. As clock
+# nets they are priced and routed on the clock layers, like the trees they feed.
+set scan_clock_cells {}
+set pending [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    $net setSigType CLOCK
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]} continue
+        lappend scan_clock_cells [get_cells [string map {\\ {}} [$inst getName]]]
+        lappend pending [[$inst findITerm X] getNet]
+    }
+}
+
+# Mean rising arrival of scan_clk at the clk and the pclk registers in shift mode, at
+# the slow corner
+# Both root muxes then pass scan_clk. Its wire to the pclk mux runs the length of the
+# strip, so it is measured with the shift clock in place of the functional ones.
+foreach clock {clk pclk} {
+    set domain_pins($clock) [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        set pin
+    }]
+}
+proc shift_mean {clock} {
+    global domain_pins
+    unset_case_analysis [get_ports {test_mode scan_clk}]
+    set_case_analysis 1 [get_ports test_mode]
+    create_clock -name shift_probe -period 50.0 [get_ports scan_clk]
+    set_propagated_clock [get_clocks shift_probe]
+    estimate_parasitics -placement
+    set sum 0.0
+    foreach pin $domain_pins($clock) { set sum [expr {$sum + [rise_arrival $pin shift_probe slow]}] }
+    delete_clock [get_clocks shift_probe]
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 [get_ports {test_mode scan_clk}]
+    estimate_parasitics -placement
+    expr {$sum / [llength $domain_pins($clock)]}
+}
+
+# Line the pclk tree up with the clk tree for shift mode
+# The shift port budgets count from the mean arrival over both trees, and the
+# handshakes between them are timed for hold there. The pclk tree is aimed below the
+# clk mean by the share of the clk trunk's estimate that extraction takes back.
+set apb_loads [lmap iterm [$apb_root_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+if {[llength $apb_loads] != 1} { error "cts: the pclk root mux drives [llength $apb_loads] pins, not one tree root" }
+set shift_target [expr {[shift_mean clk] - $trunk_estimate_excess}]
+set apb_pads [pad_to [sta_pin [lindex $apb_loads 0]] {shift_mean pclk} $shift_target pclk_pad]
+flow_note [format "%d pad buffers bring the pclk tree to %.3f ns in shift mode, against %.3f ns for clk" \
+    [llength $apb_pads] [shift_mean pclk] [shift_mean clk]]
+
+# Keep the designed tree as it is
+set designed [concat $taps $spine $spine_feed $trunk [dict values $east_taps] $pads $head_pads $apb_pads]
+set_dont_touch [concat $designed $scan_clock_cells [get_cells [list $core_clock_mux $apb_clock_mux]]]
+foreach pin [concat [lmap cell $designed { get_pins [get_full_name $cell]/X }] [get_pins $core_clock_mux/X] \
+        [get_pins $apb_clock_mux/X]] {
+    set_dont_touch [get_nets -of_objects $pin]
+}
+
+# Legalize, then hold the designed cells where they stand
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+foreach cell $designed {
+    [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
+}
+global_connect
+estimate_parasitics -placement
+
+# Time the ports from the tree
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+report_tree cts
+
+# Repair both corners
+repair_design
+repair_timing -setup -setup_margin $post_tree_setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+check_tree_constraints $build/reports/cts_check_setup.rpt
+
+estimate_parasitics -placement
+report_stage cts
+report_tree cts_repaired
+report_clock_latency -digits 3 > $build/reports/cts_latency.rpt
+report_clock_skew -digits 3 >> $build/reports/cts_latency.rpt
+write_stage cts

@@ -1,0 +1,60 @@
+# sed_top fill and final layout
+
+source flow/top/settings.tcl
+source flow/top/clock.tcl
+open_stage $build/route.odb 1
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Fill the rows
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Save before extraction, which drops the router's patches
+write_stage finish
+
+# Check the wires
+# The checker writes one violation type line for each marker, and an empty report when
+# the layout is clean.
+set drc_report $build/reports/finish_drc.rpt
+file delete $drc_report
+drt::check_drc -output_file $drc_report
+if {![file exists $drc_report]} { error "finish: the router's check wrote no $drc_report" }
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+flow_note "router violations in the final layout: $violations"
+set antennas [check_antennas -report_file $build/reports/finish_antennas.rpt]
+flow_note "antenna violations in the final layout: $antennas"
+
+# Time the routed layout
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/finish.spef
+read_spef $build/finish.spef
+report_stage finish
+check_tree_constraints $build/reports/finish_check_setup.rpt
+report_tree finish
+report_clock_latency -digits 3 > $build/reports/finish_latency.rpt
+report_clock_skew -digits 3 >> $build/reports/finish_latency.rpt
+
+# Count cells and wire
+set cells 0
+set fill 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} { incr fill } else { incr cells }
+}
+set length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { incr length [$wire getLength] }
+}
+flow_note [format "%d cells besides %d fill cells, %.0f um of signal wire" $cells $fill [microns $length]]
+
+# Fail on what sign-off would fail
+if {$violations || $antennas} {
+    error "finish: $violations router violations and $antennas antenna violations, see $drc_report"
+}
