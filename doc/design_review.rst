@@ -200,3 +200,17 @@ Findings of this implementation
      - low
      - The interface states that such samples are not specified.
      - bench run ``framing``
+   * - N4
+     - Unconfirmed entries are never neighbours of each other, so a shank
+       holds at most 16 of them (one per three rows), and confirmed entries
+       drain at one per four cycles while new ones arrive at most one per
+       six beats. Peak occupancy in every run was 17 or less, so no window
+       of 32 to 48 entries ever overflows, and its upper entries are never
+       written from the ports.
+     - medium
+     - ``WINDOW_ENTRIES`` is 32, the smallest size the requirements accept,
+       rather than 48, which would have come nearer the 18,000-cell estimate
+       only by adding entries that no input reaches. The unit test fills the
+       window directly to cover the full-window and overflow logic.
+     - unit test ``window32`` and the mutants of the
+       window entries, which stay listed

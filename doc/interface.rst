@@ -256,7 +256,7 @@ the configuration in force (below):
    is an arithmetic shift of the signed 15-bit difference (rounding toward
    minus infinity).
 
-Each shank keeps a suppression window of 48 entries. A candidate is
+Each shank keeps a suppression window of 32 entries. A candidate is
 compared with every valid entry that is not yet confirmed (below). An
 entry is a neighbour of the candidate when their rows differ by at most
 2, in either column, and the candidate's frame is at most 4 frames after

@@ -355,9 +355,39 @@ Size
      - about 5,000 cells
 
 The requirements estimate 18,000 cells for the partition and 14,000 for
-the top. The units above add to about 10,000 for the partition, so that
-estimate may be high by nearly half. Trial synthesis counts both levels,
-and ``WINDOW_ENTRIES`` is then set within 32 to 48 to come nearest the
-partition's estimate. If the count stays off, the planned size is
-corrected here, and the partition is sized from its real area at 48%.
-The design is neither padded nor cut.
+the top. Trial synthesis at the slow corner (run T1 in runs/) gave the
+counts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``WINDOW_ENTRIES``
+     - Cells
+     - Flip-flops
+   * - partition
+     - 32
+     - 9,709
+     - 4,101
+   * - partition
+     - 40
+     - 10,911
+     - 4,301
+   * - partition
+     - 48
+     - 11,998
+     - 4,501
+   * - top, own cells
+     -
+     - 13,918
+     - 6,418
+
+The top meets its estimate. The partition stays near 10,000 cells
+whatever the window size, so its estimate was high by nearly half, and
+the planned size is corrected to 10,000 cells. The window is set to 32
+entries, the smallest size the requirements accept. A larger window would
+come nearer 18,000 cells only by adding entries that no input can reach:
+unconfirmed entries are never neighbours of each other, so a shank holds
+at most 16 of them, and confirmed ones drain faster than new ones arrive
+(design review, finding N4). The partition is sized from its real area at
+48% utilization, and the design is neither padded nor cut.

@@ -5,7 +5,7 @@ package sed_model_pkg;
   localparam int SHANKS = 4;
   localparam int ROWS = 48;
   localparam int SITES = 96;
-  localparam int WINDOW_ENTRIES = 40;
+  localparam int WINDOW_ENTRIES = 32;
   localparam int FRAME_NUMBERS = 8192;
   localparam int HISTORY_FRAMES = 32;
   localparam int QUEUE_DEPTH = 192;

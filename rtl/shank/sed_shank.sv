@@ -1,6 +1,6 @@
 // Shank partition
 module sed_shank #(
-  parameter int WINDOW_ENTRIES = 48
+  parameter int WINDOW_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

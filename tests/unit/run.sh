@@ -36,14 +36,14 @@ run() {
   fi
 }
 
-build window48 tb_window "$root/tests/unit/tb_window.sv" -GENTRIES=48 || failed=$((failed + 1))
-build shank48 tb_shank "$root/tests/unit/tb_shank.sv" -GENTRIES=48 -GOVERFLOW_TEST=0 || failed=$((failed + 1))
+build window32 tb_window "$root/tests/unit/tb_window.sv" -GENTRIES=32 || failed=$((failed + 1))
+build shank32 tb_shank "$root/tests/unit/tb_shank.sv" -GENTRIES=32 -GOVERFLOW_TEST=0 || failed=$((failed + 1))
 build shank4 tb_shank "$root/tests/unit/tb_shank.sv" -GENTRIES=4 -GOVERFLOW_TEST=1 || failed=$((failed + 1))
 
-[ -x "$out/window48/sim" ] && run window48
+[ -x "$out/window32/sim" ] && run window32
 for seed in 1 2; do
-  [ -x "$out/shank48/sim" ] && run shank48 +seed=$seed +frames=1500
-  [ -x "$out/shank48/sim" ] && run shank48 +seed=$seed +frames=9000 +short
+  [ -x "$out/shank32/sim" ] && run shank32 +seed=$seed +frames=1500
+  [ -x "$out/shank32/sim" ] && run shank32 +seed=$seed +frames=9000 +short
   [ -x "$out/shank4/sim" ] && run shank4 +seed=$seed +frames=3000 +burst
 done
 
