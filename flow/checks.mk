@@ -15,7 +15,7 @@ CHECK_SRAM_MODEL := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 # Its clocks are ideal unless CHECK_CLOCKS=propagated is given for
 # databases that already hold both clock trees.
 ifeq ($(CHECK_STAGE),final)
-CHECK_SHANK_DB ?= $(SHANK)/finish.odb
+CHECK_SHANK_DB ?= $(SHANK)/final.odb
 CHECK_TOP_DB ?= $(TOP)/finish.odb
 CHECK_PARASITICS := extract
 CHECK_CLOCKS := propagated

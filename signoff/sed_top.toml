@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/sed_top/synth/sed_top.v"
-def = "build/sed_top/final.def"
-gds = "build/sed_top/final.gds"
+def = "build/sed_top/finish.def"
+gds = "build/sed_top/sed_top.gds"
 
 [[mode]]
 name = "func"
@@ -14,13 +14,16 @@ sdc = ["constraints/sed_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/sed_top_shift.sdc"]
 
+# The layout was made with a copy of the kit LEF that gives its inputs a
+# gate area, so that antenna repair protects them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/sed_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sed_shank"
-lef = "build/sed_shank/abstract/sed_shank.lef"
+lef = "build/sed_top/views/sed_shank.lef"
 gds = "build/sed_shank/final.gds"
 lib = { slow = "build/sed_shank/abstract/sed_shank_slow.lib", fast = "build/sed_shank/abstract/sed_shank_fast.lib" }
 
@@ -29,3 +32,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out"]
 stage = "layout"
 reason = "scan flops, chains and lock-up latches are added by the layout flow"
+
+# The memories' address and mask pins limit their transition to 0.04 ns,
+# which no cell of the kit meets. A strong driver sits within about 20 um
+# of each, and the constraints hold them to their own limit.
+[[timing.macro_pin]]
+name = ["u_sram*.u_macro/addr0*", "u_sram*.u_macro/addr1*", "u_sram*.u_macro/wmask0*"]
+reason = "kit SRAM pins with a 0.04 ns transition limit that no standard cell meets"
+
+# The chip feeds the met5 straps at the strip's west and east ends
+[power]
+mode = "func"
