@@ -108,8 +108,11 @@ module sed_threshold_unit (
   // The word is written three cycles after it is read. The same site is read
   // again only in a later frame, at least nine cycles on because of the idle
   // cycles before every frame start, so the read needs no bypass.
+  // The gates are held open during reset, so that every word also clears on a
+  // clock edge. Simulation applies an asynchronous reset only on an event, and
+  // a reset that is low from power-up has none while the gate is shut.
   for (genvar index = 0; index < SITES; index++) begin : g_site
-    assign write_enable[index] = write_accepted & (write_site == 7'(index));
+    assign write_enable[index] = !rst_n | (write_accepted & (write_site == 7'(index)));
 
     sed_clock_gate u_clock_gate (
       .clk       (clk),

@@ -176,9 +176,12 @@ module sed_apb_regs (
   end
 
   // Copy the held counters as the acknowledge rises
+  // The gate is held open during reset, so that the counters also clear on a
+  // clock edge. Simulation applies an asynchronous reset only on an event, and
+  // a reset that is low from power-up has none while the gate is shut.
   sed_clock_gate u_counters_clock_gate (
     .clk       (pclk),
-    .enable    (snapshot_request_q && snapshot_acknowledge_sync),
+    .enable    (!rst_n || (snapshot_request_q && snapshot_acknowledge_sync)),
     .scan_en   (scan_en),
     .gated_clk (counters_clk)
   );
