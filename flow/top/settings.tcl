@@ -53,7 +53,7 @@ set macro_row_halo 1.0
 
 # East logic registers, less the read capture flops
 set east_logic_pattern {^u_(snippet_queue|snippet_extractor|output_framer|apb_regs|core_control|apb_clock_mux|apb_reset_sync|core_reset_apb_sync)\.}
-set east_logic_except {capture}
+set east_logic_except {capture|config_lane}
 set east_logic_cone_fanout 32
 # Wires from the middle channel climb along the last memory column into the top logic,
 # so the region and the cells keep clear of that edge and of the channel exit.
@@ -64,8 +64,11 @@ set channel_exit 45.0
 set capture_pattern {^u_snippet_extractor\.g_capture\[(\d)\]\.capture_q\[(\d+)\]}
 set sram_word_bits 30
 
-# Core clock mux and reset synchronizer, in the north of the landing region
-set landing_roots_pattern {^u_(core_clock_mux|core_reset_sync)\.}
+# Core clock mux, reset synchronizer and the configuration lane's first
+# register, in the north of the landing region
+# The lane register drives u_shank3's cfg_e pins, whose budget of 4.0 ns
+# does not reach from the east end.
+set landing_roots_pattern {^u_(core_clock_mux\.|core_reset_sync\.|core_control\.config_lane_q)}
 set landing_roots_margin 10.0
 set landing_roots_height 60.0
 
