@@ -155,17 +155,41 @@ proc pin_arrival {instance port clock direction {transitions {r f}}} {
     list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 
+# Mean clock arrival at an instance's registers
+# The budgets count from that mean, as the partition's own constraints do.
+# Every tenth register clock pin of the instance is read, which is close
+# to the mean of all of them at a tenth of the run time.
+proc register_arrival {instance clock} {
+    set early {}
+    set late {}
+    set index 0
+    foreach pin [all_registers -clock_pins] {
+        set pin_name [get_full_name $pin]
+        if {[string first "$instance/" $pin_name] != 0} continue
+        if {[incr index] % 10} continue
+        with_output_to_variable text {report_arrival -digits 4 $pin}
+        set arrival [rising_arrival $text $clock $pin_name r]
+        if {$arrival eq ""} continue
+        lappend early [lindex $arrival 0]
+        lappend late [lindex $arrival 1]
+    }
+    if {[llength $early] < 10} {
+        return {}
+    }
+    list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+}
+
 # Check the lane ports of every partition against their budgets
-# Late data is compared with the late edge at the clk pin and early data
-# with the early edge, as the partition's own timing sees an input delay
-# against that pin.
+# Late data is compared with the late mean arrival at the instance's
+# registers and early data with the early one, as the partition's own
+# timing counts its port delays from that mean.
 set clock [dict get {func clk shift scan_clk} $mode]
 set budget_report [open $output/$name.budgets.txt w]
 puts $budget_report [format "%-9s %-10s %5s %9s %9s %9s %9s" instance group pins late budget early floor]
 foreach instance $partitions {
-    set edge [pin_arrival $instance clk $clock input r]
+    set edge [register_arrival $instance $clock]
     if {$edge eq ""} {
-        error "flat: no $clock edge reaches $instance/clk"
+        error "flat: no $clock edge reaches the registers of $instance"
     }
     lassign $edge edge_early edge_late
     set groups {}
