@@ -93,9 +93,13 @@ set die_width [expr {$core_x1 + $core_x0}]
 # Place the partitions west to east
 # Origins sit on the 0.92 um grid of met4, which holds every signal layer's x tracks.
 set x [snap_up [expr {$core_x0 + $shank_west_rows}] 0.92]
+# The grid is taken downward, so no channel grows past its width.
 foreach name $shanks {
     set shank_x($name) $x
-    set x [snap_up [expr {$x + $shank_width + $shank_channel}] 0.92]
+    set x [expr {floor(($x + $shank_width + $shank_channel) / 0.92 + 1e-6) * 0.92}]
+    if {$x - $shank_x($name) - $shank_width > $shank_channel + 1e-6} {
+        error "floorplan: the channel east of $name is wider than $shank_channel um"
+    }
 }
 set shank_east [expr {$shank_x([lindex $shanks end]) + $shank_width}]
 
