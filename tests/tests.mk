@@ -12,13 +12,20 @@ unit:
 # Bench, coverage and mutants of each level, on the RTL alone
 ci-function: ci-function-sed_shank ci-function-sed_top
 
-ci-function-%:
-	@echo "[ci $*] bench, coverage and mutants"
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$* \
-	    | tee $(CI_OUT)/$*.log; test $${PIPESTATUS[0]} -eq 0
+# Phony targets take no pattern rule, so each level gets its own
+define ci_function
+ci-function-$(1):
+	@mkdir -p $(CI_OUT)
+	@echo "[ci $(1)] bench, coverage and mutants"
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$(1) \
+	    | tee $(CI_OUT)/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(eval $(call ci_function,sed_shank))
+$(eval $(call ci_function,sed_top))
 
 # Early sign-off of the top on its placed layout
-ci-early-top: sed_top-place
+ci-early-top: sed_top-place sed_shank-abstract
 	@mkdir -p $(CI_OUT)
 	@echo "[ci sed_top] early sign-off of the placed layout"
 	$(SIGNOFF) run signoff/sed_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/place.def --out $(CI_OUT)/sed_top.early \
