@@ -18,6 +18,7 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST := $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_TYPICAL := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Cells that no step may use
 export KIT_DONT_USE := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
@@ -150,9 +151,13 @@ $(SHANK)/abstract/sed_shank_fast.lib: $(SHANK)/abstract.sum
 	$(call logged,sed_shank abstract fast,$(SHANK)/logs/abstract_fast.log,ABSTRACT_CORNER=fast $(PNR) flow/shank/abstract.tcl)
 	@$(LOG_CHECK) pnr $(SHANK)/logs/abstract_fast.log
 
+$(SHANK)/abstract/sed_shank_typical.lib: $(SHANK)/abstract.sum
+	$(call logged,sed_shank abstract typical,$(SHANK)/logs/abstract_typical.log,ABSTRACT_CORNER=typical $(PNR) flow/shank/abstract.tcl)
+	@$(LOG_CHECK) pnr $(SHANK)/logs/abstract_typical.log
+
 $(SHANK)/abstract/sed_shank.lef: $(SHANK)/abstract/sed_shank_slow.lib
 
-sed_shank-abstract: $(SHANK)/abstract/sed_shank_slow.lib $(SHANK)/abstract/sed_shank_fast.lib \
+sed_shank-abstract: $(SHANK)/abstract/sed_shank_slow.lib $(SHANK)/abstract/sed_shank_fast.lib $(SHANK)/abstract/sed_shank_typical.lib \
     $(SHANK)/abstract/sed_shank.lef
 
 # Equivalence of the placed netlist with the RTL

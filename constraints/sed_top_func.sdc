@@ -113,8 +113,7 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
 # rst_n and presetn are asserted at any time and released through synchronizers of their
 # own clock, so they are bounded to one core period and have no hold check. rst_n also
 # reaches the pclk synchronizer that tells the APB side of a core reset.
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$apb 0.0 [get_ports presetn]
+# They carry no input delay, so that they are timed as the asynchronous inputs they are.
 set_max_delay 12.195 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # Ports
-set held [get_ports {scan_clk test_mode scan_en}]
+set held [get_ports {scan_clk test_mode scan_en rst_n presetn}]
 set inputs {}
 foreach port [all_inputs] {
     if {[lsearch -exact $held $port] < 0} { lappend inputs $port }
@@ -41,8 +41,9 @@ set_output_delay {*}$scan -min 0.0 [all_outputs]
 
 # Asynchronous resets
 # rst_n and presetn still clear the first stages of their synchronizers, but the tester
-# holds them high for the whole shift, so their removal checks are not timed. Recovery
-# keeps the 10 ns port budget.
+# holds them high for the whole shift, so their removal checks are not timed. They are
+# asynchronous inputs here too, bounded to one core period as in the functional mode.
+set_max_delay 12.195 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Slew limit

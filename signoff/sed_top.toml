@@ -25,7 +25,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sed_shank"
 lef = "build/sed_top/views/sed_shank.lef"
 gds = "build/sed_shank/final.gds"
-lib = { slow = "build/sed_shank/abstract/sed_shank_slow.lib", fast = "build/sed_shank/abstract/sed_shank_fast.lib" }
+lib = { slow = "build/sed_shank/abstract/sed_shank_slow.lib", typical = "build/sed_shank/abstract/sed_shank_typical.lib", fast = "build/sed_shank/abstract/sed_shank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -43,3 +43,19 @@ reason = "kit SRAM pins with a 0.04 ns transition limit that no standard cell me
 # The chip feeds the met5 straps at the strip's west and east ends
 [power]
 mode = "func"
+
+# Scan outputs carry no function in the functional mode, where the
+# constraints still give them the stream outputs' budget
+[[timing.port]]
+name = ["scan_out*", "scan_apb_out"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+# Resets are asynchronous and released through synchronizers of their own
+# clock; the raw rst_n also reaches the pclk synchronizer that reports a core
+# reset to the APB side
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released by a two-flop synchronizer in every clock it resets"

@@ -7,7 +7,7 @@ source flow/shank/settings.tcl
 # With both corners loaded, the fast view would take the slow corner's
 # clock-to-output and hide hold misses at the top.
 set corner $::env(ABSTRACT_CORNER)
-set liberty [dict get [list slow $::env(LIB_SLOW) fast $::env(LIB_FAST)] $corner]
+set liberty [dict get [list slow $::env(LIB_SLOW) typical $::env(LIB_TYPICAL) fast $::env(LIB_FAST)] $corner]
 read_libraries [list $liberty]
 read_db $::env(FLOW_RESULTS)/final.odb
 read_rc_values
