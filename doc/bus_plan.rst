@@ -1,0 +1,158 @@
+Bus plan
+========
+
+Two buses run the length of the strip: the history lanes, which carry every
+shank's samples to its writers beside the memories, and the event lanes,
+which carry retired records to the landing and the output framer. Both
+cross the partitions, which use every signal layer, so they pass through
+each partition as feedthrough lanes with one station register per
+partition, and no wire runs over a partition.
+
+Stations and pins
+-----------------
+
+Each partition registers its own beat onto history lane 0 and its own
+records onto event lane 0, and passes west lane ``m`` to east lane ``m+1``
+through one station register. East lane ``m`` of ``u_shankK`` faces west
+lane ``m`` of ``u_shankK+1`` at the same y, so every channel is crossed by
+straight wires, and every instance has the same boundary timing. The
+configuration lane runs the other way, east to west, through one register
+per partition, and the scan chains run west to east like the buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Pins
+     - Width a lane
+     - Lanes at ``u_shank3``'s east edge
+   * - history
+     - ``hist_e_*`` (east, met3), ``hist_w_*`` (west, met3)
+     - 12 (valid, frame, 10-bit sample)
+     - 4, lane ``j`` carries shank ``3-j``
+   * - events
+     - ``evt_e_*`` (east, met3), ``evt_w_*`` (west, met3)
+     - 32 (valid, overflow, 30-bit record)
+     - 4, lane ``j`` carries shank ``3-j``
+   * - configuration
+     - ``cfg_e_*`` (east, met3), ``cfg_w_*`` (west, met3)
+     - 15
+     - 1
+
+Segments
+--------
+
+The landing delays event lane ``j`` by ``3-j`` registers, so that every
+shank's record reaches the merge at the same edge, and merges the four
+lanes into one 33-wire stream west of the memories. The merged stream
+crosses the memory block in the middle channel to the framer at the east
+end. The history lanes fan out from ``u_shank3``'s east edge to the four
+writers, each in the column gap beside its shank's two memories, along
+the outer margins.
+
+Every segment is driven from a register at one end and captured by a
+register at the other. The channels between partitions are 30 um or less
+and hold no cells, so each partition's own output buffer drives its
+segment. Across the landing and the memory block, the router's repair
+inserted repeaters.
+
+The table comes from the project's bus plan check (``make check-bus-plan``)
+on the routed strip of run F1 (commit e44de61): the layers that each
+segment's wires use, the most repeaters on any path of the segment, and
+the worst setup slack at ss and hold slack at ff in the functional mode,
+from flat timing across both levels with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Layers
+     - Repeaters
+     - Setup, ss (ns)
+     - Hold, ff (ns)
+   * - ``u_shank0`` to ``u_shank1``
+     - met1 to met3
+     - 1
+     - +8.607
+     - +0.379
+   * - ``u_shank1`` to ``u_shank2``
+     - met1 to met3
+     - 1
+     - +8.609
+     - +0.378
+   * - ``u_shank2`` to ``u_shank3``
+     - met1 to met3
+     - 1
+     - +8.611
+     - +0.376
+   * - ``u_shank3`` to the landing
+     - met1 to met4
+     - 18
+     - +2.575
+     - +0.309
+   * - landing (merge register) to the framer
+     - met1 to met4
+     - 13
+     - +5.850
+     - +0.306
+   * - ``u_shank3`` to writer 0
+     - met1 to met4
+     - 3
+     - +8.486
+     - +0.377
+   * - ``u_shank3`` to writer 1
+     - met1 to met4
+     - 6
+     - +8.643
+     - +0.342
+   * - ``u_shank3`` to writer 2
+     - met1 to met4
+     - 8
+     - +8.026
+     - +0.406
+   * - ``u_shank3`` to writer 3
+     - met1 to met4
+     - 15
+     - +5.725
+     - +0.640
+
+Every segment has non-negative routed slack. The tightest is the hop from
+``u_shank3`` into the landing, where the lane delays and the round-robin
+merge sit, with 2.6 ns to spare. The repeater count between partitions is
+the output buffer inside the partition. li1 also appears in the wires of
+every segment, as the cells' own pins.
+
+Event latency
+-------------
+
+The latency from the edge that samples a frame-start beat at a shank port
+to the edge that samples the first record at ``evt_valid`` is 7 cycles on
+every shank, counted as the Specification's table of edges gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured on
+     - Shank 0
+     - Shank 1
+     - Shank 2
+     - Shank 3
+     - Run
+   * - RTL, testbench run ``latency``
+     - 7
+     - 7
+     - 7
+     - 7
+     - B2
+   * - synthesized netlists of both levels
+     - 7
+     - 7
+     - 7
+     - 7
+     - F1
+   * - routed netlists of both levels
+     - 7
+     - 7
+     - 7
+     - 7
+     - F1

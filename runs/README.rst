@@ -1,0 +1,134 @@
+Runs
+====
+
+Each row is one run that decided something. The commit is the one the run
+was made from; "+wt" means that the working tree held the changes that the
+next commit in the log then took in. Slacks are in ns at the slow corner
+(ss, 1.60 V, 100 C) for setup and the fast corner (ff, 1.95 V, -40 C) for
+hold unless the record says otherwise. Records with more detail are in the
+files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - T1
+     - 0341d5e+wt
+     - both
+     - synthesis
+     - -0.09
+     - -0.79
+     -
+     -
+     -
+     - 163,293 um2 (48 entries)
+     - ``t1_trial_synthesis.rst``
+   * - P1
+     - 0341d5e+wt
+     - partition
+     - placement
+     - +0.322
+     - 0
+     - +0.317 (ss)
+     -
+     -
+     - 151,808 um2 cells, 48.0% start
+     - ``p1_partition_placement.rst``
+   * - P2
+     - 52111f7+wt
+     - partition
+     - routed, sign-off of timing, layout, DRC and LVS
+     - +0.219
+     - 0
+     - +0.060
+     - 0
+     - 9, then 0
+     - 359 x 919 um
+     - ``p2_partition_route.rst``
+   * - S1
+     - 0341d5e+wt
+     - top
+     - placement
+     - +2.148
+     - 0
+     - +0.089
+     -
+     -
+     - 5,550 x 1,009 um
+     - ``s1_top_placement.rst``
+   * - S2
+     - bb33829+wt
+     - top
+     - routed, GDS
+     - +1.038
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``s2_top_route.rst``
+   * - B1
+     - 30bd7e0
+     - top
+     - bench, coverage, mutants on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b1_bench_mutants.rst``
+   * - B2
+     - f8bd26e
+     - top
+     - bench from random starts and in four states
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b2_bench_fixes.rst``
+   * - P3
+     - f8bd26e
+     - partition
+     - whole sign-off run
+     - +0.332
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 337 x 919 um, 184,837 um2 cells
+     - ``p3_partition_signoff.rst``
+   * - S3
+     - f8bd26e
+     - top
+     - routed, GDS
+     - +1.614
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``s3_top_route.rst``
+   * - F1
+     - e44de61
+     - both, flat
+     - flat timing and checks across levels
+     - +0.868
+     - 0
+     - -0.027 (shift)
+     - 0
+     - 0
+     -
+     - ``f1_flat_checks.rst``
