@@ -264,3 +264,6 @@ clean-sed_shank:
 
 # Tests
 include tests/tests.mk
+
+# Hand-off views
+-include flow/handoff.mk

@@ -50,4 +50,4 @@ signoff-sed_top: sed_top-gds signoff-sed_shank
 	$(SIGNOFF) run signoff/sed_top.toml -j 8 | tee $(BUILD)/signoff_sed_top.log; test $${PIPESTATUS[0]} -eq 0
 
 signoff: signoff-sed_top
-	$(MAKE) --no-print-directory checks unit sed_shank-clock-check
+	$(MAKE) --no-print-directory -k checks unit sed_shank-clock-check

@@ -17,7 +17,8 @@ set output $::env(FLOW_RESULTS)/abstract
 file mkdir $output
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $output/sed_shank.lef
-    flow_note "wrote the LEF abstract"
+    write_verilog $output/sed_shank.v
+    flow_note "wrote the LEF abstract and the netlist"
 }
 
 # Extract
