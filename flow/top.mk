@@ -4,6 +4,7 @@ TOP := $(BUILD)/sed_top
 TOP_THREADS := 4
 TOP_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/sed_top_func.sdc
+export TOP_SHIFT_SDC := constraints/sed_top_shift.sdc
 TOP_TCL := flow/top/settings.tcl flow/top/clock.tcl $(wildcard flow/common/*.tcl)
 
 # Partition abstract and layout
@@ -106,7 +107,11 @@ $(eval $(call top_stage,scan_stitch,$(TOP)/global_place.odb))
 $(eval $(call top_stage,place,$(TOP)/scan_stitch.odb))
 $(eval $(call top_stage,cts,$(TOP)/place.odb))
 $(eval $(call top_stage,route,$(TOP)/cts.odb))
-$(eval $(call top_stage,finish,$(TOP)/route.odb))
+$(eval $(call top_stage,eco,$(TOP)/route.odb))
+$(eval $(call top_stage,finish,$(TOP)/eco.odb))
+
+# The ECO times the shift mode as well
+$(TOP)/eco.sum: $(TOP_SHIFT_SDC)
 
 # GDS of the strip
 # The merge takes every cell's layout from its GDS: the kit's cells, the memory and

@@ -2,7 +2,7 @@
 
 source flow/top/settings.tcl
 source flow/top/clock.tcl
-open_stage $build/route.odb 1
+open_stage $build/eco.odb 1
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

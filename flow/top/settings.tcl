@@ -27,6 +27,9 @@ set shank_libs(fast) $::env(TOP_SHANK_LIB_FAST)
 
 # Constraints
 set sdc_file $::env(TOP_SDC)
+# Resets without an input delay, bounded by set_max_delay alone
+set ::async_inputs {rst_n presetn}
+set shift_sdc_file $::env(TOP_SHIFT_SDC)
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -165,6 +168,9 @@ set antenna_margin 30
 set route_setup_margin 0.0
 set route_hold_margin 0.05
 
+# ECO on the routed layout
+set eco_hold_margin 0.05
+
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
@@ -232,7 +238,7 @@ proc check_tree_constraints {report} {
     file mkdir [file dirname $report]
     check_setup -verbose > $report
     set file [open $report]
-    set lines [split [string trim [read $file]] \n]
+    set lines [drop_async_inputs [split [string trim [read $file]] \n]]
     close $file
     set expected 0
     set unloaded {}
