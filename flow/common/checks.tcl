@@ -1,18 +1,47 @@
 # Design checks
 
+# Drop asynchronous inputs from the report's missing input delays
+# Asynchronous inputs (::async_inputs, set by a level's settings) carry a
+# set_max_delay and no input delay, so check_setup lists them there.
+proc drop_async_inputs {lines} {
+    set asynchronous [expr {[info exists ::async_inputs] ? $::async_inputs : {}}]
+    set kept {}
+    set in_block 0
+    set block_lines {}
+    set block_names {}
+    foreach line [concat $lines [list ""]] {
+        if {$in_block && [regexp {^\s+(\S+)$} $line -> name]} {
+            if {$name ni $asynchronous} { lappend block_names $name }
+            continue
+        }
+        if {$in_block} {
+            if {[llength $block_names]} { lappend kept $block_lines {*}[lmap name $block_names {string cat "  " $name}] }
+            set in_block 0
+        }
+        if {[regexp {input ports? missing set_input_delay} $line]} {
+            set in_block 1
+            set block_lines $line
+            set block_names {}
+            continue
+        }
+        if {$line ne ""} { lappend kept $line }
+    }
+    return $kept
+}
+
 # Fail on any gap in the constraints: unconstrained endpoints, ports
 # without delays, unclocked registers, loops and the like
 proc check_constraints {report} {
     file mkdir [file dirname $report]
     check_setup -verbose > $report
     set file [open $report]
-    set text [string trim [read $file]]
+    set lines [drop_async_inputs [split [string trim [read $file]] \n]]
     close $file
-    if {$text ne ""} {
-        puts $text
+    if {[llength $lines]} {
+        puts [join $lines \n]
         error "constraints have gaps, see $report"
     }
-    flow_note "constraints: no unconstrained endpoint, no missing port delay"
+    flow_note "constraints: no unconstrained endpoint, no missing port delay but the asynchronous inputs"
 }
 
 # Fail on a macro outside the core, off the manufacturing grid or on top of

@@ -1,5 +1,9 @@
 # Partition settings
 
+# Constraints
+# The partition's reset is synchronized at the top and has an input delay.
+set ::async_inputs {}
+
 # Floorplan
 # 338 rows of 2.72 um give a die of 919.36 um, the Specification's "about
 # 920 um". Two rows at the north and south edges and twelve sites at the
