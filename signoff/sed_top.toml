@@ -59,3 +59,33 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each released by a two-flop synchronizer in every clock it resets"
+
+# The handshakes between clk and pclk: request and acknowledge through
+# two-flop synchronizers, the data held stable from before the request
+# until after the acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_request_q", "u_apb_regs.snapshot_request_q", "u_core_control.config_acknowledge_q", "u_core_control.snapshot_acknowledge_q"]
+reason = "four-phase request and acknowledge of the configuration and snapshot handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_held_q"]
+to = ["u_core_control.config_core_q"]
+reason = "configuration held from before the request until the acknowledge returns; the core takes it as its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.counters_held_q"]
+to = ["u_apb_regs.counters_q"]
+reason = "counter snapshot held from before the acknowledge until the next request; the APB side copies it as its synchronized acknowledge rises"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches at the ends of the scan chains, open while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits that no register field takes (Interface, APB registers); they read as 0"
