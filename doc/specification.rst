@@ -212,6 +212,17 @@ hold depends on that balance. The east branch runs through the middle
 channel to the memories and the top logic. ``pclk`` has its own small tree
 at the east end behind its own root mux.
 
+The built tree (run S4) has a feed buffer next to the root mux and a spine
+driver midway between the outermost partition ``clk`` pins, which drives
+one wire with four taps. Five delay pads on the spine line the partitions'
+registers up with the top's own, counting the insertion that the
+partition's timing view gives. The four ``clk`` pins arrive within 3 ps of
+each other at ss and at ff. The east trunk has seven buffers through the
+middle channel with seven taps, balanced by delay pads, and the trees
+below the taps and the clock gates are built by the tool's tree builder.
+``pclk`` has eight delay pads, so that it matches the core tree in shift
+mode, where both carry ``scan_clk``.
+
 The crossings between ``clk`` and ``pclk`` are request and acknowledge
 handshakes with held data, plus the synchronized core reset into
 ``pclk``. Each is bounded by ``set_max_delay`` of one core period.
@@ -260,6 +271,38 @@ top logic.
 
 Length that the aspect ratio leaves over goes to the column gaps and the
 landing region, never to the partitions.
+
+The built floorplan (run S4) follows from these rules. The lower memory
+row sits at y 39.66 um, so that its top edge lies 0.8 um above a multiple
+of 6.9 um, which routes cleanly in this kit, and the upper row at y 557.16
+um, mirrored, which leaves a middle channel of 100.96 um and outer margins
+of 31.50 and 32.70 um. The core must reach 25 um above the upper row, so
+the die is 1,014.56 um tall and, at aspect 5.5, 5,579.80 um long. The
+partitions are 337.18 x 919.36 um at y 24.48 um, at a pitch of 367.08 um,
+which leaves channels of 29.90 um. The landing region takes
+its 200 um maximum and each column gap 258 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x from (um)
+     - Width (um)
+   * - west strip for the ``scan_in`` buffers
+     - 7.36
+     - 20.24
+   * - ``u_shank0`` to ``u_shank3``
+     - 27.60
+     - 4 x 337.18 and 3 channels
+   * - landing region
+     - 1,466.02
+     - 200.10
+   * - SRAM columns 0 to 3
+     - 1,666.12
+     - 4 x 683.10 and 3 gaps of 258.06
+   * - top logic
+     - 5,172.70
+     - 399.74
 
 The memories block met1 to met4, so everything that passes the block uses
 the middle channel or the outer margins. The event lanes merge at the
@@ -391,3 +434,12 @@ unconfirmed entries are never neighbours of each other, so a shank holds
 at most 16 of them, and confirmed ones drain faster than new ones arrive
 (design review, finding N4). The partition is sized from its real area at
 48% utilization, and the design is neither padded nor cut.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e2df04d, with 100% line and branch coverage
+of the partition and the top's coverage check passing in the sign-off
+runs. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and the change and its reason are recorded in
+runs/.
