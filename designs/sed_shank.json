@@ -58,7 +58,8 @@
    "+test=edges",
    "+test=window",
    "+test=wrap",
-   "+test=apb"
+   "+test=apb",
+   "+test=sites"
   ]
  },
  "spec": "doc/interface.rst",

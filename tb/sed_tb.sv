@@ -629,6 +629,15 @@ module sed_tb;
     end
   endfunction
 
+  // Beats that carry no frame start, at one level on every shank
+  function automatic void push_level_beats(int n, int level);
+    adc_cycle_t c;
+    c = '0;
+    c.valid = 4'hf;
+    for (int s = 0; s < SHANKS; s++) c.samples[10 * s +: 10] = level[9:0];
+    repeat (n) adc_queue.push_back(c);
+  endfunction
+
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -882,7 +891,17 @@ module sed_tb;
         snapshot_check($sformatf("bursts frame %0d", f));
       end
     end
+    // Put shanks 0 and 1 four frames ahead of shanks 2 and 3 for the rest of
+    // the run, so that each request must be aged against its own shank's F.
+    note("bursts: four frames on shanks 0 and 1 alone");
     noise_signed = 0;
+    for (int f = 0; f < 4; f++) begin
+      void'(push_frame(SITES, SITES, 0, 0, 0));
+      push_idle(20);
+    end
+    push_short_frame(20);
+    for (int s = 0; s < SHANKS; s++) spike_at(s, rng.range(2, 45), rng.below(2), rng.range(150, 511));
+    push_short_frame(20);
     for (int f = 0; f < 30; f++) push_short_frame(20);
     wait_adc(0);
     wait_quiet(30000);
@@ -1129,6 +1148,21 @@ module sed_tb;
     snapshot_check("edges end");
   endtask
 
+  // Sixteen entries, then a neighbour in each entry's own row
+  // The window must be empty, so that row 3i lands in entry i. The neighbour is
+  // smaller where i has the given parity and larger elsewhere.
+  task automatic window_sweep(input int parity);
+    for (int s = 0; s < SHANKS; s++)
+      for (int i = 0; i < 16; i++) spike_at(s, 3 * i, 0, rng.range(200, 260));
+    push_short_frame(20);
+    for (int s = 0; s < SHANKS; s++)
+      for (int i = 0; i < 16; i++)
+        spike_at(s, 3 * i, 1, (i % 2 == parity) ? rng.range(100, 150) : rng.range(300, 350));
+    push_short_frame(20);
+    for (int f = 0; f < 8; f++) push_short_frame(20);
+    wait_adc(0);
+  endtask
+
   // Dense window: replacements, equal amplitudes, and retirement across a short frame
   task automatic run_window();
     start_up();
@@ -1187,6 +1221,11 @@ module sed_tb;
     end
     wait_adc(0);
     hold_for_retire = 1;
+
+    note("window: every entry meets a smaller and a larger neighbour");
+    for (int f = 0; f < 2; f++) push_short_frame(20);
+    window_sweep(0);
+    window_sweep(1);
     for (int f = 0; f < 30; f++) push_short_frame(20);
     wait_adc(0);
     wait_quiet(20000);
@@ -1237,6 +1276,51 @@ module sed_tb;
     wait_adc(0);
     wait_quiet(20000);
     snapshot_check("wrap end");
+  endtask
+
+  // Site state after a core reset in traffic
+  task automatic run_sites();
+    bit accepted;
+    start_up();
+    noise_max = 10;
+    ready_mode = 0;
+
+    // Use the highest threshold and a slow noise shift, so that a noise level
+    // left over from before the reset stays above troughs of 40 for the whole run.
+    write_config(make_config(1, 31, 6, 8), 1, accepted);
+
+    note("sites: core reset in traffic with -512 on every port");
+    for (int f = 0; f < 6; f++) begin
+      if (f == 1) for (int s = 0; s < SHANKS; s++) spike_rows(s, rng.below(3), 100, 511);
+      push_short_frame(20);
+    end
+    // Drive -512 on every port until well after the release, so that a site word
+    // that keeps anything through the reset holds a large value.
+    push_level_beats(400, -512);
+    wait_adc(360);
+    set_rst_n(1'b0);
+    #(RESET_MIN);
+    set_rst_n(1'b1);
+    wait_status_clear("after the core reset");
+    wait_adc(0);
+
+    // Visit site 0 alone until detection is on, so that a word left over from the
+    // reset shows as a trough of 512 at the first full frame.
+    note("sites: frames of one beat, then troughs of 20 to 40 at every site");
+    noise_max = 0;
+    for (int f = 0; f < 3; f++) void'(push_frame(1, 1, 1, 1, 0));
+
+    // Space the six row and column patterns five frames apart, so that no trough
+    // is a neighbour of another and each one must give its own record.
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < SHANKS; s++)
+        for (int row = k % 3; row < ROWS; row += 3) spike_at(s, row, k / 3, rng.range(20, 40));
+      for (int f = 0; f < 5; f++) push_short_frame(20);
+    end
+    for (int f = 0; f < 30; f++) push_short_frame(20);
+    wait_adc(0);
+    wait_quiet(30000);
+    snapshot_check("sites end");
   endtask
 
   // Register map, errors and counter wrap
@@ -1448,6 +1532,7 @@ module sed_tb;
       "window": run_window();
       "wrap": run_wrap();
       "apb": run_apb();
+      "sites": run_sites();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
