@@ -55,9 +55,11 @@ First review
        least three ``pclk`` periods, the configuration is sent again when
        the core leaves reset, defaults are sent after an APB reset, and
        held-data registers have no reset.
-     - bench run ``resets`` (each reset alone and both, in mid-traffic, at
+     - bench runs ``resets`` (each reset alone and both, in mid-traffic, at
        300 ns, in each cycle of both transfers, an access in the first
-       cycle after each) and the four-state run from a random start state
+       cycle after each) and ``sites`` (a core reset in traffic, then a
+       trough at every site), and the four-state run from a random start
+       state
    * - R5
      - A snippet stalled for ten frames resumes with overwritten samples
        as if they were old, and an 8,192-frame stall wraps the frame
@@ -204,7 +206,7 @@ Findings of this implementation
      - Unconfirmed entries are never neighbours of each other, so a shank
        holds at most 16 of them (one per three rows), and confirmed entries
        drain at one per four cycles while new ones arrive at most one per
-       six beats. Peak occupancy in every run was 17 or less, so no window
+       six beats. Peak occupancy in every run was 16, so no window
        of 32 to 48 entries ever overflows, and its upper entries are never
        written from the ports.
      - medium
@@ -214,3 +216,41 @@ Findings of this implementation
        window directly to cover the full-window and overflow logic.
      - unit test ``window32`` and the mutants of the
        window entries, which stay listed
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Findings
+     - Status
+   * - R1 to R5, R11, S1, S3 to S5
+     - closed: the bench runs named above pass on the RTL (run B2), from
+       random starts and in four states; S1 also by the unit test
+       ``window32``
+   * - R6, R7
+     - closed: the top floorplan check passes and global route of the
+       strip ends with no overflow (runs S3, S4)
+   * - R8
+     - closed: trial synthesis counts in run T1, the partition sized from
+       its area at 48% (run P1)
+   * - R9
+     - closed: flat timing in both modes at both corners, the four ``clk``
+       pins within 3 ps and the partition budgets at all four positions
+       (run F1, shift hold repaired by the top's ECO stage)
+   * - R10
+     - closed: the 176 pins are held to the constraints' limit in the top's
+       sign-off electrical check, with drivers 5.7 um or less away (runs S1,
+       ST1)
+   * - S2
+     - closed: the budgets count from the mean arrival at the port
+       registers, and the top's tree keeps them within 92 ps of it at ss;
+       the top's clock and slack checks pass (run ST1)
+   * - N1 to N3
+     - closed by the rules stated
+   * - N4
+     - open as a limit of verification: entries 16 to 31 and the overflow
+       path cannot be reached from the ports, so only the unit test covers
+       them; the mutants drawn there survive, and the mutation bars are met
+       without them (runs M1)
