@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} { lappend gated_nets [$net getName] }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $spaced_cells -left 1 -right 1
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -apply_ndr $clock_ndr
 
@@ -290,6 +290,25 @@ insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [[$scan_port getNet
     -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $core_top] \
     -buffer_name scan_clk_feed -net_name scan_clk_feed
 
+# Repeat scan_clk on its way to the pclk mux
+# The pclk mux stands at the east end, about 3.7 mm from the port, and one
+# driver over that wire gave a 0.99 ns slew at the mux input at ss. A
+# repeater every scan_clk_repeat_step um along the north edge keeps it sharp.
+set apb_mux [$block findInst u_apb_clock_mux.u_mux]
+if {$apb_mux eq "NULL"} { error "cts: no pclk root mux u_apb_clock_mux.u_mux" }
+set target [get_pins u_apb_clock_mux.u_mux/A1]
+set feed_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set apb_x [lindex [pin_center [$apb_mux findITerm A1]] 0]
+set repeaters [expr {int(ceil(abs($apb_x - $feed_x) / $scan_clk_repeat_step)) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set x [expr {$apb_x - ($apb_x - $feed_x) * $index / ($repeaters + 1.0)}]
+    set repeater [insert_buffer -buffer_cell $clock_root_buffer -load_pins $target \
+        -location [list $x [expr {$core_top - $scan_clk_repeat_inset}]] \
+        -buffer_name scan_clk_repeat$index -net_name scan_clk_repeat$index]
+    set target [get_pins [get_full_name $repeater]/A]
+}
+flow_note "$repeaters repeaters carry scan_clk to the pclk mux"
+
 # Hold the scan_clk wires to the root muxes as they stand
 # They carry a constant in functional mode, and repair would rebuild them. As clock
 # nets they are priced and routed on the clock layers, like the trees they feed.
@@ -355,7 +374,7 @@ foreach pin [concat [lmap cell $designed { get_pins [get_full_name $cell]/X }] [
 }
 
 # Legalize, then hold the designed cells where they stand
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 foreach cell $designed {
@@ -376,7 +395,7 @@ repair_timing -setup -setup_margin $post_tree_setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect

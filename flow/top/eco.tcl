@@ -84,7 +84,7 @@ if {$repair} {
             $inst setPlacementStatus LOCKED
         }
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters $spaced_cells -left 1 -right 1
     detailed_placement
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -52,7 +52,7 @@ repair_design
 
 # Legalize
 # A tie cell beside some cells breaks npc.2, so it keeps one site free on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $spaced_cells -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

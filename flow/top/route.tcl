@@ -22,7 +22,7 @@ proc check_overflow {report} {
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $spaced_cells -left 1 -right 1
 set congestion $build/reports/route_congestion.rpt
 file delete $congestion
 global_route -congestion_report_file $congestion -congestion_iterations $route_rounds -allow_congestion -verbose

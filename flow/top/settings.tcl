@@ -143,6 +143,14 @@ set pad_fine_buffer sky130_fd_sc_hd__clkbuf_2
 set pad_fine_delay 0.17
 set pad_rounds 16
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Legalization
+# Beside some cells and in some flips, and2_0 and conb_1 break the kit's
+# npc.2 rule (0.27 um), so each keeps a site free on both sides.
+set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+# Repeater pitch and inset below the core's top edge on the scan_clk wire to the pclk mux
+set scan_clk_repeat_step 700.0
+set scan_clk_repeat_inset 10.0
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.15
 # No limit asks for shielded or spaced clock wires, and the wide rule on the tree
