@@ -57,7 +57,7 @@ segment. Across the landing and the memory block, the router's repair
 inserted repeaters.
 
 The table comes from the project's bus plan check (``make check-bus-plan``)
-on the routed strip of run F1 (commit e44de61): the layers that each
+on the routed strip of run F2 (commit 9f60267): the layers that each
 segment's wires use, the most repeaters on any path of the segment, and
 the worst setup slack at ss and hold slack at ff in the functional mode,
 from flat timing across both levels with extracted parasitics.
@@ -73,52 +73,52 @@ from flat timing across both levels with extracted parasitics.
    * - ``u_shank0`` to ``u_shank1``
      - met1 to met3
      - 1
-     - +8.607
-     - +0.379
+     - +8.609
+     - +0.378
    * - ``u_shank1`` to ``u_shank2``
      - met1 to met3
      - 1
-     - +8.609
-     - +0.378
+     - +8.611
+     - +0.377
    * - ``u_shank2`` to ``u_shank3``
      - met1 to met3
      - 1
-     - +8.611
+     - +8.613
      - +0.376
    * - ``u_shank3`` to the landing
      - met1 to met4
      - 18
-     - +2.575
-     - +0.309
+     - +2.409
+     - +0.335
    * - landing (merge register) to the framer
      - met1 to met4
-     - 13
-     - +5.850
-     - +0.306
+     - 15
+     - +6.020
+     - +0.426
    * - ``u_shank3`` to writer 0
      - met1 to met4
      - 3
-     - +8.486
-     - +0.377
+     - +8.225
+     - +0.391
    * - ``u_shank3`` to writer 1
      - met1 to met4
      - 6
-     - +8.643
-     - +0.342
+     - +7.807
+     - +0.360
    * - ``u_shank3`` to writer 2
      - met1 to met4
-     - 8
-     - +8.026
-     - +0.406
+     - 9
+     - +7.598
+     - +0.457
    * - ``u_shank3`` to writer 3
      - met1 to met4
-     - 15
-     - +5.725
-     - +0.640
+     - 11
+     - +6.928
+     - +0.696
 
 Every segment has non-negative routed slack. The tightest is the hop from
 ``u_shank3`` into the landing, where the lane delays and the round-robin
-merge sit, with 2.6 ns to spare. The repeater count between partitions is
+merge sit, with 2.4 ns to spare. The repeater count between partitions is
 the output buffer inside the partition. li1 also appears in the wires of
 every segment, as the cells' own pins.
 
@@ -155,4 +155,4 @@ every shank, counted as the Specification's table of edges gives it.
      - 7
      - 7
      - 7
-     - F1
+     - F2

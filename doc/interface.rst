@@ -199,6 +199,10 @@ beat 0, and the beat count restarts there. ``adcN_frame`` counts only
 together with ``adcN_valid``. Beats need not be consecutive, and the
 ports have no backpressure.
 
+The rules of this section hold for each shank's port alone. A shank's
+frame number counts its own frame starts, so a stream that leaves out
+some shanks' frames is handled shank by shank.
+
 A beat is ignored, and counted in ``FRAMING_ERRORS``, when it comes before
 the first frame start after the core leaves reset, or after beat 95 of its
 frame. An ignored beat changes no state of the partition or of the history.

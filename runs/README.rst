@@ -132,3 +132,36 @@ files named in the last column.
      - 0
      -
      - ``f1_flat_checks.rst``
+   * - ST1
+     - 64d692d
+     - top
+     - whole sign-off run, first
+     - +1.292
+     - 0
+     - +0.0001 (shift)
+     - 0
+     - 1
+     - 5,580 x 1,015 um, 69.6%
+     - ``st1_top_signoff_trial.rst``
+   * - M1
+     - d1aaa5b
+     - both
+     - bench, coverage, mutants with new bench cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1_mutants.rst``
+   * - F2
+     - 9f60267
+     - both, flat
+     - flat timing and checks across levels, after the top's ECO
+     - +0.868
+     - 0
+     - +0.057
+     - 0
+     - 0
+     -
+     - ``f2_flat_checks.rst``
