@@ -165,3 +165,25 @@ files named in the last column.
      - 0
      -
      - ``f2_flat_checks.rst``
+   * - P4
+     - 9f60267
+     - partition
+     - whole sign-off run, SIGNOFF PASS
+     - +0.332
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 337 x 919 um, 64.0%
+     - ``p4_partition_signoff_pass.rst``
+   * - S4
+     - 9f60267
+     - top
+     - routed with the ECO stage, GDS
+     - +1.503
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``s4_top_route.rst``
