@@ -187,3 +187,14 @@ files named in the last column.
      - 0
      - 5,580 x 1,015 um
      - ``s4_top_route.rst``
+   * - ST2
+     - 9f60267
+     - top
+     - whole sign-off run, SIGNOFF PASS
+     - +1.597
+     - 0
+     - +0.038 (shift)
+     - 0
+     - 0
+     - 5,580 x 1,015 um, 69.7%
+     - ``st2_top_signoff_pass.rst``

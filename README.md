@@ -22,8 +22,8 @@ listed in [runs/README.rst](runs/README.rst). Slacks are in ns.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.332 (partition), +1.29 (top), +0.868 (flat strip) | P4, ST2, F2 |
-| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.089 (partition), +0.057 (flat strip, func), +0.058 (flat strip, shift) | P4, F2 |
+| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.332 (partition), +1.597 (top), +0.868 (flat strip) | P4, ST2, F2 |
+| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.089 (partition), +0.038 (top), +0.057 (flat strip, func), +0.058 (flat strip, shift) | P4, ST2, F2 |
 | Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | M1, F2 |
 | Snippets per frame | at least 16 | 31.24 | M1 |
 | Partition start utilization | 48% | 47.99% | P1 |
@@ -31,7 +31,7 @@ listed in [runs/README.rst](runs/README.rst). Slacks are in ns.
 | Channels between partitions | at most 30 um | 29.90 um | S4 |
 | `clk` pins of the four partitions | within 100 ps | 2.7 ps (ss), 1.3 ps (ff) | F2 |
 | Partition clock insertion | at most 1.5 ns at ss (plan) | 1.926 ns, missed and listed | P4 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.006%, 0.69% | P4, ST1 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.006%, 0.69% | P4, ST2 |
 | Signal layers | met1 to met4, met5 power only | as required | P4, ST2 |
 | Bus-plan segments | non-negative routed slack | least +2.409 setup, +0.335 hold | F2 |
 | Partition size | 18,000 cells (estimate) | 9,679 cells, estimate corrected to 10,000 | T1, P4 |
@@ -39,12 +39,12 @@ listed in [runs/README.rst](runs/README.rst). Slacks are in ns.
 
 ## State
 
-The partition is signed off: its whole sign-off run on commit 9f60267 gave
-SIGNOFF PASS (run P4). The top's whole run on the same commit is recorded
-as run ST2, and the flat timing and the other checks across both levels
-pass (run F2). The one open item is the plan's own partition clock
-insertion budget, listed in [signoff/pending](signoff/pending) with its
-figure and cause. The RTL is frozen at commit e2df04d.
+Both levels are signed off on commit 9f60267: the partition's whole
+sign-off run gave SIGNOFF PASS (run P4), and then the top's (run ST2). The
+flat timing and the other checks across both levels pass (run F2). One
+item of the plan's own budgets stays open, the partition's clock
+insertion, listed in [signoff/pending](signoff/pending) with its figure
+and cause. The RTL is frozen at commit e2df04d.
 
 ## Using the repository
 
