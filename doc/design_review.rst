@@ -246,7 +246,7 @@ Status
    * - S2
      - closed: the budgets count from the mean arrival at the port
        registers, and the top's tree keeps them within 92 ps of it at ss;
-       the top's clock and slack checks pass (run ST1)
+       the top's clock and slack checks pass (runs ST1, ST2)
    * - N1 to N3
      - closed by the rules stated
    * - N4

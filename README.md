@@ -56,7 +56,7 @@ It runs the partition's unit tests, the testbench, coverage and mutants of
 both levels through the sign-off command, the partition's flow through
 placement with its floorplan and scan check, equivalence of that netlist
 with the RTL and early sign-off, and the early sign-off of the placed top.
-`.ci/run` installs what it needs and calls it. It took 19 minutes on this
+`.ci/run` installs what it needs and calls it. It took 18 minutes on this
 machine.
 
 `make signoff` builds every level from the sources to GDS, runs the
