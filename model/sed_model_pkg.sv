@@ -57,7 +57,7 @@ package sed_model_pkg;
   localparam int RELEASE_OPEN = 3;
   localparam int BRANCH_LIMIT = 48;
 
-  // Field helpers
+  // Configuration fields
 
   function automatic int cfg_enable(bit [31:0] v);
     return int'(v[0]);

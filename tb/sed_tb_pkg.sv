@@ -1,4 +1,4 @@
-// Strip testbench helpers
+// Strip testbench types and generator
 
 package sed_tb_pkg;
 

@@ -1,4 +1,4 @@
-# Stage helpers
+# Stage procedures
 
 proc flow_note {text} {
     puts "flow: $text"

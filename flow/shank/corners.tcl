@@ -1,4 +1,4 @@
-# Two-corner stage helpers
+# Two-corner stage procedures
 
 # Open a saved stage with the slow and the fast library
 proc load_corner_stage {name} {
