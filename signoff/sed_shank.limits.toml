@@ -19,3 +19,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.37]
+
+# Outline at RTL freeze: the core sized for 48% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 310000.0

@@ -79,3 +79,9 @@ max = 10.0
 [[goal]]
 figure = "bench_max_event_latency_spread_cycles"
 max = 0.0
+
+# Outline at RTL freeze: the strip about 5.5 times as long as it is tall,
+# its height set by the memory column
+[[goal]]
+figure = "die_area_um2"
+max = 5662000.0
