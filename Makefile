@@ -63,7 +63,7 @@ SHANK_TCL := flow/shank/settings.tcl $(wildcard flow/common/*.tcl)
 
 .PHONY: sed_shank sed_shank-synth sed_shank-abstract sed_shank-equiv sed_shank-early \
     sed_shank-check check-floorplan-fails equiv-fails flow-checks-fail ci-flow clean-sed_shank \
-    sed_shank-finish sed_shank-gds sed_shank-clock-check check-clock-insertion-fails
+    sed_shank-finish sed_shank-gds sed_shank-clock-check sed_shank-clock-breakdown check-clock-insertion-fails
 
 sed_shank: sed_shank-gds sed_shank-abstract
 
@@ -233,6 +233,13 @@ sed_shank-clock-check: $(SHANK)/final.odb
 	grep -h -E '^(PASS|FAIL|INFO|CHECK|  over)' $(SHANK)/logs/check_clock.log | sed 's/^/[sed_shank clock check] /'; \
 	if [[ $$status != 0 ]] || ! grep -q '^CHECK [0-9]* passed, 0 failed' $(SHANK)/logs/check_clock.log; then \
 	    tail -n 5 $(SHANK)/logs/check_clock.log; echo "[sed_shank clock check] FAILED"; exit 1; fi
+
+# Clock latency split at the state-file gates, a report for the run records
+sed_shank-clock-breakdown: $(SHANK)/final.odb
+	@if CHECK_DEF=$(SHANK)/final.def CHECK_SPEF=$(SHANK)/final.clock.spef $(CHECK_CLOCK) $(PNR) scripts/clock_breakdown.tcl \
+	        > $(SHANK)/logs/clock_breakdown.log 2>&1; then \
+	    sed -n '/^clock_breakdown: [0-9]/,$$p' $(SHANK)/logs/clock_breakdown.log; \
+	else tail -n 5 $(SHANK)/logs/clock_breakdown.log; echo "[sed_shank clock breakdown] FAILED"; exit 1; fi
 
 # The clock check must fail on a tree with a slowed branch
 # The fault is made in the unrouted tree, because extraction refuses the open

@@ -96,10 +96,12 @@ First review
        nothing, and 30 um station and scan hops have no hold margin.
      - medium
      - Outputs within 3.0 ns, inputs up to 4.0 ns, minimum delays on
-       every port, partition insertion at most 1.5 ns, ``clk`` pins within
-       100 ps, lock-up latches at scan outputs.
-     - flat timing in both modes at both corners, the ``clk`` pin arrival
-       check, the budget check in all four positions (not yet run)
+       every port, ``clk`` pins within 100 ps, lock-up latches at scan
+       outputs. The partition's insertion was planned at 1.5 ns and is
+       held to a ceiling of 2.04 ns, the best routed figure (run P5).
+     - flat timing in both modes at both corners with the hold slack of
+       every hop between neighbouring partitions, the ``clk`` pin arrival
+       check, the budget check in all four positions
    * - R10
      - 176 SRAM address and mask pins have a 0.04 ns transition limit and
        no room for drivers.
@@ -238,7 +240,9 @@ Status
    * - R9
      - closed: flat timing in both modes at both corners, the four ``clk``
        pins within 3 ps and the partition budgets at all four positions
-       (run F1, shift hold repaired by the top's ECO stage)
+       (run F1, shift hold repaired by the top's ECO stage); the 1.5 ns
+       insertion was missed in the attempts of runs P2 and P5, so the
+       hops between neighbours are checked for hold directly (run C1)
    * - R10
      - closed: the 176 pins are held to the constraints' limit in the top's
        sign-off electrical check, with drivers 5.7 um or less away (runs S1,

@@ -223,6 +223,21 @@ below the taps and the clock gates are built by the tool's tree builder.
 ``pclk`` has eight delay pads, so that it matches the core tree in shift
 mode, where both carry ``scan_clk``.
 
+The partition's insertion delay, from its ``clk`` pin to the latest
+register clock pin at ss with the 5% late derate, is held to at most
+2.04 ns. The plan's first figure was 1.5 ns. It was there for hold on the
+station, configuration and scan hops between neighbours, which have almost
+no logic, because the part of the clock path that two neighbours do not
+share carries 5% OCV, and a longer tree gives that derate more to work on.
+Most of the partition's insertion lies behind the 96 state-file clock
+gates, each of which clocks one site's 30 registers. Five tree structures
+(run P2) and a placement that keeps each site's registers beside their gate
+(run P5) did not reach 1.5 ns, so the budget is the best routed figure,
+2.033 ns in run P5, rounded up to 10 ps. It is a ceiling, and no later change may exceed it.
+The hazard itself is checked where it arises. Flat timing reports the hold
+slack of every hop between neighbouring partitions, in both modes at both
+corners, and fails on a negative one.
+
 The crossings between ``clk`` and ``pclk`` are request and acknowledge
 handshakes with held data, plus the synchronized core reset into
 ``pclk``. Each is bounded by ``set_max_delay`` of one core period.
@@ -356,7 +371,8 @@ Timing budgets
        partition's registers, leaving about 7 ns inside, and no earlier
        than 0.05 ns after it
    * - partition insertion delay
-     - at most 1.5 ns at ss from ``clk`` pin to register
+     - at most 2.04 ns at ss from ``clk`` pin to register, derate
+       included (a ceiling, see Clocking)
    * - ``clk`` pin arrival at the four partitions
      - within 100 ps of each other at every corner
    * - memory read

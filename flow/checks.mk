@@ -36,13 +36,13 @@ check-%: THREADS := $(CHECK_THREADS)
 
 .PHONY: checks checks-fail check-inputs check-flat-timing check-clock-arrival check-bus-plan \
     check-scan-shift check-scan-shift-partitions check-event-latency check-event-latency-synth \
-    check-flat-timing-fails check-clock-arrival-fails check-bus-plan-fails check-scan-shift-fails \
+    check-flat-timing-fails check-flat-hops-fails check-clock-arrival-fails check-bus-plan-fails check-scan-shift-fails \
     check-event-latency-fails
 
 checks: check-flat-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency
 	@echo "[checks] passed on $(CHECK_SHANK_DB) and $(CHECK_TOP_DB)"
 
-checks-fail: check-flat-timing-fails check-clock-arrival-fails check-bus-plan-fails \
+checks-fail: check-flat-timing-fails check-flat-hops-fails check-clock-arrival-fails check-bus-plan-fails \
     check-scan-shift-fails check-event-latency-fails
 	@echo "[checks bad cases] every check failed on its faulty input"
 
@@ -148,6 +148,7 @@ check-event-latency-synth:
 BAD := $(CHECKS)/bad
 BAD_LANE := $(BAD)/late_lane
 BAD_CLOCK := $(BAD)/late_clock
+BAD_HOP := $(BAD)/late_hop
 
 $(BAD_LANE)/inputs/sed_top_slow.spef: FORCE
 	@for database in $(CHECK_SHANK_DB) $(CHECK_TOP_DB); do \
@@ -158,6 +159,17 @@ $(BAD_LANE)/inputs/sed_top_slow.spef: FORCE
 
 check-flat-timing-fails: $(BAD_LANE)/inputs/sed_top_slow.spef
 	$(call expect_failure,flat timing bad case,FLAT_INPUTS=$(BAD_LANE)/inputs FLAT_CLOCKS=ideal SRAM_LIB=$(CHECK_SRAM_LIB) FLAT_OUTPUT=$(BAD_LANE)/flat FLAT_MODE=func FLAT_CORNER=slow $(PNR) scripts/flat_timing.tcl,$(BAD_LANE)/logs/flat_timing.log,u_shank2/evt_w_record\[0\] arrives|setup slack -)
+
+# A far later branch to u_shank2 must break hold on the hops into it
+$(BAD_HOP)/inputs/sed_top_slow.spef: FORCE
+	@for database in $(CHECK_SHANK_DB) $(CHECK_TOP_DB); do \
+	    if [[ ! -f $$database ]]; then echo "[late hop] FAILED: $$database is not there yet"; exit 1; fi; done
+	$(call logged,late hop,$(BAD_HOP)/logs/make.log,BAD_BUFFERS=12 BAD_SOURCE_DB=$(CHECK_TOP_DB) BAD_DB=$(BAD_HOP)/sed_top.odb SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB=$(TOP_SHANK_LIB_SLOW) $(PNR) tests/cases/late_clock_branch.tcl)
+	$(call logged,late hop inputs sed_shank,$(BAD_HOP)/logs/export_sed_shank.log,$(call level_export,$(CHECK_SHANK_DB),slow,$(BAD_HOP)/inputs,$(LIB_SLOW),$(CHECK_SHANK_PARASITICS)))
+	$(call logged,late hop inputs sed_top,$(BAD_HOP)/logs/export_sed_top.log,$(call level_export,$(BAD_HOP)/sed_top.odb,slow,$(BAD_HOP)/inputs,$(LIB_SLOW) $(CHECK_SRAM_LIB) $(TOP_SHANK_LIB_SLOW),estimate))
+
+check-flat-hops-fails: $(BAD_HOP)/inputs/sed_top_slow.spef
+	$(call expect_failure,partition hops bad case,FLAT_INPUTS=$(BAD_HOP)/inputs FLAT_CLOCKS=propagated SRAM_LIB=$(CHECK_SRAM_LIB) FLAT_OUTPUT=$(BAD_HOP)/flat FLAT_MODE=func FLAT_CORNER=slow $(PNR) scripts/flat_timing.tcl,$(BAD_HOP)/logs/flat_timing.log,hop u_shank1 to u_shank2: hold slack -)
 
 check-bus-plan-fails: $(BAD_LANE)/inputs/sed_top_slow.spef
 	$(call logged,bus plan bad case layout,$(BAD_LANE)/logs/bus_plan_layout.log,BUS_PLAN_DB=$(BAD_LANE)/sed_top.odb BUS_PLAN_OUTPUT=$(BAD_LANE)/bus_plan $(PNR) scripts/bus_plan_layout.tcl)

@@ -198,3 +198,14 @@ files named in the last column.
      - 0
      - 5,580 x 1,015 um, 69.7%
      - ``st2_top_signoff_pass.rst``
+   * - P5
+     - 9fb238a+wt
+     - partition
+     - tree (site boxes), then global route failed
+     - +0.131
+     - 0
+     - +0.080
+     - 77% of die over
+     -
+     - 337 x 919 um, 64.0%
+     - ``p5_partition_clock.rst``

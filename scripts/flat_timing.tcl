@@ -23,6 +23,63 @@ foreach {side slack} [list setup $setup hold $hold] {
     }
 }
 
+# Check hold on the hops between neighbouring partitions
+# The station, configuration and scan hops have almost no logic, and the
+# clock path that two neighbours do not share carries the 5% OCV derate, so
+# their hold slack is what bounds the partition's insertion delay.
+proc partition_registers {instance} {
+    set cells {}
+    foreach cell [all_registers] {
+        if {[string first "$instance/" [get_full_name $cell]] == 0} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+set registers {}
+foreach instance $partitions {
+    dict set registers $instance [partition_registers $instance]
+    if {[llength [dict get $registers $instance]] == 0} {
+        error "flat: no registers found in $instance"
+    }
+}
+set hop_report [open $output/$name.hops.txt w]
+puts $hop_report [format "%-9s %-9s %6s %9s  %s" from to paths hold endpoint]
+set least_hop {}
+for {set index 0} {$index < [llength $partitions] - 1} {incr index} {
+    set west [lindex $partitions $index]
+    set east [lindex $partitions [expr {$index + 1}]]
+    set timed 0
+    foreach {from to} [list $west $east $east $west] {
+        set paths [find_timing_paths -path_delay min -from [dict get $registers $from] \
+            -to [dict get $registers $to] -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            puts $hop_report [format "%-9s %-9s %6d %9s" $from $to 0 -]
+            continue
+        }
+        incr timed
+        set worst [lindex $paths 0]
+        set slack [get_property $worst slack]
+        set endpoint [get_full_name [get_property $worst endpoint]]
+        puts $hop_report [format "%-9s %-9s %6d %9.3f  %s" $from $to [llength $paths] $slack $endpoint]
+        if {$least_hop eq "" || $slack < [lindex $least_hop 0]} {
+            set least_hop [list $slack $from $to $endpoint]
+        }
+        if {$slack < 0} {
+            lappend failures [format "hop %s to %s: hold slack %.3f ns at %s" $from $to $slack $endpoint]
+        }
+    }
+    if {!$timed} {
+        lappend failures "hop between $west and $east: no path is timed in either direction"
+    }
+}
+close $hop_report
+if {$least_hop eq ""} {
+    error "flat: no path between neighbouring partitions was timed"
+}
+puts [format "flat: partition hops: least hold slack %.3f ns, %s to %s at %s, table in %s" \
+    {*}$least_hop $name.hops.txt]
+
 # Read the partition's port budgets for this mode
 # The partition's constraints run in a safe interpreter that only records
 # clocks and port delays, so that the budgets come from that file alone.

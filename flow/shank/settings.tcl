@@ -78,11 +78,12 @@ set padded_cells sky130_fd_sc_hd__conb_1
 set corners {slow fast}
 
 # Clock tree
-# The Specification's budget for insertion delay is 1.5 ns at ss from the
-# clk pin to any register. The tree is built of inverters alone, because
-# each clock buffer is two stages and the tree of buffers came out longer.
+# The Specification's ceiling for insertion delay is 2.04 ns at ss from the
+# clk pin to any register, with the late derate. The tree is built of
+# inverters alone, because each clock buffer is two stages and the tree of
+# buffers came out longer.
 set clock_port clk
-set clock_max_insertion 1.5
+set clock_max_insertion 2.04
 set clock_max_skew 0.15
 set clock_cells {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
     sky130_fd_sc_hd__inv_16}
