@@ -287,6 +287,11 @@ top logic.
 Length that the aspect ratio leaves over goes to the column gaps and the
 landing region, never to the partitions.
 
+The outline was frozen with the RTL and is a limit of this specification.
+The partition's die may take at most 310,000 um2 (337.18 x 919.36 um at
+48% start utilization) and the strip's at most 5,662,000 um2 (5,579.80 x
+1,014.56 um). Sign-off checks both areas at each level.
+
 The built floorplan (run S4) follows from these rules. The lower memory
 row sits at y 39.66 um, so that its top edge lies 0.8 um above a multiple
 of 6.9 um, which routes cleanly in this kit, and the upper row at y 557.16
