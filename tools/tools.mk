@@ -20,3 +20,6 @@ EQUIV          = $(EQUIV_SCRIPT)
 LOG_CHECK = tools/check_log.sh
 
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
+
+# Testbench in four states
+FOUR_STATE = tools/bench_poppy.sh
