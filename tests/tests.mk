@@ -4,7 +4,7 @@ SIGNOFF_JOBS := 6
 CI_OUT := $(BUILD)/ci
 
 .PHONY: unit ci ci-function ci-function-sed_shank ci-function-sed_top ci-early-top \
-    signoff signoff-sed_shank signoff-sed_top handoff
+    signoff signoff-sed_shank signoff-sed_top handoff ir-split ir-split-fails four-state
 
 unit:
 	tests/unit/run.sh $(BUILD)/unit
@@ -49,5 +49,24 @@ signoff-sed_shank: sed_shank
 signoff-sed_top: sed_top-gds signoff-sed_shank
 	$(SIGNOFF) run signoff/sed_top.toml -j 8 | tee $(BUILD)/signoff_sed_top.log; test $${PIPESTATUS[0]} -eq 0
 
+# Every testbench run in four states, and a reset from a random start
+four-state:
+	$(FOUR_STATE)
+
+# Static IR drop of both levels on each rail, against the total
+IR_SPLIT = python3 scripts/ir_split.py --level sed_top $(BUILD)/signoff/sed_top/report.json signoff/sed_top.limits.toml
+
+ir-split:
+	$(IR_SPLIT) --level sed_shank $(BUILD)/signoff/sed_shank/report.json signoff/sed_shank.limits.toml
+
+# The split must fail on a partition report over its share
+ir-split-fails:
+	@echo "[ir split bad case] running the check on a faulty report, which must fail"
+	@if $(IR_SPLIT) --level sed_shank tests/cases/ir_split_bad_report.json signoff/sed_shank.limits.toml \
+	        > $(BUILD)/ir_split_bad.log 2>&1; then \
+	    cat $(BUILD)/ir_split_bad.log; echo "[ir split bad case] FAILED: the check passed a faulty report"; exit 1; fi
+	@grep -q 'FAIL sed_shank power drops 1.2400%, over its 1.0% share' $(BUILD)/ir_split_bad.log
+	@grep 'FAIL' $(BUILD)/ir_split_bad.log | sed 's/^/[ir split bad case] /'
+
 signoff: signoff-sed_top
-	$(MAKE) --no-print-directory -k checks unit sed_shank-clock-check
+	$(MAKE) --no-print-directory -k checks unit four-state sed_shank-check sed_shank-clock-check ir-split
