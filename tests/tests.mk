@@ -43,11 +43,15 @@ ci:
 	test $$failed -eq 0
 
 # Every level from its sources to GDS, the sign-off command and the project's own checks
+# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv from this run,
+# or --release.
+SIGNOFF_FLAGS :=
+
 signoff-sed_shank: sed_shank
-	$(SIGNOFF) run signoff/sed_shank.toml -j 8 | tee $(BUILD)/signoff_sed_shank.log; test $${PIPESTATUS[0]} -eq 0
+	$(SIGNOFF) run signoff/sed_shank.toml -j 8 $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_sed_shank.log; test $${PIPESTATUS[0]} -eq 0
 
 signoff-sed_top: sed_top-gds signoff-sed_shank
-	$(SIGNOFF) run signoff/sed_top.toml -j 8 | tee $(BUILD)/signoff_sed_top.log; test $${PIPESTATUS[0]} -eq 0
+	$(SIGNOFF) run signoff/sed_top.toml -j 8 $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_sed_top.log; test $${PIPESTATUS[0]} -eq 0
 
 # Every testbench run in four states, and a reset from a random start
 four-state:
