@@ -135,7 +135,7 @@ $(SHANK)/gds.sum: $(SHANK)/final.def scripts/gds_merge.py $(SHANK_CELL_GDS) FORC
 $(SHANK)/final.gds: $(SHANK)/gds.sum
 	$(call logged,sed_shank gds,$(SHANK)/logs/gds.log,$(PYTHON_EXE) scripts/gds_merge.py \
 	    --def $(SHANK)/final.def --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(TECH_LEF) --lef $(CELL_LEF) \
-	    --cells $(SHANK_CELL_GDS) --out $@)
+	    --gds $(SHANK_CELL_GDS) --join-pins sed_shank --out $@)
 
 sed_shank-gds: $(SHANK)/final.gds
 

@@ -119,14 +119,14 @@ $(TOP)/eco.sum: $(TOP_SHIFT_SDC)
 PYTHON_EXE ?= python3
 TOP_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TOP_GDS_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)
-TOP_GDS_INPUTS = $(TOP)/finish.def flow/top/merge_gds.py $(TOP_SRAM_LEF) $(TOP_SHANK_LEF) \
+TOP_GDS_INPUTS = $(TOP)/finish.def scripts/gds_merge.py $(TOP_SRAM_LEF) $(TOP_SHANK_LEF) \
     $(TOP_CELL_GDS) $(SRAM_GDS) $(SHANK_GDS)
 
 $(TOP)/gds.sum: $(TOP)/finish.odb $(TOP_GDS_INPUTS) FORCE
 	$(call stamp,klayout $(TOP_GDS_VERSION))
 
 $(TOP)/sed_top.gds: $(TOP)/gds.sum
-	$(call logged,sed_top gds,$(TOP)/logs/gds.log,$(PYTHON_EXE) flow/top/merge_gds.py \
+	$(call logged,sed_top gds,$(TOP)/logs/gds.log,$(PYTHON_EXE) scripts/gds_merge.py \
 	    --def $(TOP)/finish.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_SHANK_LEF) \
 	    --gds $(TOP_CELL_GDS) --gds $(SRAM_GDS) --gds $(SHANK_GDS) --join-pins sed_shank --out $@)
