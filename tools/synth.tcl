@@ -7,9 +7,17 @@ if {$threads eq ""} {
 set_thread_count $threads
 file mkdir $out_dir
 
-# Read the slow corner and the technology
+# Read the slow corner, then the views of blocks and memories
+# The first library sets the time unit, so the kit comes first. The kit's cell LEF
+# changes the choice of cells, so it is read only where SYNTH_LEF names it.
 read_liberty $::env(LIB_SLOW)
+if {[info exists ::env(SYNTH_LIBERTY)]} {
+    foreach library $::env(SYNTH_LIBERTY) { read_liberty $library }
+}
 read_lef $::env(TECH_LEF)
+if {[info exists ::env(SYNTH_LEF)] && [llength $::env(SYNTH_LEF)] > 0} {
+    read_lef {*}$::env(SYNTH_LEF)
+}
 
 # Bar cells that scan insertion cannot swap
 set_dont_use $::env(KIT_DONT_USE)
@@ -23,6 +31,7 @@ foreach line [split [read $list_file] \n] {
     if {$line ne "" && ![string match "#*" $line]} { lappend sources $line }
 }
 close $list_file
+puts "flow: reading [llength $sources] source files"
 read_rtl -top $top {*}$sources
 
 # Keep registers by name for the RTL comparison at sign-off
@@ -34,6 +43,11 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Build
 synthesize -stages $out_dir/stages
+
+# Count the level's own cells
+set macros [get_cells -filter "is_macro == true" *]
+set own [expr {[llength [get_cells *]] - [llength $macros]}]
+puts "flow: $own cells of $top's own, besides [llength $macros] macros"
 
 # Report cells, area and the worst paths
 report_results > $out_dir/results.rpt

@@ -3,7 +3,8 @@
 # Synthesis
 SYNTH_EXE     := gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>&1 | head -n 1)
-SYNTH          = $(SYNTH_EXE) tools/synth.tcl
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH          = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # Place and route
 PNR_EXE     := laypnr
