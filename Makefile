@@ -67,14 +67,16 @@ SHANK_TCL := flow/shank/settings.tcl $(wildcard flow/common/*.tcl)
 
 sed_shank: sed_shank-gds sed_shank-abstract
 
-# Synthesis
-$(SHANK)/synth.sum: $(SHANK_RTL) $(SHANK_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_VERSION) $(KIT_DONT_USE) $(SYNTH_DONT_USE))
+# Synthesis from the kit's views alone
+SHANK_SYNTH_SETTINGS = SYNTH_LIBERTY= SYNTH_LEF=
+
+$(SHANK)/synth.sum: $(SHANK_RTL) $(SHANK_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(KIT_DONT_USE) $(SYNTH_DONT_USE) $(SHANK_SYNTH_SETTINGS))
 
 $(SHANK)/synth/sed_shank.v: $(SHANK)/synth.sum
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SHANK_RTL) > $(@D)/files.f
-	$(call logged,sed_shank synth,$(SHANK)/logs/synth.log,$(SYNTH) sed_shank $(@D)/files.f $(SHANK_SDC) $(@D) $(THREADS))
+	$(call logged,sed_shank synth,$(SHANK)/logs/synth.log,$(SHANK_SYNTH_SETTINGS) $(SYNTH) sed_shank $(@D)/files.f $(SHANK_SDC) $(@D) $(THREADS))
 	@$(LOG_CHECK) synth $(SHANK)/logs/synth.log
 	@grep -h -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt | sed 's/^/[sed_shank synth] /'
 

@@ -75,14 +75,19 @@ $(TOP_SHANK_LEF): $(SHANK_LEF)
 sed_top-views: $(TOP_VIEWS)
 
 # Synthesis with the partition and the memories as cells
-$(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_VIEWS) FORCE
-	$(call stamp,$(SYNTH_VERSION) $(KIT_DONT_USE) $(SYNTH_DONT_USE))
+# The partition's RTL is left out of TOP_RTL, so sed_shank stays the cell of its abstract.
+TOP_SYNTH_SETTINGS = SYNTH_LIBERTY="$(TOP_SHANK_LIB_SLOW) $(TOP_SRAM_LIB)" \
+    SYNTH_LEF="$(CELL_LEF) $(TOP_SRAM_LEF) $(TOP_SHANK_LEF)"
+
+$(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_VIEWS) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(KIT_DONT_USE) $(SYNTH_DONT_USE) $(TOP_SYNTH_SETTINGS))
 
 $(TOP)/synth/sed_top.v: $(TOP)/synth.sum
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_RTL) > $(@D)/files.f
-	$(call logged,sed_top synth,$(TOP)/logs/synth.log,$(SYNTH_EXE) tools/synth_top.tcl sed_top $(@D)/files.f $(TOP_SDC) $(@D) $(TOP_THREADS))
+	$(call logged,sed_top synth,$(TOP)/logs/synth.log,$(TOP_SYNTH_SETTINGS) $(SYNTH) sed_top $(@D)/files.f $(TOP_SDC) $(@D) $(TOP_THREADS))
 	@$(LOG_CHECK) synth $(TOP)/logs/synth.log
+	@grep -h -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt | sed 's/^/[sed_top synth] /'
 
 sed_top-synth: $(TOP)/synth/sed_top.v
 
