@@ -259,13 +259,13 @@ clean-sed_shank:
 	rm -rf $(SHANK)
 
 # Later levels
--include flow/top.mk
+include flow/top.mk
 
 # Checks across levels
--include flow/checks.mk
+include flow/checks.mk
 
 # Tests
 include tests/tests.mk
 
 # Hand-off views
--include flow/handoff.mk
+include flow/handoff.mk
