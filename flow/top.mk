@@ -75,14 +75,19 @@ $(TOP_SHANK_LEF): $(SHANK_LEF)
 sed_top-views: $(TOP_VIEWS)
 
 # Synthesis with the partition and the memories as cells
-$(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_VIEWS) FORCE
-	$(call stamp,$(SYNTH_VERSION) $(KIT_DONT_USE) $(SYNTH_DONT_USE))
+# The partition's RTL is left out of TOP_RTL, so sed_shank stays the cell of its abstract.
+TOP_SYNTH_SETTINGS = SYNTH_LIBERTY="$(TOP_SHANK_LIB_SLOW) $(TOP_SRAM_LIB)" \
+    SYNTH_LEF="$(CELL_LEF) $(TOP_SRAM_LEF) $(TOP_SHANK_LEF)"
+
+$(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_VIEWS) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(KIT_DONT_USE) $(SYNTH_DONT_USE) $(TOP_SYNTH_SETTINGS))
 
 $(TOP)/synth/sed_top.v: $(TOP)/synth.sum
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_RTL) > $(@D)/files.f
-	$(call logged,sed_top synth,$(TOP)/logs/synth.log,$(SYNTH_EXE) tools/synth_top.tcl sed_top $(@D)/files.f $(TOP_SDC) $(@D) $(TOP_THREADS))
+	$(call logged,sed_top synth,$(TOP)/logs/synth.log,$(TOP_SYNTH_SETTINGS) $(SYNTH) sed_top $(@D)/files.f $(TOP_SDC) $(@D) $(TOP_THREADS))
 	@$(LOG_CHECK) synth $(TOP)/logs/synth.log
+	@grep -h -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt | sed 's/^/[sed_top synth] /'
 
 sed_top-synth: $(TOP)/synth/sed_top.v
 
@@ -119,14 +124,14 @@ $(TOP)/eco.sum: $(TOP_SHIFT_SDC)
 PYTHON_EXE ?= python3
 TOP_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TOP_GDS_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>&1)
-TOP_GDS_INPUTS = $(TOP)/finish.def flow/top/merge_gds.py $(TOP_SRAM_LEF) $(TOP_SHANK_LEF) \
+TOP_GDS_INPUTS = $(TOP)/finish.def scripts/gds_merge.py $(TOP_SRAM_LEF) $(TOP_SHANK_LEF) \
     $(TOP_CELL_GDS) $(SRAM_GDS) $(SHANK_GDS)
 
 $(TOP)/gds.sum: $(TOP)/finish.odb $(TOP_GDS_INPUTS) FORCE
 	$(call stamp,klayout $(TOP_GDS_VERSION))
 
 $(TOP)/sed_top.gds: $(TOP)/gds.sum
-	$(call logged,sed_top gds,$(TOP)/logs/gds.log,$(PYTHON_EXE) flow/top/merge_gds.py \
+	$(call logged,sed_top gds,$(TOP)/logs/gds.log,$(PYTHON_EXE) scripts/gds_merge.py \
 	    --def $(TOP)/finish.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(TOP_SRAM_LEF) --lef $(TOP_SHANK_LEF) \
 	    --gds $(TOP_CELL_GDS) --gds $(SRAM_GDS) --gds $(SHANK_GDS) --join-pins sed_shank --out $@)
