@@ -57,6 +57,11 @@ all: sed_shank
 
 # Partition
 SHANK := $(BUILD)/sed_shank
+SHANK_THREADS := 6
+
+# Hold every partition step to its own thread count, also when a later level
+# asks for it, since a layout repeats exactly only at one count
+$(SHANK)/%: THREADS := $(SHANK_THREADS)
 SHANK_RTL = rtl/lib/sed_clock_gate.sv $(sort $(wildcard rtl/shank/*.sv))
 SHANK_SDC := constraints/sed_shank.sdc
 SHANK_TCL := flow/shank/settings.tcl $(wildcard flow/common/*.tcl)
