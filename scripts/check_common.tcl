@@ -22,3 +22,132 @@ proc require_env {name} {
     }
     return $::env($name)
 }
+
+# Pin shapes of a port, as {LAYER X0 Y0 X1 Y1} in database units
+proc pin_shape {term} {
+    set shapes {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+
+proc pin_side {shape} {
+    lassign $shape layer x0 y0 x1 y1
+    set die [[ord::get_db_block] getDieArea]
+    if {$x0 == [$die xMin]} { return west }
+    if {$x1 == [$die xMax]} { return east }
+    if {$y0 == [$die yMin]} { return south }
+    if {$y1 == [$die yMax]} { return north }
+    return inside
+}
+
+# Nets with a wire, special wire or via on a layer
+proc nets_on_layer {layer} {
+    set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        set hit 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    set box_layer [$via getTopLayer]
+                } else {
+                    set box_layer [$box getTechLayer]
+                }
+                if {$box_layer eq $layer} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {!$hit && $wire ne "NULL"} {
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {($code in $path_codes && [$decoder getLayer] eq $layer)
+                    || ($code == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getTopLayer] eq $layer)
+                    || ($code == $odb::dbWireDecoder_VIA && [[$decoder getVia] getTopLayer] eq $layer)} {
+                    set hit 1
+                    break
+                }
+            }
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
+
+# Scan nets
+# Repair may put buffers or pairs of inverters on scan nets, so nets are
+# followed through both, with the parity of the inverters.
+set cell_kinds {}
+proc cell_kind {inst} {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $::cell_kinds $name]} {
+        set cell [get_lib_cells -quiet $name]
+        set kind other
+        if {[llength $cell] && [get_property $cell is_buffer]} { set kind buffer }
+        if {[llength $cell] && [get_property $cell is_inverter]} { set kind inverter }
+        dict set ::cell_kinds $name $kind
+    }
+    dict get $::cell_kinds $name
+}
+
+# The pins and ports that a net reaches, as {iterm PIN PARITY} or
+# {bterm PORT PARITY}
+proc reached {net} {
+    set found {}
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net parity
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "OUTPUT"} { lappend found [list bterm $term $parity] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set kind [cell_kind $inst]
+            if {$kind eq "other"} {
+                lappend found [list iterm $iterm $parity]
+                continue
+            }
+            set next_parity [expr {$kind eq "inverter" ? 1 - $parity : $parity}]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [list [$out getNet] $next_parity]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The port that drives a net, and the parity of the inverters between
+proc source_port {net} {
+    set parity 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return [list [$term getName] $parity] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set kind [cell_kind $driver]
+        if {$kind eq "other"} { return "" }
+        if {$kind eq "inverter"} { set parity [expr {1 - $parity}] }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return ""
+}

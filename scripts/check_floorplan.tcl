@@ -96,26 +96,6 @@ result [expr {[llength $outside] == 0 && $unplaced == 0}] keepout/cells \
     "[llength $outside] cells in the margins, $unplaced unplaced [lrange $outside 0 4]"
 
 # Pins: side, layer and place
-proc pin_shape {term} {
-    set shapes {}
-    foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $shapes
-}
-
-proc pin_side {shape} {
-    lassign $shape layer x0 y0 x1 y1
-    set die [$::block getDieArea]
-    if {$x0 == [$die xMin]} { return west }
-    if {$x1 == [$die xMax]} { return east }
-    if {$y0 == [$die yMin]} { return south }
-    if {$y1 == [$die yMax]} { return north }
-    return inside
-}
-
 proc expected_side {name} {
     if {[regexp {^adc_} $name]} { return south }
     if {$name in {clk rst_n scan_en test_mode}} { return north }
@@ -181,38 +161,7 @@ result [expr {$pairs == 155 && [llength $unmatched] == 0}] pins/matching_y \
     "$pairs pairs, [llength $unmatched] at unequal heights [lrange $unmatched 0 4]"
 
 # Layers: nothing above met4
-set met5 [$tech findLayer met5]
-set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
-set high_wires {}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} { set via [$box getBlockVia] }
-                set layer [$via getTopLayer]
-            } else {
-                set layer [$box getTechLayer]
-            }
-            if {$layer eq $met5} {
-                lappend high_wires [$net getName]
-                break
-            }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {($code in $path_codes && [$decoder getLayer] eq $met5)
-            || ($code == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getTopLayer] eq $met5)} {
-            lappend high_wires [$net getName]
-            break
-        }
-    }
-}
+set high_wires [lmap net [nets_on_layer [$tech findLayer met5]] { $net getName }]
 foreach term [$block getBTerms] {
     foreach shape [pin_shape $term] {
         if {[lindex $shape 0] eq "met5"} { lappend high_wires "pin [$term getName]" }
@@ -241,73 +190,6 @@ result [expr {[llength $supply_faults] == 0}] power/pins \
     "VPWR and VGND pins on $supply_pin_layer only [lrange $supply_faults 0 4]"
 
 # Scan chains
-# Repair may put buffers or pairs of inverters on scan nets, so nets are
-# followed through both, with the parity of the inverters.
-set cell_kinds {}
-proc cell_kind {inst} {
-    set name [[$inst getMaster] getName]
-    if {![dict exists $::cell_kinds $name]} {
-        set cell [get_lib_cells -quiet $name]
-        set kind other
-        if {[llength $cell] && [get_property $cell is_buffer]} { set kind buffer }
-        if {[llength $cell] && [get_property $cell is_inverter]} { set kind inverter }
-        dict set ::cell_kinds $name $kind
-    }
-    dict get $::cell_kinds $name
-}
-
-# The pins and ports that a net reaches, as {iterm PIN PARITY} or
-# {bterm PORT PARITY}
-proc reached {net} {
-    set found {}
-    set nets [list [list $net 0]]
-    while {[llength $nets]} {
-        set nets [lassign $nets item]
-        lassign $item net parity
-        foreach term [$net getBTerms] {
-            if {[$term getIoType] eq "OUTPUT"} { lappend found [list bterm $term $parity] }
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set kind [cell_kind $inst]
-            if {$kind eq "other"} {
-                lappend found [list iterm $iterm $parity]
-                continue
-            }
-            set next_parity [expr {$kind eq "inverter" ? 1 - $parity : $parity}]
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend nets [list [$out getNet] $next_parity]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# The port that drives a net, and the parity of the inverters between
-proc source_port {net} {
-    set parity 0
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach term [$net getBTerms] {
-            if {[$term getIoType] eq "INPUT"} { return [list [$term getName] $parity] }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set kind [cell_kind $driver]
-        if {$kind eq "other"} { return "" }
-        if {$kind eq "inverter"} { set parity [expr {1 - $parity}] }
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-        }
-    }
-    return ""
-}
-
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
