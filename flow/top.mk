@@ -28,7 +28,7 @@ TOP_VIEWS = $(TOP_SHANK_LEF) $(TOP_SHANK_LIB_SLOW) $(TOP_SHANK_LIB_FAST) $(TOP_S
 $(TOP)/%: THREADS := $(TOP_THREADS)
 sed_top%: THREADS := $(TOP_THREADS)
 
-.PHONY: sed_top sed_top-views sed_top-synth sed_top-gds clean-sed_top
+.PHONY: sed_top sed_top-views sed_top-synth sed_top-gds clean-sed_top check-top-floorplan-fails
 
 sed_top: sed_top-gds
 
@@ -137,3 +137,37 @@ sed_top-gds: $(TOP)/sed_top.gds
 
 clean-sed_top:
 	rm -rf $(TOP)
+
+# Floorplan and scan check
+# CI checks the placed layout. Sign-off also checks the finished one, where the
+# signal wires exist.
+TOP_CHECK = TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS)
+
+define top_check
+.PHONY: sed_top-$(1)
+sed_top-$(1): $(TOP)/$(2).odb
+	@echo "[sed_top $(1)] started on $(2).def"
+	@if $(TOP_CHECK) CHECK_DEF=$(TOP)/$(2).def CHECK_SETTINGS=flow/top/settings.tcl $(PNR) scripts/check_top_floorplan.tcl \
+	        > $(TOP)/logs/$(1).log 2>&1; then status=0; else status=1; fi; \
+	grep -h -E '^(PASS|FAIL|CHECK)' $(TOP)/logs/$(1).log | sed 's/^/[sed_top $(1)] /'; \
+	if [[ $$$$status != 0 ]] || ! grep -q '^CHECK [0-9]* passed, 0 failed' $(TOP)/logs/$(1).log; then \
+	    tail -n 5 $(TOP)/logs/$(1).log; echo "[sed_top $(1)] FAILED"; exit 1; fi
+endef
+
+$(eval $(call top_check,check,place))
+$(eval $(call top_check,finish-check,finish))
+
+# The check must fail on a placed top and on settings with known faults
+check-top-floorplan-fails: $(TOP)/place.odb
+	@mkdir -p $(TOP)/bad
+	$(call logged,top check bad case,$(TOP)/logs/top_bad_case.log,CHECK_DEF=$(TOP)/place.def \
+	    CHECK_BAD_DEF=$(TOP)/bad/place.def $(PNR) tests/cases/check_top_floorplan_bad.tcl)
+	@echo "[top check bad case] running the check on the faulty layout, which must fail"
+	@if $(TOP_CHECK) CHECK_DEF=$(TOP)/bad/place.def CHECK_SETTINGS=flow/top/settings.tcl \
+	        $(PNR) scripts/check_top_floorplan.tcl > $(TOP)/logs/check_top_bad.log 2>&1; then \
+	    echo "[top check bad case] FAILED: the check passed a faulty layout"; exit 1; fi
+	@echo "[top check bad case] running the check with faulty settings, which must fail"
+	@if $(TOP_CHECK) CHECK_DEF=$(TOP)/place.def CHECK_SETTINGS=tests/cases/check_top_floorplan_bad_settings.tcl \
+	        $(PNR) scripts/check_top_floorplan.tcl > $(TOP)/logs/check_top_bad_settings.log 2>&1; then \
+	    echo "[top check bad case] FAILED: the check passed faulty settings"; exit 1; fi
+	@tests/cases/check_top_floorplan_bad.sh $(TOP)/logs/check_top_bad.log $(TOP)/logs/check_top_bad_settings.log

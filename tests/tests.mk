@@ -3,7 +3,7 @@
 SIGNOFF_JOBS := 6
 CI_OUT := $(BUILD)/ci
 
-.PHONY: unit ci ci-function ci-function-sed_shank ci-function-sed_top ci-early-top \
+.PHONY: unit ci ci-function ci-function-sed_shank ci-function-sed_top ci-early-top ci-top-check \
     signoff signoff-sed_shank signoff-sed_top handoff
 
 unit:
@@ -31,10 +31,14 @@ ci-early-top: sed_top-place sed_shank-abstract
 	$(SIGNOFF) run signoff/sed_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/place.def --out $(CI_OUT)/sed_top.early \
 	    | tee $(CI_OUT)/sed_top.early.log; test $${PIPESTATUS[0]} -eq 0
 
+# Floorplan and scan check of the placed top, and its bad case
+ci-top-check: sed_top-check check-top-floorplan-fails
+	@echo "[ci sed_top] floorplan and scan check passed, bad case failed as it must"
+
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in unit ci-function-sed_shank ci-function-sed_top ci-flow ci-early-top; do \
+	for step in unit ci-function-sed_shank ci-function-sed_top ci-flow ci-early-top ci-top-check; do \
 	    echo "[ci] $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "[ci] $$step passed"; \
 	    else failed=$$((failed + 1)); echo "[ci] $$step FAILED"; fi; \
@@ -50,4 +54,4 @@ signoff-sed_top: sed_top-gds signoff-sed_shank
 	$(SIGNOFF) run signoff/sed_top.toml -j 8 | tee $(BUILD)/signoff_sed_top.log; test $${PIPESTATUS[0]} -eq 0
 
 signoff: signoff-sed_top
-	$(MAKE) --no-print-directory -k checks unit sed_shank-clock-check
+	$(MAKE) --no-print-directory -k checks unit sed_shank-clock-check sed_top-check sed_top-finish-check
