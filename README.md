@@ -55,7 +55,8 @@ The test command is
 It runs the partition's unit tests, the testbench, coverage and mutants of
 both levels through the sign-off command, the partition's flow through
 placement with its floorplan and scan check, equivalence of that netlist
-with the RTL and early sign-off, and the early sign-off of the placed top.
+with the RTL and early sign-off, the early sign-off of the placed top, and
+the top's floorplan and scan check with its bad case.
 `.ci/run` installs what it needs and calls it. It took 18 minutes on this
 machine.
 
@@ -64,9 +65,11 @@ sign-off command on the partition and then the top, and runs the
 project's own checks (`make checks`: flat timing across both levels with
 the partition's budgets at all four positions, the partition `clk` pin
 arrivals, the bus plan's segment slacks, scan shift through every chain
-and event latency on the netlists). `make handoff` collects the GDS, LEF,
+and event latency on the netlists). It also runs the partition's clock
+insertion check and the top's floorplan and scan check on the placed and
+the finished strip. `make handoff` collects the GDS, LEF,
 Liberty, netlists, SPEF and constraints in `build/handoff/`. Other
-targets: `make sed_shank`, `make sed_top`, `make unit`.
+targets: `make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`.
 
 You need the sign-off command `signoff`, the four tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps,
