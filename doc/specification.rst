@@ -313,15 +313,16 @@ meets. A strong driver sits within about 20 um of each of them.
 
 The top's floorplan and scan check compares the placed top with this
 section, the Scan section and the layout settings, and fails on any
-difference. You run it with ``make sed_top-check``, and with ``make
-sed_top-finish-check`` on the finished top, where the signal wires exist.
-The check takes "about" as within 1%, so the aspect ratio must lie between
-5.445 and 5.555 and the top logic between 396 and 404 um. The landing
-region may exceed 200 um by one site, because the memory columns are
-snapped up to the site grid. Each ADC pin must lie within one site of its
-partition's pin in x, and each ``scan_in`` pin within one row of the chain
-input of ``u_shank0`` in y. The die area is left to the sign-off command's
-outline goal.
+difference. You run it with ``make sed_top-check``, and on the finished
+top, where the signal wires exist, with ``make sed_top-finish-check``. For
+the aspect ratio and the top logic, "about" means within 1%, so the ratio
+must lie between 5.445 and 5.555 and the top logic between 396 and 404 um.
+The middle channel and the north band must reach at least their nominal
+100 and 50 um. The landing region may exceed 200 um by one site, because
+the memory columns are snapped up to the site grid. Each ADC pin must lie
+within one site of its partition's pin in x, and each ``scan_in`` pin
+within one row of the chain input of ``u_shank0`` in y. The die area is
+left to the sign-off command's outline goal.
 
 Power
 -----
