@@ -83,4 +83,5 @@ Everything that names those tools is in `tools/`.
 | [doc/bus_plan.rst](doc/bus_plan.rst) | stations, pins, segments with their routed slack, and the latency measurements |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | what a chip integrator needs to place, feed and time the strip |
+| [doc/partition_abstract.rst](doc/partition_abstract.rst) | what another top needs to place, connect, clock and power the partition from its views |
 | [runs/README.rst](runs/README.rst) | the runs that decided something, with records |
