@@ -5,6 +5,9 @@ source flow/top/settings.tcl
 # Load one corner alone
 # With both corners loaded, the fast view would take the slow corner's
 # clock-to-output and hide hold misses at the chip level.
+# The stages time slow and fast only, so the typical views are named here.
+set cell_libs(typical) $::env(LIB_TYPICAL)
+set shank_libs(typical) $::env(TOP_SHANK_LIB_TYPICAL)
 set corner $::env(ABSTRACT_CORNER)
 read_liberty $cell_libs($corner)
 read_liberty $shank_libs($corner)
@@ -20,8 +23,11 @@ if {$corner eq "slow"} {
     flow_note "wrote the LEF abstract"
 }
 
-# Extract
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extract with the kit's rules of the corner
+# The hand-off parasitics use the same rules, so the view and the SPEF agree.
+set rules [dict get {slow max typical nom fast min} $corner]
+define_process_corner -ext_model_index 0 $rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 set spef $output/sed_top_$corner.spef
 write_spef $spef
 
@@ -41,5 +47,11 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 write_timing_model -library_name sed_top_$corner $output/sed_top_$corner.lib
-write_verilog $output/sed_top.v
-flow_note "wrote the $corner timing view and the netlist"
+flow_note "wrote the $corner timing view"
+
+# Write the netlist once
+# The corner sessions may run side by side.
+if {$corner eq "slow"} {
+    write_verilog $output/sed_top.v
+    flow_note "wrote the netlist"
+}
