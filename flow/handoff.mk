@@ -1,31 +1,148 @@
 # Hand-off views
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_PASSED := $(HANDOFF_WORK)/passed
+HANDOFF_LEVELS := sed_shank sed_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+handoff_views = $(1).gds $(1).lef $(1).v $(1).pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+
+# Hold the hand-off sessions to their own thread count
+# The setting is private, so that the layouts they need are built as they would be alone.
+HANDOFF_THREADS := 4
+$(HANDOFF)/% $(HANDOFF_WORK)/%: private THREADS := $(HANDOFF_THREADS)
 
 .PHONY: handoff sed_top-abstract
 
+# Kit views for the read-back
+HANDOFF_CELL_LIB_slow := $(LIB_SLOW)
+HANDOFF_CELL_LIB_typical := $(LIB_TYPICAL)
+HANDOFF_CELL_LIB_fast := $(LIB_FAST)
+export HANDOFF_SRAM_LEF := $(SRAM_LEF)
+export HANDOFF_SRAM_LIB := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# Run one hand-off step, show its findings and screen its log
+# Every step first removes the manifest, which is written again only once all views
+# are read back.
+# Arguments: label, log, command, log screen (none for a step outside the layout tool)
+define handoff_session
+	@rm -f $(HANDOFF)/MANIFEST.csv
+	@mkdir -p $(dir $(2))
+	@echo "[$(1)] started"
+	@if ! $(3) > $(2) 2>&1; then tail -n 20 $(2); echo "[$(1)] FAILED, see $(2)"; exit 1; fi
+	@if [[ '$(4)' != none ]] && ! $(LOG_CHECK) pnr $(2); then echo "[$(1)] FAILED, see $(2)"; exit 1; fi
+	@grep -h '^handoff:' $(2) | sed 's/^handoff:/[$(1)]/' || true
+endef
+
 # Top abstract, one corner a session
-$(TOP)/abstract/sed_top_slow.lib: $(TOP)/finish.odb flow/top/abstract.tcl
-	$(call logged,sed_top abstract slow,$(TOP)/logs/abstract_slow.log,ABSTRACT_CORNER=slow TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) $(PNR) flow/top/abstract.tcl)
-	@$(LOG_CHECK) pnr $(TOP)/logs/abstract_slow.log
+export TOP_SHANK_LIB_TYPICAL ?= $(SHANK_ABSTRACT)/sed_shank_typical.lib
 
-$(TOP)/abstract/sed_top_fast.lib: $(TOP)/finish.odb flow/top/abstract.tcl
-	$(call logged,sed_top abstract fast,$(TOP)/logs/abstract_fast.log,ABSTRACT_CORNER=fast TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) $(PNR) flow/top/abstract.tcl)
-	@$(LOG_CHECK) pnr $(TOP)/logs/abstract_fast.log
+$(TOP)/abstract/sed_top_%.lib: $(TOP)/finish.odb flow/top/abstract.tcl $(TOP_TCL) $(TOP_SDC) \
+        $(SHANK_ABSTRACT)/sed_shank_%.lib
+	$(call logged,sed_top abstract $*,$(TOP)/logs/abstract_$*.log,ABSTRACT_CORNER=$* TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) $(PNR) flow/top/abstract.tcl)
+	@$(LOG_CHECK) pnr $(TOP)/logs/abstract_$*.log
 
-sed_top-abstract: $(TOP)/abstract/sed_top_slow.lib $(TOP)/abstract/sed_top_fast.lib
+$(TOP)/abstract/sed_top.lef: $(TOP)/abstract/sed_top_slow.lib
 
-# Copy every view into one folder
-handoff: sed_top-gds sed_top-abstract sed_shank-abstract
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/sed_top.gds $(TOP)/abstract/sed_top.lef $(TOP)/abstract/sed_top_slow.lib \
-	    $(TOP)/abstract/sed_top_fast.lib $(TOP)/abstract/sed_top.v $(HANDOFF)/
-	cp $(TOP)/abstract/sed_top_slow.spef $(TOP)/abstract/sed_top_fast.spef $(HANDOFF)/
-	cp $(SHANK)/abstract/sed_shank.lef $(SHANK)/abstract/sed_shank_slow.lib \
-	    $(SHANK)/abstract/sed_shank_fast.lib $(HANDOFF)/
-	cp $(SHANK)/abstract/sed_shank.v $(HANDOFF)/
-	cp $(SHANK)/abstract_slow.spef $(HANDOFF)/sed_shank_slow.spef
-	cp $(SHANK)/abstract_fast.spef $(HANDOFF)/sed_shank_fast.spef
-	cp constraints/sed_top_func.sdc constraints/sed_top_shift.sdc $(HANDOFF)/
-	@echo "[handoff] views in $(HANDOFF)"
-	@ls $(HANDOFF)
+sed_top-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_$(corner).lib)
+
+# Copy the layouts and the abstracts
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@rm -f $(HANDOFF)/MANIFEST.csv
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_copy,sed_shank.gds,$(SHANK)/final.gds))
+$(eval $(call handoff_copy,sed_top.gds,$(TOP)/sed_top.gds))
+$(eval $(call handoff_copy,sed_shank.lef,$(SHANK)/abstract/sed_shank.lef))
+$(eval $(call handoff_copy,sed_top.lef,$(TOP)/abstract/sed_top.lef))
+$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_copy,sed_shank_$(corner).lib,$(SHANK)/abstract/sed_shank_$(corner).lib)) \
+    $(eval $(call handoff_copy,sed_top_$(corner).lib,$(TOP)/abstract/sed_top_$(corner).lib)))
+
+# Libraries of each level at each corner, for the constraint sessions
+handoff_libs_sed_shank = $(HANDOFF_CELL_LIB_$(1))
+handoff_libs_sed_top = $(HANDOFF_CELL_LIB_$(1)) $(SHANK_ABSTRACT)/sed_shank_$(1).lib $(TOP_SRAM_LIB)
+handoff_lib_env = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))")
+
+# Netlists, parasitics and constraints of one level
+# Arguments: level, routed database, constraints with % for the mode
+HANDOFF_EXPORT := scripts/handoff_export.tcl scripts/handoff_common.tcl
+
+define handoff_level
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v &: $(2) $(HANDOFF_EXPORT)
+	$$(call handoff_session,handoff $(1) netlists,$(HANDOFF_LOGS)/export_$(1)_netlist.log,HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2) HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=netlist $(PNR) scripts/handoff_export.tcl)
+
+$(HANDOFF)/$(1)_%.spef: $(2) $(HANDOFF_EXPORT)
+	$$(call handoff_session,handoff $(1) parasitics $$*,$(HANDOFF_LOGS)/export_$(1)_$$*.log,HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2) HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=spef HANDOFF_CORNER=$$* $(PNR) scripts/handoff_export.tcl)
+
+$(HANDOFF)/$(1)_%.sdc: $(2) $(3) $(HANDOFF_EXPORT) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef \
+        $(call handoff_libs_$(1),$(corner)))
+	$$(call handoff_session,handoff $(1) constraints $$*,$(HANDOFF_LOGS)/export_$(1)_$$*.log,$(call handoff_lib_env,$(1)) SIGNOFF_MODE=$$* HANDOFF_SDC=$(subst %,$$*,$(3)) HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2) HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=sdc $(PNR) scripts/handoff_export.tcl)
+endef
+
+$(eval $(call handoff_level,sed_shank,$(SHANK)/final.odb,$(SHANK_SDC)))
+$(eval $(call handoff_level,sed_top,$(TOP)/finish.odb,constraints/sed_top_%.sdc))
+
+# Read every view back
+# Each session reads the delivered files alone, besides the kit's own views, and
+# leaves a stamp when it passes.
+HANDOFF_READ_LIBS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_CELL_LIB_$(corner)) $(HANDOFF_SRAM_LIB)")
+HANDOFF_READ_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_READ_LIBS)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+$(HANDOFF_PASSED)/layout: $(HANDOFF_VIEWS) scripts/handoff_read_layout.tcl scripts/handoff_common.tcl
+	$(call handoff_session,handoff read LEF,$(HANDOFF_LOGS)/read_layout.log,$(HANDOFF_READ_ENV) $(PNR) scripts/handoff_read_layout.tcl)
+	@mkdir -p $(@D) && touch $@
+
+$(HANDOFF_PASSED)/gds: $(HANDOFF_VIEWS) scripts/handoff_read_gds.py
+	$(call handoff_session,handoff read sed_shank.gds,$(HANDOFF_LOGS)/read_gds_sed_shank.log,$(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(HANDOFF)/sed_shank.gds --top sed_shank --lef $(HANDOFF)/sed_shank.lef,none)
+	$(call handoff_session,handoff read sed_top.gds,$(HANDOFF_LOGS)/read_gds_sed_top.log,$(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(HANDOFF)/sed_top.gds --top sed_top --lef $(HANDOFF)/sed_top.lef --lef $(HANDOFF)/sed_shank.lef --lef $(SRAM_LEF) --child sed_shank=4 --child sky130_sram_2kbyte_1rw1r_32x512_8=8,none)
+	@mkdir -p $(@D) && touch $@
+
+define handoff_read_netlist
+$(HANDOFF_PASSED)/netlist_$(1)_$(2): $(HANDOFF_VIEWS) scripts/handoff_read_netlist.tcl scripts/handoff_common.tcl
+	$$(call handoff_session,handoff read $(1) $(2) netlist,$(HANDOFF_LOGS)/read_netlist_$(1)_$(2).log,$(HANDOFF_READ_ENV) READ_LEVEL=$(1) READ_NETLIST=$(2) $(PNR) scripts/handoff_read_netlist.tcl)
+	@mkdir -p $$(@D) && touch $$@
+endef
+
+define handoff_read_model
+$(HANDOFF_PASSED)/model_$(1)_$(2): $(HANDOFF_VIEWS) scripts/handoff_read_model.tcl scripts/handoff_common.tcl
+	$$(call handoff_session,handoff read $(1)_$(2).lib,$(HANDOFF_LOGS)/read_model_$(1)_$(2).log,$(HANDOFF_READ_ENV) READ_LEVEL=$(1) READ_CORNER=$(2) $(PNR) scripts/handoff_read_model.tcl)
+	@mkdir -p $$(@D) && touch $$@
+endef
+
+define handoff_read_timing
+$(HANDOFF_PASSED)/timing_$(1)_$(2)_$(3): $(HANDOFF_VIEWS) scripts/handoff_read_timing.tcl scripts/handoff_common.tcl
+	$$(call handoff_session,handoff read $(1) $(2) $(3),$(HANDOFF_LOGS)/read_timing_$(1)_$(2)_$(3).log,$(HANDOFF_READ_ENV) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=$(3) $(PNR) scripts/handoff_read_timing.tcl)
+	@mkdir -p $$(@D) && touch $$@
+endef
+
+HANDOFF_STAMPS := $(HANDOFF_PASSED)/layout $(HANDOFF_PASSED)/gds
+$(foreach level,$(HANDOFF_LEVELS),$(foreach kind,plain powered, \
+    $(eval $(call handoff_read_netlist,$(level),$(kind))) \
+    $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/netlist_$(level)_$(kind))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_read_model,$(level),$(corner))) \
+    $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/model_$(level)_$(corner)) \
+    $(foreach mode,$(HANDOFF_MODES), \
+        $(eval $(call handoff_read_timing,$(level),$(corner),$(mode))) \
+        $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/timing_$(level)_$(corner)_$(mode)))))
+
+# Manifest, once every view was read back
+# It is written on every run, so that its commit is the one checked out.
+$(HANDOFF)/MANIFEST.csv: $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) scripts/handoff_manifest.py FORCE
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ $(HANDOFF_FILES) > $(HANDOFF_LOGS)/manifest.log \
+	    || { cat $(HANDOFF_LOGS)/manifest.log; exit 1; }
+	@tail -n 1 $(HANDOFF_LOGS)/manifest.log | sed 's/^manifest:/[handoff]/'
+
+handoff: $(HANDOFF)/MANIFEST.csv
+	@echo "[handoff] $(words $(HANDOFF_FILES)) views in $(HANDOFF), every one read back"
