@@ -16,9 +16,9 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)
 # Hold the hand-off sessions to their own thread count
 # The setting is private, so that the layouts they need are built as they would be alone.
 HANDOFF_THREADS := 4
-$(HANDOFF)/% $(HANDOFF_WORK)/%: private THREADS := $(HANDOFF_THREADS)
+$(HANDOFF)/% $(HANDOFF_WORK)/% handoff-fails: private THREADS := $(HANDOFF_THREADS)
 
-.PHONY: handoff sed_top-abstract
+.PHONY: handoff sed_top-abstract handoff-fails
 
 # Kit views for the read-back
 HANDOFF_CELL_LIB_slow := $(LIB_SLOW)
@@ -146,3 +146,34 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) scripts/handoff_mani
 
 handoff: $(HANDOFF)/MANIFEST.csv
 	@echo "[handoff] $(words $(HANDOFF_FILES)) views in $(HANDOFF), every one read back"
+
+# The read-back must fail on faulty views
+# Each case is a copy of the views with one fault: a truncated Liberty, a LEF that
+# lacks a pin, a constraint on a port that does not exist and a missing SPEF. The
+# copies share the good files as hard links, and each faulty file is written anew.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+# Arguments: label, case, command, pattern that names the fault
+define handoff_must_fail
+	@echo "[$(1)] reading the faulty views, which must fail"
+	@if HANDOFF_DIR=$(HANDOFF_BAD)/$(2) HANDOFF_WORK=$(HANDOFF_BAD)/work/$(2) $(3) > $(HANDOFF_BAD)/$(2).log 2>&1; then \
+	    tail -n 20 $(HANDOFF_BAD)/$(2).log; echo "[$(1)] FAILED: the read-back passed a faulty view"; exit 1; fi
+	@if ! grep -q -E '$(4)' $(HANDOFF_BAD)/$(2).log; then \
+	    tail -n 20 $(HANDOFF_BAD)/$(2).log; echo "[$(1)] FAILED: the read-back failed, but not on the fault"; exit 1; fi
+	@grep -h -E '$(4)' $(HANDOFF_BAD)/$(2).log | head -n 2 | cut -c1-160 | sed 's/^/[$(1)] /'
+	@echo "[$(1)] the read-back failed on the fault, as it must"
+endef
+
+# The timing read-back only warns of an unmatched name, and its log screen fails it.
+HANDOFF_BAD_SDC = $(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=slow READ_MODE=func $(PNR) \
+    scripts/handoff_read_timing.tcl > $(HANDOFF_BAD)/work/unmatched_port.log 2>&1 \
+    && $(LOG_CHECK) pnr $(HANDOFF_BAD)/work/unmatched_port.log
+
+handoff-fails: handoff
+	@tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF_BAD)
+	$(call handoff_must_fail,handoff bad Liberty,truncated_liberty,READ_LEVEL=sed_shank READ_CORNER=typical $(PNR) scripts/handoff_read_model.tcl,sed_shank_typical\.lib line [0-9]+)
+	$(call handoff_must_fail,handoff bad LEF,missing_pin,$(PNR) scripts/handoff_read_layout.tcl,sed_shank\.lef signal pins .* 1 missing. such as \{scan_in\[3\]\})
+	$(call handoff_must_fail,handoff bad SDC,unmatched_port,$(HANDOFF_BAD_SDC),no_such_port)
+	$(call handoff_must_fail,handoff missing SPEF,missing_spef,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_top READ_CORNER=fast READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,sed_top_fast\.spef is missing)
+	$(call handoff_must_fail,handoff missing SPEF manifest,missing_spef,python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/missing_spef --out $(HANDOFF_BAD)/work/MANIFEST.csv $(HANDOFF_FILES),views are missing .*sed_top_fast\.spef)
+	@echo "[handoff bad cases] every faulty view stopped the read-back"
