@@ -10,31 +10,166 @@ Ports, registers and behaviour are in the Interface document.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
+``make handoff`` builds every view of the strip and the partition from a
+clean checkout into ``build/handoff/``, reads each one back with a tool that
+uses it and then writes ``MANIFEST.csv`` beside them. The views are build
+results and are never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
+     - Made from
    * - layout
-     - ``sed_top.gds``, with the partitions and memories merged in
+     - ``sed_top.gds``, ``sed_shank.gds``
+     - the routed layout with the kit's cell layouts. The strip's GDS holds
+       the partition and the memories in full.
    * - abstract
-     - ``sed_top.lef``
+     - ``sed_top.lef``, ``sed_shank.lef``
+     - the routed layout, with every layer in use blocked over the block
    * - timing
-     - ``sed_top_slow.lib`` (ss, 1.60 V, 100 C), ``sed_top_fast.lib``
-       (ff, 1.95 V, -40 C)
+     - ``sed_top_CORNER.lib``, ``sed_shank_CORNER.lib``
+     - one session per corner with that corner's libraries alone and the
+       functional constraints without their driving cells
    * - netlist
-     - ``sed_top.v`` and ``sed_shank.v``
+     - ``sed_top.v``, ``sed_shank.v``
+     - the routed netlist without supplies, taps, fill or decaps, for timing
+       and simulation
+   * - netlist with supplies
+     - ``sed_top.pg.v``, ``sed_shank.pg.v``
+     - the routed netlist with every cell and its power and ground pins, for
+       LVS and power-aware simulation
    * - parasitics
-     - ``sed_top.spef`` and ``sed_shank.spef`` for each corner
+     - ``sed_top_CORNER.spef``, ``sed_shank_CORNER.spef``
+     - extraction of the routed layout with the kit's RC rules of the corner
    * - constraints
-     - ``sed_top_func.sdc`` and ``sed_top_shift.sdc``
-   * - partition abstract
-     - ``sed_shank.lef``, ``sed_shank_slow.lib``, ``sed_shank_fast.lib``
+     - ``sed_top_MODE.sdc``, ``sed_shank_MODE.sdc``
+     - the project's constraints of the mode, read on the routed layout with
+       its clock trees and written out by the timer
 
-The memory views are the kit's own and are not repeated.
+The corners and the RC rules that go with them are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - RC rules
+   * - slow
+     - ss, 1.60 V, 100 C
+     - maximum
+   * - typical
+     - tt, 1.80 V, 25 C
+     - nominal
+   * - fast
+     - ff, 1.95 V, -40 C
+     - minimum
+
+The memory has only the kit's typical view, which stands in at every corner
+under the wider derate of the constraints. The memory views are the kit's
+own and are not repeated.
+
+The modes are ``func`` and ``shift``. The written constraints stand alone:
+you need neither the project's mode variable nor the procedures that its
+constraint sources read. Each port budget names its reference register, the
+one nearest the mean clock arrival at all three corners. The strip's
+functional constraints hold ``test_mode``, ``scan_en``, ``scan_clk`` and the
+scan inputs at 0, as functional use ties them, and the partition's hold its
+``scan_en`` and ``test_mode`` at 0. A driving cell is named without
+its library, so that a timer finds it at any corner.
+
+The partition's views serve a hierarchical timing run of the strip, in
+which each ``u_shankN`` takes ``sed_shank_CORNER.spef`` under its own path.
+Note that the partition's timing views were characterized with the layout
+platform's own extraction rules at every corner, because the strip was laid
+out and signed off against them. Only its SPEF files follow the corner's
+rules.
+
+Read-back
+~~~~~~~~~
+
+A view that cannot be read, or is missing, stops ``make handoff`` before the
+manifest is written. Every check reads the delivered files, besides the
+kit's cell and memory views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Read by
+     - Check
+   * - LEF
+     - the router
+     - The signal pins of each abstract are the ports of its netlist, and its
+       supply pins the ports that only the netlist with supplies adds. Every
+       pin has a shape. Both blocks are placed in a small floorplan, read as
+       DEF.
+   * - GDS
+     - KLayout
+     - The one top cell is the block. Its outline, and those of the partition
+       and the memory inside the strip, equal their LEF size. The strip
+       places the partition 4 times and the memory 8 times, and no cell is
+       empty.
+   * - netlists
+     - the router
+     - Each netlist is linked against the kit's LEF and slow Liberty, the
+       memory's views and, for the strip, the partition's delivered LEF and
+       Liberty. Every instance must link, no input may be open, and in the
+       netlist with supplies no supply pin either.
+   * - Liberty
+     - the timer
+     - Each view is linked as the one cell of a wrapper with the block's
+       ports. Its pins must be the netlist's ports, and its clock pins must
+       have arcs.
+   * - SPEF and SDC
+     - the timer
+     - For each level, corner and mode, the netlist is linked against the
+       corner's libraries (the strip's against the partition's delivered
+       view), the constraints and the SPEF are read, and the worst setup and
+       hold slacks are reported in ``build/handoff_work/reports/``. No
+       constraint may name an object that does not exist, and every driver
+       with a load must be annotated.
+
+The slacks of the read-back show that the views time together. They are
+not sign-off figures.
+
+``make handoff-fails`` runs the read-back on four faulty copies of the
+views and passes only if each one fails on its fault: a partition Liberty
+cut in half, a partition LEF without ``scan_in[3]``, a constraint on a port
+that does not exist and a missing SPEF, which the manifest also refuses.
+
+Manifest
+~~~~~~~~
+
+``MANIFEST.csv`` has one row per view, in these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``file``
+     - file name in ``build/handoff/``
+   * - ``view``
+     - ``gds``, ``lef``, ``liberty``, ``netlist``, ``netlist with
+       supplies``, ``spef`` or ``sdc``
+   * - ``level``
+     - ``sed_top`` or ``sed_shank``
+   * - ``corner``
+     - ``slow``, ``typical`` or ``fast`` for a timing view or SPEF
+   * - ``mode``
+     - ``func`` or ``shift`` for constraints
+   * - ``bytes``
+     - file size
+   * - ``sha256``
+     - SHA-256 checksum of the file
+   * - ``commit``
+     - ``git rev-parse HEAD`` of the checkout, with ``+dirty`` when the work
+       tree has changes or files that are not committed
+
+The manifest is written again on every run, and it fails when a view is
+missing or the folder holds a file that is no view.
 
 Placement and pins
 ------------------

@@ -64,8 +64,10 @@ sign-off command on the partition and then the top, and runs the
 project's own checks (`make checks`: flat timing across both levels with
 the partition's budgets at all four positions, the partition `clk` pin
 arrivals, the bus plan's segment slacks, scan shift through every chain
-and event latency on the netlists). `make handoff` collects the GDS, LEF,
-Liberty, netlists, SPEF and constraints in `build/handoff/`. Other
+and event latency on the netlists). `make handoff` builds the GDS, LEF,
+Liberty, netlists, SPEF and constraints of both levels in `build/handoff/`,
+reads every view back and writes a manifest, and `make handoff-fails` shows
+the read-back failing on faulty views. Other
 targets: `make sed_shank`, `make sed_top`, `make unit`.
 
 You need the sign-off command `signoff`, the four tools that
