@@ -79,12 +79,10 @@ scan inputs at 0, as functional use ties them, and the partition's hold its
 ``scan_en`` and ``test_mode`` at 0. A driving cell is named without
 its library, so that a timer finds it at any corner.
 
-The partition's views serve a hierarchical timing run of the strip, in
-which each ``u_shankN`` takes ``sed_shank_CORNER.spef`` under its own path.
 Note that the partition's timing views were characterized with the layout
 platform's own extraction rules at every corner, because the strip was laid
-out and signed off against them. Only its SPEF files follow the corner's
-rules.
+out and signed off against them. Only the partition's SPEF files follow the
+corner's rules.
 
 Read-back
 ~~~~~~~~~
