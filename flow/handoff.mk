@@ -148,8 +148,7 @@ handoff: $(HANDOFF)/MANIFEST.csv
 	@echo "[handoff] $(words $(HANDOFF_FILES)) views in $(HANDOFF), every one read back"
 
 # The read-back must fail on faulty views
-# Each case is a copy of the views with one fault: a truncated Liberty, a LEF that
-# lacks a pin, a constraint on a port that does not exist and a missing SPEF. The
+# Each case is a copy of the views with one fault, made by the bad-case script. The
 # copies share the good files as hard links, and each faulty file is written anew.
 HANDOFF_BAD := $(BUILD)/handoff_bad
 
@@ -171,9 +170,13 @@ HANDOFF_BAD_SDC = $(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=slow REA
 
 handoff-fails: handoff
 	@tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF_BAD)
-	$(call handoff_must_fail,handoff bad Liberty,truncated_liberty,READ_LEVEL=sed_shank READ_CORNER=typical $(PNR) scripts/handoff_read_model.tcl,sed_shank_typical\.lib line [0-9]+)
+	$(call handoff_must_fail,handoff bad Liberty,truncated_liberty,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=typical $(PNR) scripts/handoff_read_model.tcl,sed_shank_typical\.lib line [0-9]+)
 	$(call handoff_must_fail,handoff bad LEF,missing_pin,$(PNR) scripts/handoff_read_layout.tcl,sed_shank\.lef signal pins .* 1 missing. such as \{scan_in\[3\]\})
 	$(call handoff_must_fail,handoff bad SDC,unmatched_port,$(HANDOFF_BAD_SDC),no_such_port)
 	$(call handoff_must_fail,handoff missing SPEF,missing_spef,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_top READ_CORNER=fast READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,sed_top_fast\.spef is missing)
 	$(call handoff_must_fail,handoff missing SPEF manifest,missing_spef,python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/missing_spef --out $(HANDOFF_BAD)/work/MANIFEST.csv $(HANDOFF_FILES),views are missing .*sed_top_fast\.spef)
+	$(call handoff_must_fail,handoff wrong corner,wrong_corner,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_top READ_CORNER=typical $(PNR) scripts/handoff_read_model.tcl,sed_top_typical\.lib is library sed_top_fast)
+	$(call handoff_must_fail,handoff wrong top cell,wrong_top_cell,$(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(HANDOFF_BAD)/wrong_top_cell/sed_top.gds --top sed_top --lef $(HANDOFF_BAD)/wrong_top_cell/sed_top.lef,has the top cells ..sed_shank..)
+	$(call handoff_must_fail,handoff unannotated net,unannotated_net,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=slow READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,leaves 1 loaded drivers without parasitics)
+	$(call handoff_must_fail,handoff open supply,open_supply,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_NETLIST=powered $(PNR) scripts/handoff_read_netlist.tcl,1 supply pins are open in sed_shank\.pg\.v)
 	@echo "[handoff bad cases] every faulty view stopped the read-back"

@@ -40,3 +40,25 @@ rm "$bad/unmatched_port/sed_shank_func.sdc"
 # Leave out one SPEF
 copy_views missing_spef "sed_top_fast.spef left out"
 rm "$bad/missing_spef/sed_top_fast.spef"
+
+# Deliver the fast timing view of the strip as its typical one
+copy_views wrong_corner "sed_top_typical.lib replaced by sed_top_fast.lib"
+rm "$bad/wrong_corner/sed_top_typical.lib"
+cp "$good/sed_top_fast.lib" "$bad/wrong_corner/sed_top_typical.lib"
+
+# Deliver the partition's layout as the strip's
+copy_views wrong_top_cell "sed_top.gds replaced by sed_shank.gds"
+rm "$bad/wrong_top_cell/sed_top.gds"
+cp "$good/sed_shank.gds" "$bad/wrong_top_cell/sed_top.gds"
+
+# Drop the first net from the partition's slow SPEF
+copy_views unannotated_net "sed_shank_slow.spef without its first net"
+rm "$bad/unannotated_net/sed_shank_slow.spef"
+awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+    "$good/sed_shank_slow.spef" > "$bad/unannotated_net/sed_shank_slow.spef"
+
+# Open one supply pin in the partition's netlist with supplies
+copy_views open_supply "sed_shank.pg.v with the VPWR pin of ANTENNA_1 open"
+rm "$bad/open_supply/sed_shank.pg.v"
+awk '/ ANTENNA_1 \(/ {inside = 1} inside && /\.VPWR\(VPWR\)\);/ {sub(/\.VPWR\(VPWR\)/, ".VPWR()"); inside = 0} {print}' \
+    "$good/sed_shank.pg.v" > "$bad/open_supply/sed_shank.pg.v"
