@@ -132,10 +132,21 @@ kit's cell and memory views.
 The slacks of the read-back show that the views time together. They are
 not sign-off figures.
 
-``make handoff-fails`` runs the read-back on four faulty copies of the
-views and passes only if each one fails on its fault: a partition Liberty
-cut in half, a partition LEF without ``scan_in[3]``, a constraint on a port
-that does not exist and a missing SPEF, which the manifest also refuses.
+``make handoff-fails`` runs the read-back on eight faulty copies of the
+views and passes only if each one fails on its fault:
+
+* a partition Liberty cut in half,
+* a partition LEF without ``scan_in[3]``,
+* a constraint on a port that does not exist,
+* a missing SPEF, which the manifest also refuses,
+* the strip's fast timing view delivered as its typical one,
+* the partition's GDS delivered as the strip's,
+* a partition SPEF without one net,
+* a partition netlist with supplies in which one supply pin is open.
+
+The other checks of the read-back, such as the outline of a GDS, the
+placement of the abstracts, the instance count of a netlist, an open input
+and the arcs of a timing view, have no faulty case yet.
 
 Manifest
 ~~~~~~~~
