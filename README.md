@@ -67,9 +67,11 @@ the partition's budgets at all four positions, the partition `clk` pin
 arrivals, the bus plan's segment slacks, scan shift through every chain
 and event latency on the netlists). It also runs the partition's clock
 insertion check and the top's floorplan and scan check on the placed and
-the finished strip. `make handoff` collects the GDS, LEF,
-Liberty, netlists, SPEF and constraints in `build/handoff/`. Other
-targets: `make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`.
+the finished strip. `make handoff` builds the GDS, LEF, Liberty, netlists,
+SPEF and constraints of both levels in `build/handoff/`, reads every view
+back and writes a manifest, and `make handoff-fails` shows the read-back
+failing on faulty views. Other targets: `make sed_shank`, `make sed_top`,
+`make unit`, `make sed_top-check`.
 
 You need the sign-off command `signoff`, the four tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps,
