@@ -3,12 +3,22 @@
 # Scan clock
 # Both root muxes pass scan_clk, so it clocks the core and the APB flops alike.
 create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
-set_clock_uncertainty -setup 0.37 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Select scan_clk and shift
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# Name scan_clk behind the pclk root mux
+# The APB ports count from the mean arrival at the pclk flops behind them, as in
+# the functional mode. Measured over scan_clk alone, that mean is the core tree's,
+# which lies 0.1 to 0.2 ns after the pclk tree, so the APB outputs missed hold by
+# up to 0.047 ns against a register of the other tree (run H1). This clock is
+# scan_clk itself with the same edges, so every path between the two trees is still
+# timed as one clock, with the common wire from the port credited.
+create_generated_clock -name scan_pclk -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 [get_pins u_apb_clock_mux.u_mux/X]
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -27,17 +37,30 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
+set scan_apb [at_mean_arrival scan_pclk]
 
 # Ports
 set held [get_ports {scan_clk test_mode scan_en rst_n presetn}]
+set apb_ports [get_ports {apb_* scan_apb_in scan_apb_out}]
 set inputs {}
+set apb_inputs {}
 foreach port [all_inputs] {
-    if {[lsearch -exact $held $port] < 0} { lappend inputs $port }
+    if {[lsearch -exact $held $port] >= 0} continue
+    if {[lsearch -exact $apb_ports $port] >= 0} { lappend apb_inputs $port } else { lappend inputs $port }
+}
+set outputs {}
+set apb_outputs {}
+foreach port [all_outputs] {
+    if {[lsearch -exact $apb_ports $port] >= 0} { lappend apb_outputs $port } else { lappend outputs $port }
 }
 set_input_delay {*}$scan -max 10.0 $inputs
 set_input_delay {*}$scan -min 0.0 $inputs
-set_output_delay {*}$scan -max 10.0 [all_outputs]
-set_output_delay {*}$scan -min 0.0 [all_outputs]
+set_output_delay {*}$scan -max 10.0 $outputs
+set_output_delay {*}$scan -min 0.0 $outputs
+set_input_delay {*}$scan_apb -max 10.0 $apb_inputs
+set_input_delay {*}$scan_apb -min 0.0 $apb_inputs
+set_output_delay {*}$scan_apb -max 10.0 $apb_outputs
+set_output_delay {*}$scan_apb -min 0.0 $apb_outputs
 
 # Asynchronous resets
 # rst_n and presetn still clear the first stages of their synchronizers, but the tester

@@ -61,7 +61,9 @@ Clocks and timing
 -----------------
 
 ``clk`` (82 MHz) and ``pclk`` (10 MHz) are asynchronous to each other. In
-test mode ``scan_clk`` replaces both through the root muxes. Every port
+test mode ``scan_clk`` replaces both through the root muxes. The shift
+constraints name ``scan_clk`` behind the ``pclk`` root mux ``scan_pclk``, so
+that the APB and APB scan ports count from the ``pclk`` flops there too. Every port
 budget counts from the mean clock arrival at the registers behind the
 ports, so the chip's clock tree must deliver ``clk`` at the strip's pin
 early enough for that arrival. The budgets are 4.9 ns outside for the ADC

@@ -40,6 +40,17 @@ reason = "scan flops, chains and lock-up latches are added by the layout flow"
 name = ["u_sram*.u_macro/addr0*", "u_sram*.u_macro/addr1*", "u_sram*.u_macro/wmask0*"]
 reason = "kit SRAM pins with a 0.04 ns transition limit that no standard cell meets"
 
+# In the shift mode the constraints name scan_clk behind the pclk root mux
+# scan_pclk, so that the APB ports count from the pclk flops behind them
+# (Specification, Timing budgets). It is scan_clk with the same edges, and
+# takes the period of scan_clk (Specification, Clocking) and its uncertainty
+# (Specification, Timing budgets).
+[[timing.clock]]
+name = ["scan_pclk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.37]
+
 # The chip feeds the met5 straps at the strip's west and east ends
 [power]
 mode = "func"
