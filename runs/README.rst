@@ -198,3 +198,14 @@ files named in the last column.
      - 0
      - 5,580 x 1,015 um, 69.7%
      - ``st2_top_signoff_pass.rst``
+   * - H1
+     - 9fb238a+wt
+     - top
+     - routed with the ECO stage, GDS, flat checks, sign-off of slack and electrical
+     - +1.507
+     - 0
+     - +0.053 (shift)
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``h1_top_hold_repair.rst``
