@@ -59,7 +59,7 @@ all: sed_shank
 SHANK := $(BUILD)/sed_shank
 SHANK_RTL = rtl/lib/sed_clock_gate.sv $(sort $(wildcard rtl/shank/*.sv))
 SHANK_SDC := constraints/sed_shank.sdc
-SHANK_TCL := flow/shank/settings.tcl $(wildcard flow/common/*.tcl)
+SHANK_TCL := flow/shank/settings.tcl $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
 
 .PHONY: sed_shank sed_shank-synth sed_shank-abstract sed_shank-equiv sed_shank-early \
     sed_shank-check check-floorplan-fails equiv-fails flow-checks-fail ci-flow clean-sed_shank \
@@ -110,6 +110,9 @@ $(eval $(call shank_stage,eco,$(SHANK)/route.odb))
 
 # Stages after the tree load both corners
 $(SHANK)/cts.sum $(SHANK)/route.sum $(SHANK)/eco.sum: flow/shank/corners.tcl
+
+# The ECO stage runs the ECO shared with the top
+$(SHANK)/eco.sum: flow/common/eco.tcl
 
 # Fill, final database and reports
 $(SHANK)/finish.sum: $(SHANK)/eco.odb flow/shank/finish.tcl flow/shank/corners.tcl $(SHANK_TCL) \

@@ -5,7 +5,7 @@ TOP_THREADS := 4
 TOP_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/sed_top_func.sdc
 export TOP_SHIFT_SDC := constraints/sed_top_shift.sdc
-TOP_TCL := flow/top/settings.tcl flow/top/clock.tcl $(wildcard flow/common/*.tcl)
+TOP_TCL := flow/top/settings.tcl flow/top/clock.tcl $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
 
 # Partition abstract and layout
 SHANK_ABSTRACT ?= $(SHANK)/abstract
@@ -110,8 +110,8 @@ $(eval $(call top_stage,route,$(TOP)/cts.odb))
 $(eval $(call top_stage,eco,$(TOP)/route.odb))
 $(eval $(call top_stage,finish,$(TOP)/eco.odb))
 
-# The ECO times the shift mode as well
-$(TOP)/eco.sum: $(TOP_SHIFT_SDC)
+# The ECO times the shift mode as well, and runs the ECO shared with the partition
+$(TOP)/eco.sum: $(TOP_SHIFT_SDC) flow/common/eco.tcl
 
 # GDS of the strip
 # The merge takes every cell's layout from its GDS: the kit's cells, the memory and

@@ -119,3 +119,10 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 # The round repairs the routed layout where hold slack at either corner is
 # under this margin, or where a slew, capacitance or fanout limit is broken.
 set eco_hold_margin 0.05
+set eco_repair_limits 1
+set eco_layer_adjustments {}
+set eco_route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+set eco_antenna_repair [list $antenna_diode -ratio_margin $antenna_ratio_margin]
+# Router and antenna violations after the ECO are reported without stopping
+# the flow, and sign-off's routing check judges the final layout.
+set eco_wire_faults_fail 0

@@ -178,6 +178,11 @@ set route_hold_margin 0.05
 
 # ECO on the routed layout
 set eco_hold_margin 0.05
+set eco_repair_limits 0
+set eco_layer_adjustments $route_adjustments
+set eco_route_options {}
+set eco_antenna_repair {}
+set eco_wire_faults_fail 1
 
 # Finish
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
