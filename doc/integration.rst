@@ -204,7 +204,9 @@ Clocks
 
 ``clk`` (82 MHz) and ``pclk`` (10 MHz) are asynchronous to each other. In
 test mode ``scan_clk`` replaces both through the root muxes, so in the
-``shift`` mode it drives both trees.
+``shift`` mode it drives both trees. The shift constraints name ``scan_clk``
+behind the ``pclk`` root mux ``scan_pclk``, so that the APB and APB scan
+ports count from the ``pclk`` flops there, as in the ``func`` mode.
 
 The table gives the insertion from each clock port to the registers that it
 clocks, as the late arrival with the 5% derate of the constraints. It was

@@ -209,3 +209,14 @@ files named in the last column.
      -
      - 337 x 919 um, 64.0%
      - ``p5_partition_clock.rst``
+   * - H1
+     - 9fb238a+wt
+     - top
+     - routed with the ECO stage, GDS, flat checks, sign-off of slack and electrical
+     - +1.507
+     - 0
+     - +0.053 (shift)
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``h1_top_hold_repair.rst``
