@@ -220,3 +220,14 @@ files named in the last column.
      - 0
      - 5,580 x 1,015 um
      - ``h1_top_hold_repair.rst``
+   * - C1
+     - 02ad677
+     - both
+     - clean ``make signoff``, SIGNOFF PASS at both levels
+     - +0.332, +1.597
+     - 0
+     - +0.089, +0.025 (shift)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``c1_clean_signoff.rst``

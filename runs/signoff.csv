@@ -17,16 +17,16 @@ sed_shank,wire_length_um,721661
 sed_top,bench_event_latency_cycles,7
 sed_top,bench_event_latency_spread_cycles,0
 sed_top,bench_snippets_per_frame,31.24
-sed_top,cell_area_um2,320594
+sed_top,cell_area_um2,318890
 sed_top,core_area_um2,5.55529e+06
 sed_top,die_area_um2,5.66104e+06
 sed_top,excepted_endpoints,254
 sed_top,exceptions,13
-sed_top,hold_slack_ns,0.037997
+sed_top,hold_slack_ns,0.02497
 sed_top,max_delays_ns,12.195
 sed_top,period_ns,12.195
-sed_top,power_mw,110.733
-sed_top,setup_slack_ns,1.59714
+sed_top,power_mw,110.732
+sed_top,setup_slack_ns,1.59711
 sed_top,synth_cells,13816
 sed_top,timed_endpoints,28755
-sed_top,wire_length_um,1.94722e+06
+sed_top,wire_length_um,1.94502e+06
