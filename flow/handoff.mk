@@ -180,3 +180,41 @@ handoff-fails: handoff
 	$(call handoff_must_fail,handoff unannotated net,unannotated_net,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=slow READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,leaves 1 loaded drivers without parasitics)
 	$(call handoff_must_fail,handoff open supply,open_supply,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_NETLIST=powered $(PNR) scripts/handoff_read_netlist.tcl,1 supply pins are open in sed_shank\.pg\.v)
 	@echo "[handoff bad cases] every faulty view stopped the read-back"
+
+# Figures of the documents
+# These are reports, not checks: they print the clock insertion of both levels and the
+# port arcs and pin plans of the views. They read a finished build and build nothing,
+# so that they can be run on a release build without touching it.
+DOC_FIGURES ?= $(BUILD)/doc_figures
+DOC_TOP_ABSTRACT ?= $(TOP)/abstract
+DOC_SHANK_CORNERS := slow typical fast
+DOC_TOP_CORNERS := slow fast
+DOC_INPUTS = $(SHANK)/final.odb $(SHANK)/final.spef $(TOP)/finish.odb $(TOP)/finish.spef $(TOP_SRAM_LIB) \
+    $(SHANK_ABSTRACT)/sed_shank.lef $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK_ABSTRACT)/sed_shank_$(corner).lib) \
+    $(DOC_TOP_ABSTRACT)/sed_top.lef $(foreach corner,$(DOC_TOP_CORNERS),$(DOC_TOP_ABSTRACT)/sed_top_$(corner).lib)
+DOC_REPORT_ENV = REPORT_OUTPUT=$(DOC_FIGURES) REPORT_SHANK_VIEWS=$(SHANK_ABSTRACT) SRAM_LIB=$(TOP_SRAM_LIB) \
+    LIB_TYPICAL=$(LIB_TYPICAL)
+
+.PHONY: doc-figures
+doc-figures: private THREADS := $(HANDOFF_THREADS)
+doc-figures:
+	@missing=0; for file in $(DOC_INPUTS); do \
+	    if [[ ! -f $$file ]]; then echo "[doc figures] $$file is missing"; missing=1; fi; done; \
+	if [[ $$missing == 1 ]]; then \
+	    echo "[doc figures] FAILED: build both levels and the top's views first (make signoff sed_top-abstract)"; exit 1; fi
+	@rm -rf $(DOC_FIGURES)
+	$(call sessions,clock sed_shank,func shift,$(DOC_SHANK_CORNERS),$(DOC_FIGURES)/logs/sed_shank,$(DOC_REPORT_ENV) REPORT_LEVEL=sed_shank \
+	    REPORT_DB=$(SHANK)/final.odb REPORT_SPEF=$(SHANK)/final.spef,scripts/clock_report.tcl,REPORT,clock report)
+	$(call sessions,clock sed_top,func shift,$(DOC_TOP_CORNERS),$(DOC_FIGURES)/logs/sed_top,$(DOC_REPORT_ENV) REPORT_LEVEL=sed_top \
+	    REPORT_DB=$(TOP)/finish.odb REPORT_SPEF=$(TOP)/finish.spef,scripts/clock_report.tcl,REPORT,clock report)
+	@set -e; \
+	for corner in $(DOC_SHANK_CORNERS); do \
+	    python3 scripts/view_report.py liberty $(SHANK_ABSTRACT)/sed_shank_$$corner.lib --level sed_shank \
+	        > $(DOC_FIGURES)/liberty_sed_shank_$$corner.txt; done; \
+	for corner in $(DOC_TOP_CORNERS); do \
+	    python3 scripts/view_report.py liberty $(DOC_TOP_ABSTRACT)/sed_top_$$corner.lib --level sed_top \
+	        > $(DOC_FIGURES)/liberty_sed_top_$$corner.txt; done; \
+	python3 scripts/view_report.py lef $(SHANK_ABSTRACT)/sed_shank.lef --level sed_shank > $(DOC_FIGURES)/lef_sed_shank.txt; \
+	python3 scripts/view_report.py lef $(DOC_TOP_ABSTRACT)/sed_top.lef --level sed_top > $(DOC_FIGURES)/lef_sed_top.txt
+	@for file in $(DOC_FIGURES)/*.txt; do echo; echo "== $$file"; cat $$file; done
+	@echo "[doc figures] tables in $(DOC_FIGURES), from $(SHANK)/final.odb and $(TOP)/finish.odb"
