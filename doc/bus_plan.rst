@@ -8,6 +8,9 @@ cross the partitions, which use every signal layer, so they pass through
 each partition as feedthrough lanes with one station register per
 partition, and no wire runs over a partition.
 
+Every figure comes from the release run C1, a clean build and sign-off of
+commit 02ad677, unless it names another run.
+
 Stations and pins
 -----------------
 
@@ -19,25 +22,34 @@ straight wires, and every instance has the same boundary timing. The
 configuration lane runs the other way, east to west, through one register
 per partition, and the scan chains run west to east like the buses.
 
-.. list-table::
+.. list-table:: Feedthrough pins of each partition, from the LEF abstract of run C1
    :header-rows: 1
 
    * - Bus
-     - Pins
      - Width a lane
+     - West pins (met3)
+     - East pins (met3)
      - Lanes at ``u_shank3``'s east edge
    * - history
-     - ``hist_e_*`` (east, met3), ``hist_w_*`` (west, met3)
      - 12 (valid, frame, 10-bit sample)
+     - 36, ``hist_w_*``, lanes 0 to 2
+     - 48, ``hist_e_*``, lanes 0 to 3
      - 4, lane ``j`` carries shank ``3-j``
    * - events
-     - ``evt_e_*`` (east, met3), ``evt_w_*`` (west, met3)
      - 32 (valid, overflow, 30-bit record)
+     - 96, ``evt_w_*``, lanes 0 to 2
+     - 128, ``evt_e_*``, lanes 0 to 3
      - 4, lane ``j`` carries shank ``3-j``
    * - configuration
-     - ``cfg_e_*`` (east, met3), ``cfg_w_*`` (west, met3)
      - 15
+     - 15, ``cfg_w_*`` (out)
+     - 15, ``cfg_e_*`` (in)
      - 1
+
+All 155 west pins lie at the y of their east partner, and every east lane
+pin and every ``cfg_w_*`` pin has only a clock-to-output arc in the
+partition's timing views, so each is driven by a register
+(Partition abstract, Pins and Port budgets).
 
 Segments
 --------
@@ -56,13 +68,14 @@ and hold no cells, so each partition's own output buffer drives its
 segment. Across the landing and the memory block, the router's repair
 inserted repeaters.
 
-The table comes from the project's bus plan check (``make check-bus-plan``)
-on the routed strip of run F2 (commit 9f60267): the layers that each
-segment's wires use, the most repeaters on any path of the segment, and
-the worst setup slack at ss and hold slack at ff in the functional mode,
-from flat timing across both levels with extracted parasitics.
+The table comes from the bus plan check (``make check-bus-plan``) on the
+routed strip of run C1: the layers that each segment's wires use, the most
+repeaters on any path of the segment, and the worst setup slack at ss and
+hold slack at ff in the functional mode, from flat timing across both
+levels with extracted parasitics. li1 appears in every segment as the
+cells' own pins and is left out.
 
-.. list-table::
+.. list-table:: Bus plan segments of run C1
    :header-rows: 1
 
    * - Segment
@@ -89,11 +102,11 @@ from flat timing across both levels with extracted parasitics.
      - met1 to met4
      - 18
      - +2.409
-     - +0.335
+     - +0.206
    * - landing (merge register) to the framer
      - met1 to met4
      - 15
-     - +6.020
+     - +6.021
      - +0.426
    * - ``u_shank3`` to writer 0
      - met1 to met4
@@ -113,23 +126,22 @@ from flat timing across both levels with extracted parasitics.
    * - ``u_shank3`` to writer 3
      - met1 to met4
      - 11
-     - +6.928
+     - +6.929
      - +0.696
 
 Every segment has non-negative routed slack. The tightest is the hop from
 ``u_shank3`` into the landing, where the lane delays and the round-robin
-merge sit, with 2.4 ns to spare. The repeater count between partitions is
-the output buffer inside the partition. li1 also appears in the wires of
-every segment, as the cells' own pins.
+merge sit, with 2.4 ns of setup and 0.21 ns of hold to spare. The repeater
+count between partitions is the output buffer inside the partition.
 
 Event latency
 -------------
 
 The latency from the edge that samples a frame-start beat at a shank port
-to the edge that samples the first record at ``evt_valid`` is 7 cycles on
-every shank, counted as the Specification's table of edges gives it.
+to the edge that samples the first record at ``evt_valid`` is counted as
+the Specification's table of edges gives it, with each shank driven alone.
 
-.. list-table::
+.. list-table:: Event latency in cycles
    :header-rows: 1
 
    * - Measured on
@@ -138,21 +150,27 @@ every shank, counted as the Specification's table of edges gives it.
      - Shank 2
      - Shank 3
      - Run
-   * - RTL, testbench run ``latency``
+   * - RTL, testbench run ``latency`` of both levels' sign-off
      - 7
      - 7
      - 7
      - 7
-     - B2
+     - C1
    * - synthesized netlists of both levels
      - 7
      - 7
      - 7
      - 7
-     - F1
+     - F1 (commit e44de61), not rerun in C1
    * - routed netlists of both levels
      - 7
      - 7
      - 7
      - 7
-     - F2
+     - C1
+
+Every shank takes 7 cycles, against at most 10, and the four are equal.
+The RTL figure is the sign-off testbench's (7 cycles, spread 0 across the
+shanks), and the netlist figures come from the event latency check, which
+drives one shank at a time (``make check-event-latency`` on the routed
+netlists and ``make check-event-latency-synth`` on the synthesized ones).
