@@ -212,16 +212,18 @@ hold depends on that balance. The east branch runs through the middle
 channel to the memories and the top logic. ``pclk`` has its own small tree
 at the east end behind its own root mux.
 
-The built tree (run S4) has a feed buffer next to the root mux and a spine
-driver midway between the outermost partition ``clk`` pins, which drives
-one wire with four taps. Five delay pads on the spine line the partitions'
-registers up with the top's own, counting the insertion that the
-partition's timing view gives. The four ``clk`` pins arrive within 3 ps of
-each other at ss and at ff. The east trunk has seven buffers through the
-middle channel with seven taps, balanced by delay pads, and the trees
-below the taps and the clock gates are built by the tool's tree builder.
-``pclk`` has eight delay pads, so that it matches the core tree in shift
-mode, where both carry ``scan_clk``.
+The tree built in the release run C1 (commit 02ad677) has a feed buffer
+next to the root mux and a spine driver midway between the outermost
+partition ``clk`` pins, which drives one wire with four taps. Four delay
+pads on the spine line the partitions' registers up with the top's own,
+counting the insertion that the partition's timing view gives. The four
+``clk`` pins arrive within 2.7 ps of each other at ss and 1.3 ps at ff.
+The east trunk has eight buffers along 4,310 um through the middle channel
+and eight taps, balanced by 23 delay pads, and the trees below the taps and
+the clock gates are built by the tool's tree builder. ``scan_clk``
+reaches the ``pclk`` root mux through five repeaters, and four delay pads
+on the ``pclk`` tree keep it close to the core tree in shift mode, where
+both carry ``scan_clk``.
 
 The partition's insertion delay, from its ``clk`` pin to the latest
 register clock pin at ss with the 5% late derate, is held to at most
@@ -292,17 +294,17 @@ The partition's die may take at most 310,000 um2 (337.18 x 919.36 um at
 48% start utilization) and the strip's at most 5,662,000 um2 (5,579.80 x
 1,014.56 um). Sign-off checks both areas at each level.
 
-The built floorplan (run S4) follows from these rules. The lower memory
+The floorplan built in run C1 follows from these rules. The lower memory
 row sits at y 39.66 um, so that its top edge lies 0.8 um above a multiple
 of 6.9 um, which routes cleanly in this kit, and the upper row at y 557.16
 um, mirrored, which leaves a middle channel of 100.96 um and outer margins
 of 31.50 and 32.70 um. The core must reach 25 um above the upper row, so
 the die is 1,014.56 um tall and, at aspect 5.5, 5,579.80 um long. The
 partitions are 337.18 x 919.36 um at y 24.48 um, at a pitch of 367.08 um,
-which leaves channels of 29.90 um. The landing region takes
-its 200 um maximum and each column gap 258 um.
+which leaves channels of 29.90 um. The landing region takes its 200 um
+maximum and each column gap 258 um.
 
-.. list-table::
+.. list-table:: Regions of the strip in run C1
    :header-rows: 1
 
    * - Region
@@ -433,31 +435,42 @@ Size
 
 The requirements estimate 18,000 cells for the partition and 14,000 for
 the top. Trial synthesis at the slow corner (run T1 in runs/) gave the
-counts below.
+counts below for three window sizes. The release run C1 (commit 02ad677)
+synthesized the frozen RTL with 32 entries.
 
-.. list-table::
+.. list-table:: Synthesized size, runs T1 and C1
    :header-rows: 1
 
    * - Level
      - ``WINDOW_ENTRIES``
-     - Cells
-     - Flip-flops
+     - Cells, T1
+     - Flip-flops, T1
+     - Cells, C1
+     - Flip-flops, C1
    * - partition
      - 32
      - 9,709
      - 4,101
+     - 9,679
+     - 4,103
    * - partition
      - 40
      - 10,911
      - 4,301
+     - not built
+     - not built
    * - partition
      - 48
      - 11,998
      - 4,501
+     - not built
+     - not built
    * - top, own cells
      -
      - 13,918
      - 6,418
+     - 13,816
+     - 6,430
 
 The top meets its estimate. The partition stays near 10,000 cells
 whatever the window size, so its estimate was high by nearly half, and
