@@ -125,9 +125,9 @@ partition's own insertion (Partition abstract, Clock) to the arrival at its
 The four partition ``clk`` pins lie within 100 ps of each other at every
 corner, as the Specification (Timing budgets) requires. The clock arrival
 check measured 2.7 ps at ss and 1.3 ps at ff in the ``func`` mode, and
-2.6 ps and 1.3 ps in the ``shift`` mode. The ``pclk`` tree carries delay pads, so that it stays
-close to the core tree in the ``shift`` mode, where both carry
-``scan_clk``.
+2.6 ps and 1.3 ps in the ``shift`` mode. The ``pclk`` tree carries delay
+pads, so that it stays close to the core tree in the ``shift`` mode, where
+both carry ``scan_clk``.
 
 Port budgets
 ------------
