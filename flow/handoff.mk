@@ -187,7 +187,7 @@ handoff-fails: handoff
 # so that they can be run on a release build without touching it.
 # The strip is timed with the parasitics of its timing views, which the kit's rules of
 # each corner give, as the clock arrival check does. The layout flow's own extraction
-# gives about 2% less insertion at ss.
+# gives 2 to 3% less insertion at ss.
 DOC_FIGURES ?= $(BUILD)/doc_figures
 DOC_TOP_ABSTRACT ?= $(TOP)/abstract
 DOC_SHANK_CORNERS := slow typical fast
