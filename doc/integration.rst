@@ -157,8 +157,8 @@ outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
      - 1.216
 
 The flow's notes time the strip with the layout's own extraction, which
-gives about 2% less insertion at ss than the kit's rules of the table in
-Clocks.
+gives about 3% less insertion at the top's registers at ss than the kit's
+rules of the table in Clocks.
 
 The Liberty views of the strip state the same budgets as arcs from the
 clock pins, with the insertion included. The tables give the worst value
