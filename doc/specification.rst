@@ -235,7 +235,8 @@ Most of the partition's insertion lies behind the 96 state-file clock
 gates, each of which clocks one site's 30 registers. Five tree structures
 (run P2) and a placement that keeps each site's registers beside their gate
 (run P5) did not reach 1.5 ns, so the budget is the best routed figure,
-2.033 ns in run P5, rounded up to 10 ps. It is a ceiling, and no later change may exceed it.
+2.033 ns in run P5, rounded up to 10 ps. The release run C1 measures the
+same 2.033 ns. It is a ceiling, and no later change may exceed it.
 The hazard itself is checked where it arises. Flat timing reports the hold
 slack of every hop between neighbouring partitions, in both modes at both
 corners, and fails on a negative one.
