@@ -161,7 +161,7 @@ the Specification's table of edges gives it, with each shank driven alone.
      - 7
      - 7
      - 7
-     - F1 (commit e44de61), not rerun in C1
+     - C1
    * - routed netlists of both levels
      - 7
      - 7
@@ -173,4 +173,5 @@ Every shank takes 7 cycles, against at most 10, and the four are equal.
 The RTL figure is the sign-off testbench's (7 cycles, spread 0 across the
 shanks), and the netlist figures come from the event latency check, which
 drives one shank at a time (``make check-event-latency`` on the routed
-netlists and ``make check-event-latency-synth`` on the synthesized ones).
+netlists and ``make check-event-latency-synth``, run on C1's build after
+its sign-off, on the synthesized ones).
