@@ -102,4 +102,5 @@ Everything that names those tools is in `tools/`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | what a chip integrator needs to place, feed and time the strip |
 | [doc/partition_abstract.rst](doc/partition_abstract.rst) | what another top needs to place, connect, clock and power the partition from its views |
+| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.0 holds, its verdicts and what stays open or estimated |
 | [runs/README.rst](runs/README.rst) | the runs that decided something, with records |
