@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of GARGZDAI-SED is commit RELEASE_COMMIT. It holds the
+Release 1.0 of GARGZDAI-SED is commit 39aa36c. It holds the
 ``sed_shank`` partition and the ``sed_top`` strip, signed off at both
 levels in run R1: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of that commit, which applied the sign-off command's release bars
@@ -30,8 +30,8 @@ The release contains:
 
 Verdicts of run R1::
 
-  RELEASE_VERDICT_SHANK
-  RELEASE_VERDICT_TOP
+  SIGNOFF PASS sed_shank: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS sed_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Targets
 -------

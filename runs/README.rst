@@ -231,3 +231,15 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``c1_clean_signoff.rst``
+   * - R1
+     - 39aa36c
+     - both
+     - clean ``make signoff`` with the release bars, SIGNOFF PASS at both
+       levels, hand-off views
+     - +0.332, +1.597
+     - 0
+     - +0.089, +0.025 (shift)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``r1_release.rst``

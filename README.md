@@ -46,13 +46,16 @@ power model.
 
 ## State
 
-Both levels are signed off. In run C1, one `make signoff` from a clean
-checkout of commit 02ad677 gave SIGNOFF PASS at `sed_shank` and then at
-`sed_top`, and every project check passed. signoff/pending is empty. The
-plan's 1.5 ns partition insertion was not reached after the attempts of
-runs P2 and P5; the specification now holds it to a 2.04 ns ceiling and
-checks the hops that the budget protected directly. The RTL is frozen at
-commit e2df04d.
+This is release 1.0, commit 39aa36c, described in
+[doc/release_notes.rst](doc/release_notes.rst). Both levels are signed off.
+In run R1, one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit gave SIGNOFF PASS at both levels under the release
+bars, every project check passed, and `make handoff` read back all 24
+views. Run C1, the same run without the release bars on commit 02ad677,
+gave the figures above, and R1 repeated them. No item is pending. The
+plan's 1.5 ns partition insertion was not reached in runs P2 and P5, so the
+specification holds it to a 2.04 ns ceiling and checks the hops that the
+budget protected directly. The RTL is frozen at commit e2df04d.
 
 ## Using the repository
 
