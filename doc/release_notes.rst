@@ -9,7 +9,7 @@ Release 1.0 of GARGZDAI-SED is commit 39aa36c. It holds the
 levels in run R1: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of that commit, which applied the sign-off command's release bars
 at both levels and ran every project check. The figures below are those of
-run C1 (commit 02ad677), which R1 repeated on the same sources and scripts.
+run C1 (commit 02ad677), which R1 repeated.
 
 The release contains:
 
