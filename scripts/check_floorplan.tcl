@@ -285,33 +285,7 @@ result [expr {$on_chains == [dict size $scan_flops]}] scan/coverage \
     "$on_chains of [dict size $scan_flops] scan flops on the chains"
 
 # Scan enable tree
-set widest 0
-set loads 0
-set inverted 0
-set nets [list [list [[$block findBTerm $scan_enable_port] getNet] 0]]
-while {[llength $nets]} {
-    set nets [lassign $nets item]
-    lassign $item net parity
-    set fanout 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr fanout
-        set inst [$iterm getInst]
-        set kind [cell_kind $inst]
-        if {$kind eq "other"} {
-            incr loads
-            incr inverted $parity
-            continue
-        }
-        set next_parity [expr {$kind eq "inverter" ? 1 - $parity : $parity}]
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [list [$out getNet] $next_parity] }
-        }
-    }
-    set widest [expr {max($widest, $fanout)}]
-}
-result [expr {$widest <= $max_fanout && $loads > 0 && $inverted == 0}] scan/enable_tree \
-    "$scan_enable_port reaches $loads pins ($inverted inverted), at most $widest on one net, limit $max_fanout"
+check_enable_tree $block $scan_enable_port $max_fanout
 
 puts "CHECK $passed passed, $failed failed"
 if {$failed} {
