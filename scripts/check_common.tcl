@@ -183,3 +183,22 @@ proc check_enable_tree {block port max_fanout} {
     result [expr {$widest <= $max_fanout && $loads > 0 && $inverted == 0}] scan/enable_tree \
         "$port reaches $loads pins ($inverted inverted), at most $widest on one net, limit $max_fanout"
 }
+
+# Every cell placed and inside the core
+proc check_cells_in_core {block core where} {
+    set outside {}
+    set unplaced 0
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} {
+            incr unplaced
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend outside [$inst getName]
+        }
+    }
+    result [expr {[llength $outside] == 0 && $unplaced == 0}] keepout/cells \
+        "[llength $outside] cells $where, $unplaced unplaced [lrange $outside 0 4]"
+}

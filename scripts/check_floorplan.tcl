@@ -79,21 +79,7 @@ foreach margin $margins target $expected {
 }
 result $same keepout/core_margin [format "margins south, north, west, east %.2f %.2f %.2f %.2f um, target %.2f %.2f %.2f %.2f" {*}$margins {*}$expected]
 
-set outside {}
-set unplaced 0
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-        incr unplaced
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend outside [$inst getName]
-    }
-}
-result [expr {[llength $outside] == 0 && $unplaced == 0}] keepout/cells \
-    "[llength $outside] cells in the margins, $unplaced unplaced [lrange $outside 0 4]"
+check_cells_in_core $block $core "in the margins"
 
 # Pins: side, layer and place
 proc expected_side {name} {

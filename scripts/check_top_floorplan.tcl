@@ -74,21 +74,7 @@ result $ok outline/core_margin \
     [format "margins south, north, west, east %.2f %.2f %.2f %.2f um, target %.2f rounded up to the row and site grid" \
         {*}$margins $core_margin]
 
-set outside {}
-set unplaced 0
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-        incr unplaced
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend outside [$inst getName]
-    }
-}
-result [expr {[llength $outside] == 0 && $unplaced == 0}] keepout/cells \
-    "[llength $outside] cells outside the core, $unplaced unplaced [lrange $outside 0 4]"
+check_cells_in_core $block $core "outside the core"
 
 # Partitions: names, order, row and channels
 set shanks {}
