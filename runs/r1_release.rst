@@ -35,3 +35,7 @@ in seconds. The project checks gave C1's figures line for line:
 ``make handoff`` wrote 24 views of commit 39aa36c, read every one back and
 wrote the manifest (no ``+dirty`` mark). On the synthesized netlists every
 shank takes 7 cycles, as on the RTL and the routed netlists.
+
+After the release, the two floorplan checks were made to share their scan
+enable walk and their cells-in-core test. On R1's layouts they still give 29
+and 46 passed, and both bad cases still fail on every planted fault.
