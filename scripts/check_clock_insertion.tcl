@@ -9,14 +9,7 @@ puts "check_clock_insertion: $def_file against $settings_file"
 
 # Time the slow corner alone, with the tree propagated
 source $settings_file
-read_lef [require_env TECH_LEF]
-read_lef [require_env CELL_LEF]
-read_liberty [require_env LIB_SLOW]
-read_def $def_file
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source [require_env PLATFORM_DIR]/setRC.tcl
+read_slow_layout $def_file $sdc_file
 
 # Extract a routed layout, estimate a placed one
 set routed 0

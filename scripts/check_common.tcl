@@ -202,3 +202,15 @@ proc check_cells_in_core {block core where} {
     result [expr {[llength $outside] == 0 && $unplaced == 0}] keepout/cells \
         "[llength $outside] cells $where, $unplaced unplaced [lrange $outside 0 4]"
 }
+
+# Read a layout at the slow corner alone, its clocks propagated from the tree
+proc read_slow_layout {def_file sdc_file} {
+    read_lef [require_env TECH_LEF]
+    read_lef [require_env CELL_LEF]
+    read_liberty [require_env LIB_SLOW]
+    read_def $def_file
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    source [require_env PLATFORM_DIR]/setRC.tcl
+}

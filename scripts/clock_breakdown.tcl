@@ -7,14 +7,7 @@ set sdc_file [require_env CHECK_SDC]
 puts "clock_breakdown: $def_file"
 
 # Time the slow corner alone, with the tree propagated
-read_lef [require_env TECH_LEF]
-read_lef [require_env CELL_LEF]
-read_liberty [require_env LIB_SLOW]
-read_def $def_file
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source [require_env PLATFORM_DIR]/setRC.tcl
+read_slow_layout $def_file $sdc_file
 if {[info exists ::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)
     puts "clock_breakdown: parasitics from $::env(CHECK_SPEF)"
