@@ -99,3 +99,7 @@ Not run in C1: the bad cases of the project checks (``make checks-fail``,
 ``check-floorplan-fails``, ``check-top-floorplan-fails``,
 ``check-clock-insertion-fails``, ``ir-split-fails``), which run in CI or
 were run by hand when each check was written, and ``make handoff``.
+
+Before run R1, ``signoff run --release`` on C1's build (with ``--out`` folders
+of its own) passed both levels, 29 and 31 checks, with ``record`` passing
+against the renewed runs/signoff.csv.
