@@ -37,5 +37,7 @@ wrote the manifest (no ``+dirty`` mark). On the synthesized netlists every
 shank takes 7 cycles, as on the RTL and the routed netlists.
 
 After the release, the two floorplan checks were made to share their scan
-enable walk and their cells-in-core test. On R1's layouts they still give 29
-and 46 passed, and both bad cases still fail on every planted fault.
+enable walk and their cells-in-core test, and the clock insertion check and
+its breakdown their reading of the layout. On R1's layouts the floorplan
+checks still give 29 and 46 passed, the clock check 2.033 ns, and every bad
+case still fails on its fault.

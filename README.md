@@ -53,8 +53,8 @@ checkout of that commit gave SIGNOFF PASS at both levels under the release
 bars, every project check passed, and `make handoff` read back all 24
 views. Run C1, the same run without the release bars on commit 02ad677,
 gave the figures above, and R1 repeated them. The commits after 39aa36c add
-the run records and let the two floorplan checks share two procedures,
-which give the same results on R1's layouts. No item is pending. The
+the run records and move three repeated steps of the floorplan and clock
+checks into shared procedures, which give the same results on R1's layouts. No item is pending. The
 plan's 1.5 ns partition insertion was not reached in runs P2 and P5, so the
 specification holds it to a 2.04 ns ceiling and checks the hops that the
 budget protected directly. The RTL is frozen at commit e2df04d.
