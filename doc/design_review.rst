@@ -219,6 +219,85 @@ Findings of this implementation
      - unit test ``window32`` and the mutants of the
        window entries, which stay listed
 
+Release 1.1 power plan
+----------------------
+
+The plan for release 1.1 gates the clocks of what runs idle between
+frames. It was read against the release 1.0 specification, RTL,
+constraints, testbench and run records, and changed for each of these
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The site gates of the threshold unit are already shut between
+       frames. Gating the unit as a whole needs a second gate ahead of
+       them, which adds at least 0.354 ns (the least gate delay of run
+       P5) to the latest register: 0.881 + 0.354 + 0.798 = 2.033 ns
+       becomes 2.39 ns against the 2.04 ns ceiling.
+     - high
+     - No clock gate stands in series with another. New gates sit at the
+       depth of the site gates, and the tree ahead of the gates is
+       counted as a fixed cost.
+     - the clock insertion check after the tree of every gating trial and
+       in the release run
+   * - P2
+     - Gate-level runs start from random register values with the core
+       reset low from time 0 and no clock edge in reset. A window gate
+       opened only by a candidate or a retirement never opens, so a
+       random valid, aged entry retires and leaves on ``evt_data`` as a
+       record that the model never expects.
+     - high
+     - Every new gate over registers with a reset also opens while that
+       reset is asserted, as the site gates do.
+     - the sign-off gate-level runs from three random starts and from all
+       ones, on the synthesized and the final netlists
+   * - P3
+     - ``aged`` in the event stage is correct only because it takes every
+       edge. Gated while it has work, it keeps 0 through seven trough-free
+       frames after a candidate, the entry is never confirmed and the
+       latency run sees no record.
+     - high
+     - A register that follows a changing input takes an edge at every
+       change of that input. ``aged`` is enabled by registered copies of
+       the frame start and of each candidate.
+     - bench runs ``latency`` and ``workload``, on the RTL and the netlists
+   * - P4
+     - A spike frame of the workload queues 64 snippets, which take about
+       5,600 cycles to extract, almost all between frames. Gating the
+       top's units between frames would serve about 9 of them before they
+       age out, and the snapshot after the last frame would never be
+       acknowledged.
+     - high
+     - The top's units are gated on their own state (busy, queue head,
+       word valid, the request synchronizers), never on the frame. The
+       power breakdown splits frame, snippet backlog and idle cycles.
+     - bench run ``workload`` (snippet rate and the final snapshot)
+   * - P5
+     - With the ECO's hold margin m set to the worst gap g between the
+       flow's and sign-off's hold slack, an endpoint that the flow sees
+       at +x, with 0 <= x < g, is left alone and can sign off at x - g.
+       Release 1.0 shows the gap: the flow saw +0.142 ns where sign-off
+       saw +0.025 ns.
+     - medium
+     - The ECO repairs every endpoint whose flow hold slack is under
+       m + g, in every mode and corner.
+     - the correlation table of flow and sign-off slacks, and the least
+       hold at sign-off of the release 1.1 run
+
+Two statements of the plan were also corrected. The memories' selects
+are already held high outside an access, and their Liberty charges
+every clock edge whether selected or not, so only their clocks remain
+to be stopped. The idle share of 96% holds for the sample stream, not
+for the snippet path.
+
 Status
 ------
 
@@ -258,3 +337,5 @@ Status
        path cannot be reached from the ports, so only the unit test covers
        them; the mutants drawn there survive, and the mutation bars are met
        without them (runs M1)
+   * - P1 to P5
+     - open until the release 1.1 runs land

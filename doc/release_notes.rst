@@ -79,8 +79,11 @@ Open points and estimates
 
 * The memories have a typical-only timing and power model. Paths through
   them are timed with the typical view under a wider derate at every
-  corner, so their slacks, the strip's power (110.7 mW, 97.3 mW of it in
-  the memories) and its IR drop are estimates.
+  corner, so their slacks, the strip's power (110.7 mW, 68.4 mW of it in
+  the memories: 36.4 mW from their Liberty view and the fixed 4 mW each)
+  and its IR drop are estimates. An earlier text of these notes gave
+  97.3 mW for the memories; that figure also held the four partitions'
+  29.0 mW.
 * The partition's clock insertion was planned at 1.5 ns and is 2.033 ns.
   The specification holds it to a 2.04 ns ceiling, and flat timing checks
   the hold of every hop between partitions instead (run P5).

@@ -33,7 +33,9 @@ with.
      - +0.025 (shift, ff)
    * - power at the workload (mW)
      - 7.24
-     - 110.73, of which 97.35 in the memories (estimate)
+     - 110.73, of which 68.37 in the memories (36.37 from their Liberty view
+       and the fixed 4 mW each) and 28.97 in the four partitions (estimate;
+       sign-off's macro figure of 97.35 mW holds both)
    * - static IR drop
      - 0.0057%
      - 0.69% (estimate, 4 mW per memory)
