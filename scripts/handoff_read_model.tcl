@@ -46,6 +46,13 @@ if {![link_design -no_black_boxes ${level}_wrapper]} {
 set pins [lmap pin [get_pins u_block/*] { string range [get_full_name $pin] [string length u_block/] end }]
 compare_names "${level}_$corner.lib pins against the ports of $level.v" [port_bits $ports] $pins
 
+# Keep the cell's own arcs
+# The timer also returns the wire edges of the wrapper's nets, which every connected
+# pin has, so those are dropped before counting.
+proc cell_arcs {edges} {
+    lmap edge $edges { if {[$edge role] eq "wire"} continue; set edge }
+}
+
 # Count the arcs at every pin
 # Inputs that drive nothing inside the block have no arc and are only listed. The clock
 # ports of the functional constraints must have arcs.
@@ -61,7 +68,8 @@ if {![llength $clocks]} {
 set arcs 0
 set bare {}
 foreach pin [get_pins u_block/*] {
-    set count [expr {[llength [get_timing_edges -from $pin]] + [llength [get_timing_edges -to $pin]]}]
+    set from [cell_arcs [get_timing_edges -from $pin]]
+    set count [expr {[llength $from] + [llength [cell_arcs [get_timing_edges -to $pin]]]}]
     set name [string range [get_full_name $pin] [string length u_block/] end]
     if {$count == 0} {
         if {$name in $clocks} {
@@ -69,7 +77,7 @@ foreach pin [get_pins u_block/*] {
         }
         lappend bare $name
     }
-    incr arcs [llength [get_timing_edges -from $pin]]
+    incr arcs [llength $from]
 }
 if {$arcs == 0} {
     error "handoff: ${level}_$corner.lib has no timing arc"
