@@ -103,9 +103,16 @@ $(HANDOFF_PASSED)/layout: $(HANDOFF_VIEWS) scripts/handoff_read_layout.tcl scrip
 	$(call handoff_session,handoff read LEF,$(HANDOFF_LOGS)/read_layout.log,$(HANDOFF_READ_ENV) $(PNR) scripts/handoff_read_layout.tcl)
 	@mkdir -p $(@D) && touch $@
 
+# GDS read-back of each level from a folder of views
+handoff_read_gds_sed_shank = $(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(1)/sed_shank.gds --top sed_shank \
+    --lef $(1)/sed_shank.lef
+handoff_read_gds_sed_top = $(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(1)/sed_top.gds --top sed_top \
+    --lef $(1)/sed_top.lef --lef $(1)/sed_shank.lef --lef $(SRAM_LEF) \
+    --child sed_shank=4 --child sky130_sram_2kbyte_1rw1r_32x512_8=8
+
 $(HANDOFF_PASSED)/gds: $(HANDOFF_VIEWS) scripts/handoff_read_gds.py
-	$(call handoff_session,handoff read sed_shank.gds,$(HANDOFF_LOGS)/read_gds_sed_shank.log,$(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(HANDOFF)/sed_shank.gds --top sed_shank --lef $(HANDOFF)/sed_shank.lef,none)
-	$(call handoff_session,handoff read sed_top.gds,$(HANDOFF_LOGS)/read_gds_sed_top.log,$(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(HANDOFF)/sed_top.gds --top sed_top --lef $(HANDOFF)/sed_top.lef --lef $(HANDOFF)/sed_shank.lef --lef $(SRAM_LEF) --child sed_shank=4 --child sky130_sram_2kbyte_1rw1r_32x512_8=8,none)
+	$(call handoff_session,handoff read sed_shank.gds,$(HANDOFF_LOGS)/read_gds_sed_shank.log,$(call handoff_read_gds_sed_shank,$(HANDOFF)),none)
+	$(call handoff_session,handoff read sed_top.gds,$(HANDOFF_LOGS)/read_gds_sed_top.log,$(call handoff_read_gds_sed_top,$(HANDOFF)),none)
 	@mkdir -p $(@D) && touch $@
 
 define handoff_read_netlist
@@ -176,7 +183,7 @@ handoff-fails: handoff
 	$(call handoff_must_fail,handoff missing SPEF,missing_spef,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_top READ_CORNER=fast READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,sed_top_fast\.spef is missing)
 	$(call handoff_must_fail,handoff missing SPEF manifest,missing_spef,python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/missing_spef --out $(HANDOFF_BAD)/work/MANIFEST.csv $(HANDOFF_FILES),views are missing .*sed_top_fast\.spef)
 	$(call handoff_must_fail,handoff wrong corner,wrong_corner,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_top READ_CORNER=typical $(PNR) scripts/handoff_read_model.tcl,sed_top_typical\.lib is library sed_top_fast)
-	$(call handoff_must_fail,handoff wrong top cell,wrong_top_cell,$(PYTHON_EXE) scripts/handoff_read_gds.py --gds $(HANDOFF_BAD)/wrong_top_cell/sed_top.gds --top sed_top --lef $(HANDOFF_BAD)/wrong_top_cell/sed_top.lef,has the top cells ..sed_shank..)
+	$(call handoff_must_fail,handoff wrong top cell,wrong_top_cell,$(call handoff_read_gds_sed_top,$(HANDOFF_BAD)/wrong_top_cell),has the top cells ..sed_shank..)
 	$(call handoff_must_fail,handoff unannotated net,unannotated_net,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=slow READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,leaves 1 loaded drivers without parasitics)
 	$(call handoff_must_fail,handoff open supply,open_supply,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_NETLIST=powered $(PNR) scripts/handoff_read_netlist.tcl,1 supply pins are open in sed_shank\.pg\.v)
 	@echo "[handoff bad cases] every faulty view stopped the read-back"
