@@ -170,22 +170,66 @@ define handoff_must_fail
 	@echo "[$(1)] the read-back failed on the fault, as it must"
 endef
 
+# Read-back commands of one faulty case
+# The case's folder comes in HANDOFF_DIR, as handoff_must_fail sets it.
+# Arguments: level, then the corner and mode or the netlist kind
+bad_layout = $(PNR) scripts/handoff_read_layout.tcl
+bad_netlist = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_NETLIST=$(2) $(PNR) scripts/handoff_read_netlist.tcl
+bad_model = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) $(PNR) scripts/handoff_read_model.tcl
+bad_timing = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=$(3) $(PNR) scripts/handoff_read_timing.tcl
+bad_manifest = python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/$(1) --out $(HANDOFF_BAD)/work/MANIFEST.csv \
+    $(HANDOFF_FILES)
+
 # The timing read-back only warns of an unmatched name, and its log screen fails it.
-HANDOFF_BAD_SDC = $(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=slow READ_MODE=func $(PNR) \
-    scripts/handoff_read_timing.tcl > $(HANDOFF_BAD)/work/unmatched_port.log 2>&1 \
+HANDOFF_BAD_SDC = $(call bad_timing,sed_shank,slow,func) > $(HANDOFF_BAD)/work/unmatched_port.log 2>&1 \
     && $(LOG_CHECK) pnr $(HANDOFF_BAD)/work/unmatched_port.log
 
 handoff-fails: handoff
-	@tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF_BAD)
-	$(call handoff_must_fail,handoff bad Liberty,truncated_liberty,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=typical $(PNR) scripts/handoff_read_model.tcl,sed_shank_typical\.lib line [0-9]+)
-	$(call handoff_must_fail,handoff bad LEF,missing_pin,$(PNR) scripts/handoff_read_layout.tcl,sed_shank\.lef signal pins .* 1 missing. such as \{scan_in\[3\]\})
+	@PYTHON_EXE=$(PYTHON_EXE) tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF_BAD)
+	$(call handoff_must_fail,handoff bad Liberty,truncated_liberty,$(call bad_model,sed_shank,typical),sed_shank_typical\.lib line [0-9]+)
+	$(call handoff_must_fail,handoff bad LEF,missing_pin,$(bad_layout),sed_shank\.lef signal pins .* 1 missing. such as \{scan_in\[3\]\})
 	$(call handoff_must_fail,handoff bad SDC,unmatched_port,$(HANDOFF_BAD_SDC),no_such_port)
-	$(call handoff_must_fail,handoff missing SPEF,missing_spef,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_top READ_CORNER=fast READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,sed_top_fast\.spef is missing)
-	$(call handoff_must_fail,handoff missing SPEF manifest,missing_spef,python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/missing_spef --out $(HANDOFF_BAD)/work/MANIFEST.csv $(HANDOFF_FILES),views are missing .*sed_top_fast\.spef)
-	$(call handoff_must_fail,handoff wrong corner,wrong_corner,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_top READ_CORNER=typical $(PNR) scripts/handoff_read_model.tcl,sed_top_typical\.lib is library sed_top_fast)
+	$(call handoff_must_fail,handoff missing SPEF,missing_spef,$(call bad_timing,sed_top,fast,func),sed_top_fast\.spef is missing)
+	$(call handoff_must_fail,handoff missing SPEF manifest,missing_spef,$(call bad_manifest,missing_spef),views are missing .*sed_top_fast\.spef)
+	$(call handoff_must_fail,handoff wrong corner,wrong_corner,$(call bad_model,sed_top,typical),sed_top_typical\.lib is library sed_top_fast)
 	$(call handoff_must_fail,handoff wrong top cell,wrong_top_cell,$(call handoff_read_gds_sed_top,$(HANDOFF_BAD)/wrong_top_cell),has the top cells ..sed_shank..)
-	$(call handoff_must_fail,handoff unannotated net,unannotated_net,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_CORNER=slow READ_MODE=func $(PNR) scripts/handoff_read_timing.tcl,leaves 1 loaded drivers without parasitics)
-	$(call handoff_must_fail,handoff open supply,open_supply,$(HANDOFF_READ_LIBS) READ_LEVEL=sed_shank READ_NETLIST=powered $(PNR) scripts/handoff_read_netlist.tcl,1 supply pins are open in sed_shank\.pg\.v)
+	$(call handoff_must_fail,handoff unannotated net,unannotated_net,$(call bad_timing,sed_shank,slow,func),leaves 1 loaded drivers without parasitics)
+	$(call handoff_must_fail,handoff open supply,open_supply,$(call bad_netlist,sed_shank,powered),1 supply pins are open in sed_shank\.pg\.v)
+	$(call handoff_must_fail,handoff empty LEF,empty_lef,$(bad_layout),sed_top\.lef is empty)
+	$(call handoff_must_fail,handoff empty LEF GDS,empty_lef,$(call handoff_read_gds_sed_top,$(HANDOFF_BAD)/empty_lef),sed_top\.lef is missing or empty)
+	$(call handoff_must_fail,handoff renamed macro,renamed_macro,$(bad_layout),sed_shank\.lef defines no macro sed_shank)
+	$(call handoff_must_fail,handoff renamed macro GDS,renamed_macro,$(call handoff_read_gds_sed_shank,$(HANDOFF_BAD)/renamed_macro),no LEF given defines sed_shank)
+	$(call handoff_must_fail,handoff core class,core_class,$(bad_layout),sed_top in sed_top\.lef is not of class BLOCK)
+	$(call handoff_must_fail,handoff no size,no_size,$(bad_layout),sed_top in sed_top\.lef has no size)
+	$(call handoff_must_fail,handoff shapeless pin,shapeless_pin,$(bad_layout),pin scan_in\[3\] of sed_shank in sed_shank\.lef has no shape)
+	$(call handoff_must_fail,handoff flat pin,flat_pin,$(bad_layout),only [0-9]+ of [0-9]+ pins of the placed sed_shank have shapes)
+	$(call handoff_must_fail,handoff missing supply pin,missing_supply_pin,$(bad_layout),sed_shank\.lef supply pins .* 1 missing. such as VGND)
+	$(call handoff_must_fail,handoff empty GDS,empty_gds,$(call handoff_read_gds_sed_shank,$(HANDOFF_BAD)/empty_gds),sed_shank\.gds is missing or empty)
+	$(call handoff_must_fail,handoff empty GDS manifest,empty_gds,$(call bad_manifest,empty_gds),sed_shank\.gds is empty)
+	$(call handoff_must_fail,handoff truncated GDS,truncated_gds,$(call handoff_read_gds_sed_shank,$(HANDOFF_BAD)/truncated_gds),sed_shank\.gds cannot be read)
+	$(call handoff_must_fail,handoff empty cell,empty_cell,$(call handoff_read_gds_sed_shank,$(HANDOFF_BAD)/empty_cell),has 1 empty cells. such as ..sed_shank_spare)
+	$(call handoff_must_fail,handoff wider LEF,wider_lef,$(call handoff_read_gds_sed_shank,$(HANDOFF_BAD)/wider_lef),sed_shank in sed_shank\.gds spans .* and its LEF gives)
+	$(call handoff_must_fail,handoff renamed child,renamed_child,$(call handoff_read_gds_sed_top,$(HANDOFF_BAD)/renamed_child),sed_top\.gds has no cell sed_shank$$)
+	$(call handoff_must_fail,handoff missing block,missing_block,$(call handoff_read_gds_sed_top,$(HANDOFF_BAD)/missing_block),places sed_shank 3 times. not 4)
+	$(call handoff_must_fail,handoff outline only,outline_only,$(call handoff_read_gds_sed_shank,$(HANDOFF_BAD)/outline_only),sed_shank in sed_shank\.gds places no cell)
+	$(call handoff_must_fail,handoff empty module,empty_module,$(call bad_netlist,sed_shank,plain),sed_shank\.v has [0-9]+ instances. and [0-9]+ of them linked)
+	$(call handoff_must_fail,handoff open input,open_input,$(call bad_netlist,sed_shank,plain),1 inputs float in sed_shank\.v)
+	$(call handoff_must_fail,handoff unknown cell,unknown_cell,$(call bad_timing,sed_shank,slow,func),sed_shank\.v has cells that no library of the slow corner defines)
+	$(call handoff_must_fail,handoff renamed module,renamed_module,$(call bad_model,sed_shank,slow),sed_shank\.v has no module sed_shank$$)
+	$(call handoff_must_fail,handoff portless module,portless_module,$(call bad_model,sed_shank,slow),module sed_shank of .*sed_shank\.v declares no ports)
+	$(call handoff_must_fail,handoff headless Liberty,headless_liberty,$(call bad_model,sed_shank,fast),sed_shank_fast\.lib has no library name. nominal voltage or nominal temperature)
+	$(call handoff_must_fail,handoff wrong voltage,wrong_voltage,$(call bad_model,sed_shank,typical),sed_shank_typical\.lib is library sed_shank_typical at 1\.6 V)
+	$(call handoff_must_fail,handoff renamed cell,renamed_cell,$(call bad_model,sed_shank,fast),sed_shank_fast\.lib defines no cell sed_shank)
+	$(call handoff_must_fail,handoff missing Liberty pin,missing_lib_pin,$(call bad_model,sed_shank,fast),sed_shank_fast\.lib pins .* 1 missing. such as adc_frame)
+	$(call handoff_must_fail,handoff extra Liberty pin,extra_lib_pin,$(call bad_model,sed_shank,fast),sed_shank_fast\.lib pins .* 1 not expected. such as spare_in)
+	$(call handoff_must_fail,handoff no clock,no_clock,$(call bad_model,sed_shank,slow),sed_shank_func\.sdc creates no clock on a port)
+	$(call handoff_must_fail,handoff clock without arcs,clock_without_arcs,$(call bad_model,sed_shank,slow),clock pin clk of sed_shank_slow\.lib has no arc)
+	$(call handoff_must_fail,handoff truncated SPEF,truncated_spef,$(call bad_timing,sed_shank,typical,func),sed_shank_typical\.spef line [0-9]+)
+	$(call handoff_must_fail,handoff partial net,partial_net,$(call bad_timing,sed_shank,slow,func),sed_shank_slow\.spef leaves .* and 1 in part)
+	$(call handoff_must_fail,handoff no constraints,no_constraints,$(call bad_timing,sed_shank,typical,shift),sed_shank typical shift times no path)
+	$(call handoff_must_fail,handoff stray file,stray_file,$(call bad_manifest,stray_file),holds files that are no view: sed_shank\.lef\.orig)
+	$(call handoff_must_fail,handoff unknown kind,unknown_kind,$(call bad_manifest,unknown_kind) sed_shank.def,sed_shank\.def is of no known view kind)
+	$(call handoff_must_fail,handoff no commit,no_commit,GIT_DIR=$(HANDOFF_BAD)/no_commit/.git $(call bad_manifest,no_commit),cannot read the commit)
 	@echo "[handoff bad cases] every faulty view stopped the read-back"
 
 # Figures of the documents
