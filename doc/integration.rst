@@ -460,7 +460,212 @@ The read-back links every netlist against its libraries, places both
 abstracts in a small floorplan, compares the GDS outlines with the LEF,
 reads every Liberty view as a wrapper cell and times each level, corner
 and mode with its SPEF and constraints. Its slacks show that the views
-time together and are not sign-off figures. ``make handoff-fails`` shows
-the read-back failing on eight faulty views. The outline of a GDS, the
-placement of the abstracts, the instance count of a netlist, an open input
-and the arcs of a timing view have no faulty case yet.
+time together and are not sign-off figures. The Liberty read-back lists
+the inputs that have no arc of the cell. In the strip's views these are
+``scan_clk``, ``test_mode`` and the 17 bits of ``apb_pwdata`` that no
+register field takes.
+
+``make handoff-fails`` writes 40 faulty copies of the views into
+``build/handoff_bad/``, each with one fault, and reads each copy back with
+the check that the fault targets. Every case must fail and name its fault.
+The faults go into one level, mostly the partition, and the other level is
+read by the same code. The messages below are those of run HF1.
+
+.. list-table:: Read-back checks and their faulty cases, run HF1
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Faulty case
+     - Fails with
+   * - any
+     - the view exists
+     - ``missing_spef``: ``sed_top_fast.spef`` left out
+     - ``sed_top_fast.spef is missing``
+   * - any
+     - the view is not empty
+     - ``empty_lef``: ``sed_top.lef`` empty
+     - ``sed_top.lef is empty``
+   * - LEF
+     - the file defines the level's macro
+     - ``renamed_macro``: ``MACRO sed_shank_routed``
+     - ``defines no macro sed_shank``
+   * - LEF
+     - the macro is of class BLOCK
+     - ``core_class``: ``CLASS CORE``
+     - ``is not of class BLOCK``
+   * - LEF
+     - the macro has a size
+     - ``no_size``: no ``SIZE``
+     - ``has no size``
+   * - LEF
+     - every pin has a shape
+     - ``shapeless_pin``: ``scan_in[3]`` without ``PORT``
+     - ``pin scan_in[3] ... has no shape``
+   * - LEF
+     - signal pins equal the ports of the netlist
+     - ``missing_pin``: no ``scan_in[3]``
+     - ``signal pins ... 1 missing``
+   * - LEF
+     - supply pins equal the supply ports of the netlist with supplies
+     - ``missing_supply_pin``: no ``VGND``
+     - ``supply pins ... 1 missing, such as VGND``
+   * - LEF
+     - every pin of the placed block has width
+     - ``flat_pin``: ``scan_in[3]`` of zero width
+     - ``only 371 of 372 pins of the placed sed_shank have shapes``
+   * - GDS
+     - the file exists and is not empty
+     - ``empty_gds``: ``sed_shank.gds`` empty
+     - ``sed_shank.gds is missing or empty``
+   * - GDS
+     - the file can be read
+     - ``truncated_gds``: cut after 1 MB
+     - ``cannot be read``
+   * - GDS
+     - the one top cell is the level
+     - ``wrong_top_cell``: ``sed_shank.gds`` as ``sed_top.gds``
+     - ``has the top cells ['sed_shank']``
+   * - GDS
+     - no cell is empty
+     - ``empty_cell``: an empty cell placed
+     - ``has 1 empty cells``
+   * - GDS
+     - every LEF given exists and is not empty
+     - ``empty_lef``
+     - ``sed_top.lef is missing or empty``
+   * - GDS
+     - a LEF defines every cell compared
+     - ``renamed_macro``
+     - ``no LEF given defines sed_shank``
+   * - GDS
+     - every block compared is in the file
+     - ``renamed_child``: ``sed_shank`` named ``sed_shank_1``
+     - ``sed_top.gds has no cell sed_shank``
+   * - GDS
+     - every outline equals its LEF size
+     - ``wider_lef``: ``sed_shank.lef`` 1 um wider
+     - ``spans ... and its LEF gives ...``
+   * - GDS
+     - the strip places 4 partitions and 8 memories
+     - ``missing_block``: one partition deleted
+     - ``places sed_shank 3 times, not 4``
+   * - GDS
+     - the top places some cell
+     - ``outline_only``: the outline alone
+     - ``places no cell``
+   * - netlist
+     - every instance of the file is linked
+     - ``empty_module``: an instance of an empty module
+     - ``has 12185 instances, and 12184 of them linked``
+   * - netlist
+     - no input floats
+     - ``open_input``: one pin ``A`` open
+     - ``1 inputs float``
+   * - netlist with supplies
+     - no supply pin is open
+     - ``open_supply``: ``VPWR`` of ``ANTENNA_1`` open
+     - ``1 supply pins are open``
+   * - netlist
+     - the module of the level is in the file
+     - ``renamed_module``: ``module sed_shank_routed``
+     - ``has no module sed_shank``
+   * - netlist
+     - the module declares its ports
+     - ``portless_module``: no port declarations
+     - ``declares no ports``
+   * - Liberty
+     - the head gives name, voltage and temperature
+     - ``headless_liberty``: no ``nom_voltage``
+     - ``has no library name, nominal voltage or nominal temperature``
+   * - Liberty
+     - name, voltage and temperature are the corner's
+     - ``wrong_corner``: the fast view as the typical one
+     - ``is library sed_top_fast at 1.95 V``
+   * - Liberty
+     - the same, voltage alone
+     - ``wrong_voltage``: ``nom_voltage 1.60`` at typical
+     - ``is library sed_shank_typical at 1.6 V``
+   * - Liberty
+     - the file parses
+     - ``truncated_liberty``: cut in half
+     - a syntax error of the timer's Liberty reader
+   * - Liberty
+     - the file defines the level's cell
+     - ``renamed_cell``: ``cell ("sed_shank_routed")``
+     - ``defines no cell sed_shank``
+   * - Liberty
+     - pins equal the ports of the netlist
+     - ``missing_lib_pin``: no ``adc_frame``
+     - ``1 missing, such as adc_frame``
+   * - Liberty
+     - the same, a pin not expected
+     - ``extra_lib_pin``: an added ``spare_in``
+     - ``1 not expected, such as spare_in``
+   * - Liberty
+     - the functional constraints create a clock on a port
+     - ``no_clock``: no ``create_clock``
+     - ``creates no clock on a port``
+   * - Liberty
+     - every clock pin has an arc
+     - ``clock_without_arcs``: arcs related to ``clk_root``
+     - ``clock pin clk ... has no arc``
+   * - timing
+     - the netlist links from Liberty alone
+     - ``unknown_cell``: one ``sky130_fd_sc_hs__buf_2``
+     - ``has cells that no library of the slow corner defines``
+   * - timing
+     - every name in the constraints matches
+     - ``unmatched_port``: a delay on ``no_such_port``
+     - the log screen finds the timer's warning
+   * - timing
+     - the SPEF parses
+     - ``truncated_spef``: cut in half
+     - a syntax error of the timer's SPEF reader
+   * - timing
+     - no loaded driver lacks parasitics
+     - ``unannotated_net``: the first net left out
+     - ``leaves 1 loaded drivers without parasitics``
+   * - timing
+     - no driver is partly annotated
+     - ``partial_net``: one load of a net left out
+     - ``and 1 in part``
+   * - timing
+     - some path is timed
+     - ``no_constraints``: a comment alone
+     - ``times no path``
+   * - manifest
+     - every view is there
+     - ``missing_spef``
+     - ``1 views are missing``
+   * - manifest
+     - no other file is there
+     - ``stray_file``: ``sed_shank.lef.orig``
+     - ``holds files that are no view``
+   * - manifest
+     - every file is of a known kind
+     - ``unknown_kind``: ``sed_shank.def`` listed
+     - ``is of no known view kind``
+   * - manifest
+     - no view is empty
+     - ``empty_gds``
+     - ``sed_shank.gds is empty``
+   * - manifest
+     - the commit can be read
+     - ``no_commit``: no repository
+     - ``cannot read the commit``
+
+Six checks have no faulty case, because they guard against the tools and
+no single faulty view reaches them. The placed abstracts sit where the
+read-back's own floorplan puts them. The linker stops on a missing module
+before the check that it made the level's design. The wrapper of a timing
+view fails to link only for a missing cell, which the check before it
+reports. A view without arcs fails on its clock pin before the check for
+any arc. The annotation report's count and names guard against a change in
+the timer's report.
+
+Two faults pass every read-back. A duplicated instance in the netlist with
+supplies is renamed by the linker with a warning alone. A LEF whose pins
+are moved against its layout, for example by an ``ORIGIN`` that the GDS
+does not share, is not caught, because no read-back compares pin shapes
+with the GDS.
