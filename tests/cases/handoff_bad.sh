@@ -282,5 +282,5 @@ cp "$good/sed_shank.lef" "$bad/stray_file/sed_shank.lef.orig"
 copy_views unknown_kind "sed_shank.def beside the views and in their list"
 echo 'VERSION 5.8 ;' > "$bad/unknown_kind/sed_shank.def"
 
-# Good views, for a manifest written outside any repository
+# Copy the good views for a manifest written outside any repository
 copy_views no_commit "the good views, with no repository to name the commit"
