@@ -1,21 +1,22 @@
 # Shank partition constraints
 
 # Mode
-# Sign-off names the mode (func or shift). The layout flow reads this file
-# without one and times the functional clock.
+# Sign-off names the mode (func or shift), and the project's capture timing
+# names capture. The layout flow reads this file without one and times the
+# functional clock.
 set mode func
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift capture}} {
     error "sed_shank.sdc: unknown mode '$mode'"
 }
 
 # Clock
-# In shift the partition sees scan_clk on its clk pin.
-set period [dict get {func 12.195 shift 50.0} $mode]
+# In shift and capture the partition sees scan_clk on its clk pin.
+set period [dict get {func 12.195 shift 50.0 capture 50.0} $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.37 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -27,12 +28,20 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Sign-off holds scan_en and test_mode at 0 in func and at 1 in shift. The
-# layout flow leaves both free, so that shift paths get hold repair too.
+# Sign-off holds scan_en and test_mode at 0 in func and at 1 in shift.
+# Capture holds test_mode at 1 and scan_en at 0. The layout flow leaves both
+# free, so that shift paths get hold repair too.
 if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
-    set test_value [expr {$mode eq "shift" ? 1 : 0}]
-    # Mode selection, as the Specification defines the modes (Clocking)
-    set_case_analysis $test_value [get_ports {scan_en test_mode}]
+    if {$mode eq "capture"} {
+        # Hold the reset off, as in shift
+        set_case_analysis 1 [get_ports test_mode]
+        # Put every flop on its D input for the capture edge
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        set test_value [expr {$mode eq "shift" ? 1 : 0}]
+        # Mode selection, as the Specification defines the modes (Clocking)
+        set_case_analysis $test_value [get_ports {scan_en test_mode}]
+    }
 }
 
 # Port electrical environment
