@@ -34,12 +34,13 @@ CHECK_TOP_PARASITICS ?= $(CHECK_PARASITICS)
 
 check-%: THREADS := $(CHECK_THREADS)
 
-.PHONY: checks checks-fail check-inputs check-flat-timing check-clock-arrival check-bus-plan \
+.PHONY: checks checks-fail check-inputs check-flat-timing check-capture-timing check-capture-sed_shank \
+    check-capture-sed_top check-clock-arrival check-bus-plan \
     check-scan-shift check-scan-shift-partitions check-event-latency check-event-latency-synth \
     check-flat-timing-fails check-flat-hops-fails check-clock-arrival-fails check-bus-plan-fails check-scan-shift-fails \
     check-event-latency-fails
 
-checks: check-flat-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency
+checks: check-flat-timing check-capture-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency
 	@echo "[checks] passed on $(CHECK_SHANK_DB) and $(CHECK_TOP_DB)"
 
 checks-fail: check-flat-timing-fails check-flat-hops-fails check-clock-arrival-fails check-bus-plan-fails \
@@ -99,8 +100,25 @@ check-inputs:
 FLAT_ENV = FLAT_INPUTS=$(CHECK_INPUTS) FLAT_CLOCKS=$(CHECK_CLOCKS) SRAM_LIB=$(CHECK_SRAM_LIB)
 
 check-flat-timing: check-inputs
-	$(call sessions,flat timing,func shift,slow fast,$(CHECK_DIR)/flat,$(FLAT_ENV) FLAT_OUTPUT=$(CHECK_DIR)/flat,scripts/flat_timing.tcl,FLAT,flat)
+	$(call sessions,flat timing,func shift capture,slow fast,$(CHECK_DIR)/flat,$(FLAT_ENV) FLAT_OUTPUT=$(CHECK_DIR)/flat,scripts/flat_timing.tcl,FLAT,flat)
 	@echo "[flat timing] PASS, $(CHECK_SHANK_DB) and $(CHECK_TOP_DB), $(CHECK_CLOCKS) clocks, reports in $(CHECK_DIR)/flat"
+
+# Capture timing of each level
+# The sign-off command times the two modes that the limits name. Capture is
+# timed here, on each level alone and, in the flat timing above, across both.
+LEVEL_ENV = LEVEL_INPUTS=$(CHECK_INPUTS) SRAM_LIB=$(CHECK_SRAM_LIB) \
+    SHANK_LIB_SLOW=$(TOP_SHANK_LIB_SLOW) SHANK_LIB_FAST=$(TOP_SHANK_LIB_FAST)
+
+check-capture-timing: check-capture-sed_shank check-capture-sed_top
+	@echo "[capture timing] PASS, $(CHECK_SHANK_DB) and $(CHECK_TOP_DB), reports in $(CHECK_DIR)/capture"
+
+define capture_level
+check-capture-$(1): check-inputs
+	$$(call sessions,capture timing $(1),capture,slow fast,$(CHECK_DIR)/capture/$(1),$(LEVEL_ENV) LEVEL_DESIGN=$(1) LEVEL_OUTPUT=$(CHECK_DIR)/capture/$(1),scripts/level_timing.tcl,LEVEL,level)
+endef
+
+$(eval $(call capture_level,sed_shank))
+$(eval $(call capture_level,sed_top))
 
 # Clock arrival at the four partitions
 CLOCK_ENV = CLOCK_DB=$(CHECK_TOP_DB) CLOCK_SPEF=$(CHECK_INPUTS)/sed_top_$${corner}.spef \

@@ -7,7 +7,7 @@ set corner $::env(FLAT_CORNER)
 set inputs $::env(FLAT_INPUTS)
 set clocks $::env(FLAT_CLOCKS)
 set partitions {u_shank0 u_shank1 u_shank2 u_shank3}
-if {$mode ni {func shift} || $corner ni {slow fast} || $clocks ni {propagated ideal}} {
+if {$mode ni {func shift capture} || $corner ni {slow fast} || $clocks ni {propagated ideal}} {
     error "flat: unknown mode '$mode', corner '$corner' or clocks '$clocks'"
 }
 foreach file [list $inputs/sed_shank.v $inputs/sed_top.v $inputs/sed_shank_$corner.spef $inputs/sed_top_$corner.spef] {

@@ -240,7 +240,7 @@ proc register_arrival {instance clock} {
 # Late data is compared with the late mean arrival at the instance's
 # registers and early data with the early one, as the partition's own
 # timing counts its port delays from that mean.
-set clock [dict get {func clk shift scan_clk} $mode]
+set clock [dict get {func clk shift scan_clk capture scan_clk} $mode]
 set budget_report [open $output/$name.budgets.txt w]
 puts $budget_report [format "%-9s %-10s %5s %9s %9s %9s %9s" instance group pins late budget early floor]
 foreach instance $partitions {
