@@ -37,14 +37,14 @@ check-%: THREADS := $(CHECK_THREADS)
 .PHONY: checks checks-fail check-inputs check-flat-timing check-capture-timing check-capture-sed_shank \
     check-capture-sed_top check-clock-arrival check-bus-plan \
     check-scan-shift check-scan-shift-partitions check-event-latency check-event-latency-synth \
-    check-flat-timing-fails check-flat-hops-fails check-clock-arrival-fails check-bus-plan-fails check-scan-shift-fails \
-    check-event-latency-fails
+    check-flat-timing-fails check-flat-hops-fails check-capture-timing-fails check-clock-arrival-fails \
+    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails
 
 checks: check-flat-timing check-capture-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency
 	@echo "[checks] passed on $(CHECK_SHANK_DB) and $(CHECK_TOP_DB)"
 
-checks-fail: check-flat-timing-fails check-flat-hops-fails check-clock-arrival-fails check-bus-plan-fails \
-    check-scan-shift-fails check-event-latency-fails
+checks-fail: check-flat-timing-fails check-flat-hops-fails check-capture-timing-fails check-clock-arrival-fails \
+    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails
 	@echo "[checks bad cases] every check failed on its faulty input"
 
 # One export session: database, corner, output folder, Liberty files, parasitics
@@ -194,6 +194,20 @@ check-bus-plan-fails: $(BAD_LANE)/inputs/sed_top_slow.spef
 	$(call logged,bus plan bad case slack,$(BAD_LANE)/logs/bus_plan_slack.log,FLAT_INPUTS=$(BAD_LANE)/inputs FLAT_CLOCKS=ideal SRAM_LIB=$(CHECK_SRAM_LIB) BUS_PLAN_OUTPUT=$(BAD_LANE)/bus_plan FLAT_MODE=func FLAT_CORNER=slow $(PNR) scripts/bus_plan_slack.tcl)
 	$(call expect_failure,bus plan bad case,python3 scripts/bus_plan_table.py --placed --layout $(BAD_LANE)/bus_plan/layout.tsv --slack $(BAD_LANE)/bus_plan/func_slow.tsv --table $(BAD_LANE)/bus_plan/table.txt,$(BAD_LANE)/logs/bus_plan_table.log,FAIL: u_shank1 to u_shank2: setup slack)
 	@grep -h 'u_shank1 to u_shank2' $(BAD_LANE)/bus_plan/table.txt | sed 's/^/[bus plan bad case] /'
+
+# A late scan_clk branch to the pclk tree must break capture hold on the handshakes
+BAD_CAPTURE := $(BAD)/late_scan_pclk
+
+$(BAD_CAPTURE)/inputs/sed_top_fast.spef: FORCE
+	@for database in $(CHECK_SHANK_DB) $(CHECK_TOP_DB); do \
+	    if [[ ! -f $$database ]]; then echo "[late scan_pclk] FAILED: $$database is not there yet"; exit 1; fi; done
+	$(call logged,late scan_pclk,$(BAD_CAPTURE)/logs/make.log,BAD_SOURCE_DB=$(CHECK_TOP_DB) BAD_DB=$(BAD_CAPTURE)/sed_top.odb SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB=$(TOP_SHANK_LIB_FAST) $(PNR) tests/cases/late_scan_pclk.tcl)
+	$(call logged,late scan_pclk inputs sed_shank,$(BAD_CAPTURE)/logs/export_sed_shank.log,$(call level_export,$(CHECK_SHANK_DB),fast,$(BAD_CAPTURE)/inputs,$(LIB_FAST),$(CHECK_SHANK_PARASITICS)))
+	$(call logged,late scan_pclk inputs sed_top,$(BAD_CAPTURE)/logs/export_sed_top.log,$(call level_export,$(BAD_CAPTURE)/sed_top.odb,fast,$(BAD_CAPTURE)/inputs,$(LIB_FAST) $(CHECK_SRAM_LIB) $(TOP_SHANK_LIB_FAST),estimate))
+
+check-capture-timing-fails: $(BAD_CAPTURE)/inputs/sed_top_fast.spef
+	$(call expect_failure,capture timing bad case,LEVEL_INPUTS=$(BAD_CAPTURE)/inputs SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB_SLOW=$(TOP_SHANK_LIB_SLOW) SHANK_LIB_FAST=$(TOP_SHANK_LIB_FAST) LEVEL_DESIGN=sed_top LEVEL_OUTPUT=$(BAD_CAPTURE)/capture LEVEL_MODE=capture LEVEL_CORNER=fast $(PNR) scripts/level_timing.tcl,$(BAD_CAPTURE)/logs/capture_timing.log,hold slack -[0-9.]+ ns from scan_clk to scan_pclk at u_apb_regs\.)
+	$(call expect_failure,capture flat timing bad case,FLAT_INPUTS=$(BAD_CAPTURE)/inputs FLAT_CLOCKS=propagated SRAM_LIB=$(CHECK_SRAM_LIB) FLAT_OUTPUT=$(BAD_CAPTURE)/flat FLAT_MODE=capture FLAT_CORNER=fast $(PNR) scripts/flat_timing.tcl,$(BAD_CAPTURE)/logs/flat_timing.log,hold slack -)
 
 check-clock-arrival-fails:
 	@if [[ ! -f $(CHECK_TOP_DB) ]]; then echo "[clock arrival bad case] FAILED: $(CHECK_TOP_DB) is not there yet"; exit 1; fi
