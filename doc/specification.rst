@@ -197,12 +197,28 @@ Clocking
      - ``func``
    * - ``scan_clk``
      - 50 ns
-     - ``shift``, through both root muxes
+     - ``shift`` and ``capture``, through both root muxes
 
-Modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
-(``test_mode`` 1, ``scan_en`` 1). In ``shift`` the partition sees
-``scan_clk`` on its ``clk`` pin, so its own constraints time ``clk`` at
-50 ns in that mode.
+Modes are ``func`` (``test_mode`` 0, ``scan_en`` 0), ``shift``
+(``test_mode`` 1, ``scan_en`` 1) and ``capture`` (``test_mode`` 1,
+``scan_en`` 0). In the two test modes the partition sees ``scan_clk`` on
+its ``clk`` pin, so its own constraints time ``clk`` at 50 ns there.
+
+Capture is the cycle between two shifts in which every flop takes its
+functional input. Both trees carry ``scan_clk``, so the paths between the
+``clk`` and ``pclk`` registers are timed for setup and hold as paths within
+one clock. ``test_mode`` holds the synchronized resets off, and the ports
+keep the shift mode's budgets of 10 ns and 0 ns. The sign-off command
+times ``func`` and ``shift``, the two modes that its limits name, so
+capture is the project's own check. You run it with
+``make check-capture-timing``, which times each routed level alone at ss
+and ff, and ``make check-flat-timing``, which times it across both levels.
+``make checks`` runs both, and either fails on a negative slack.
+
+Note that the kit's scan flops and clock gates give their setup and hold
+checks no condition on the scan enable. The shift mode therefore also
+times the hold of every functional input, and in run CP1 both test modes
+gave the same slack at every endpoint of the strip.
 
 The root mux of ``clk`` sits above the landing region. One buffered spine
 runs west in the north band with a tap above each partition's ``clk``
@@ -243,7 +259,8 @@ corners, and fails on a negative one.
 
 The crossings between ``clk`` and ``pclk`` are request and acknowledge
 handshakes with held data, plus the synchronized core reset into
-``pclk``. Each is bounded by ``set_max_delay`` of one core period.
+``pclk``. Each is bounded by ``set_max_delay`` of one core period in
+``func``, and timed within ``scan_clk`` in the test modes.
 
 Floorplan
 ---------
