@@ -7,7 +7,7 @@ set parasitics $::env(EXPORT_PARASITICS)
 if {![file exists $database]} {
     error "export: $database is not there"
 }
-if {$corner ni {slow fast} || $parasitics ni {extract estimate}} {
+if {$corner ni {slow typical fast} || $parasitics ni {extract estimate}} {
     error "export: unknown corner '$corner' or parasitics '$parasitics'"
 }
 file mkdir $output
@@ -49,13 +49,13 @@ foreach net [$block getNets] {
 puts "export: $routed of $nets signal nets have routed wires"
 
 # Write the parasitics of this corner
-# Slow takes the kit's maximum RC rules and fast its minimum.
+# Slow takes the kit's maximum RC rules, typical the nominal and fast the minimum.
 set spef $output/${design}_$corner.spef
 if {$parasitics eq "extract"} {
     if {$routed == 0} {
         error "export: $database has no routed wires to extract"
     }
-    set rules [dict get {slow max fast min} $corner]
+    set rules [dict get {slow max typical nom fast min} $corner]
     define_process_corner -ext_model_index 0 $rules
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef $spef

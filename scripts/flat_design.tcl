@@ -7,7 +7,7 @@ set corner $::env(FLAT_CORNER)
 set inputs $::env(FLAT_INPUTS)
 set clocks $::env(FLAT_CLOCKS)
 set partitions {u_shank0 u_shank1 u_shank2 u_shank3}
-if {$mode ni {func shift} || $corner ni {slow fast} || $clocks ni {propagated ideal}} {
+if {$mode ni {func shift} || $corner ni {slow typical fast} || $clocks ni {propagated ideal}} {
     error "flat: unknown mode '$mode', corner '$corner' or clocks '$clocks'"
 }
 foreach file [list $inputs/sed_shank.v $inputs/sed_top.v $inputs/sed_shank_$corner.spef $inputs/sed_top_$corner.spef] {
@@ -20,7 +20,7 @@ puts "flat: mode $mode, $corner corner, $clocks clocks, inputs from $inputs"
 # Link the top with the partition as a module
 # Without LEF the design links from Liberty alone, and a cell without a
 # timing view stops the link.
-read_liberty [dict get [list slow $::env(LIB_SLOW) fast $::env(LIB_FAST)] $corner]
+read_liberty [dict get [list slow $::env(LIB_SLOW) typical $::env(LIB_TYPICAL) fast $::env(LIB_FAST)] $corner]
 read_liberty $::env(SRAM_LIB)
 read_verilog $inputs/sed_shank.v
 read_verilog $inputs/sed_top.v
