@@ -284,3 +284,4 @@ include tests/tests.mk
 
 # Hand-off views
 include flow/handoff.mk
+include flow/power.mk
