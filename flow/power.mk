@@ -74,10 +74,17 @@ $(POWER)/breakdown.txt: $(foreach class,$(POWER_CLASSES),$(POWER)/cells/$(class)
 power-breakdown: $(POWER)/breakdown.txt
 	@cat $<
 
-# The activity reader must fail on a dump with a line it cannot read
+# The activity reader must fail on a dump with a line it cannot read, and the
+# power session on activity without one partition
 power-breakdown-fails: $(POWER)/activity/cycles.json
 	@mkdir -p $(POWER)/bad
 	@cat $(POWER)/sim/header.vcd tests/cases/power_bad_body.vcd > $(POWER)/bad/workload.vcd
 	$(call expect_failure,power bad case,python3 scripts/power_activity.py --vcd $(POWER)/bad/workload.vcd \
 	    --log $(POWER)/sim/workload.log --scope power_bench.sed_tb.dut $(POWER_NETLISTS) $(POWER_LIBS) \
 	    --settings $(POWER_SETTINGS) --max-missing $(POWER_MAX_UNANNOTATED_PCT) --out $(POWER)/bad/activity,$(POWER)/logs/bad_case.log,FAIL: unparsed line .the next line is no value change.)
+	@awk '/^\(INSTANCE u_shank1$$/ {skip = 1; next} skip && /^\)$$/ {skip = 0; next} !skip' \
+	    $(POWER)/activity/frame.saif > $(POWER)/bad/frame.saif
+	$(call expect_failure,power bad case,FLAT_MODE=func FLAT_CORNER=typical FLAT_INPUTS=$(POWER_INPUTS) \
+	    FLAT_CLOCKS=propagated SRAM_LIB=$(POWER_SRAM_LIB) POWER_CLASS=frame POWER_ACTIVITY=$(POWER)/bad \
+	    POWER_SCOPE=power_bench/sed_tb/dut POWER_OUTPUT=$(POWER)/bad/cells POWER_MAX_UNANNOTATED=$(POWER_MAX_UNANNOTATED_PCT) \
+	    $(PNR) scripts/power_session.tcl,$(POWER)/logs/bad_case_session.log,of the pins are unannotated)
