@@ -33,7 +33,7 @@ $(POWER_INPUTS)/sed_shank.v: $(POWER_INPUTS)/sed_shank_typical.spef
 $(POWER_INPUTS)/sed_top.v: $(POWER_INPUTS)/sed_top_typical.spef
 
 # Workload on the netlists, counted by class of cycle
-# The dump takes about 1.3 GB and is removed once it is counted; its header
+# The dump takes about 1.3 GB and is removed once it is counted. Its header
 # stays for the bad case.
 $(POWER)/activity/cycles.json: $(POWER_INPUTS)/sed_shank.v $(POWER_INPUTS)/sed_top.v $(POWER_BENCH) \
         $(POWER_SRAM_MODEL) $(POWER_SETTINGS) scripts/power_activity.py scripts/power_design.py scripts/netlist.py
