@@ -59,3 +59,60 @@ proc core_area {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     expr {double([$core dx]) * [$core dy] / $dbu / $dbu}
 }
+
+# Extraction rules of a corner
+# Sign-off extracts each corner with the kit's own rules: maximum RC at slow,
+# nominal at typical and minimum at fast.
+proc extraction_rules {corner} {
+    set rules [dict get {slow max typical nom fast min} $corner]
+    return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+}
+
+# Give the vias the kit's resistance
+# The platform's technology LEF gives its cut layers no resistance, so vias
+# would extract as shorts. Sign-off takes each cut's value from the kit's
+# nominal technology LEF at every corner.
+proc set_via_resistance {} {
+    set file [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        set name [$layer getName]
+        if {![regexp "\nLAYER $name\n(.*?)\nEND $name\n" $text -> body]
+            || ![regexp -line {^\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            error "the kit's nominal technology LEF gives no resistance for the cut layer $name"
+        }
+        $layer setResistance $ohms
+        lappend values "$name $ohms"
+    }
+    flow_note "via resistance in ohms: [join $values {, }]"
+}
+
+# Extract each corner with its own rules and write its SPEF
+# Extraction drops the router's patches from the database, so the stage is
+# saved before this runs.
+proc extract_corners {prefix corners} {
+    set_via_resistance
+    set files {}
+    foreach corner $corners {
+        set rules [extraction_rules $corner]
+        define_process_corner -ext_model_index 0 [file tail $rules]
+        extract_parasitics -ext_model_file $rules
+        write_spef ${prefix}_$corner.spef
+        dict set files $corner ${prefix}_$corner.spef
+        flow_note "extracted the $corner corner with [file tail $rules]"
+    }
+    return $files
+}
+
+# SPEF files that extract_corners wrote, by corner
+proc corner_spefs {prefix corners} {
+    set files {}
+    foreach corner $corners {
+        if {![file exists ${prefix}_$corner.spef]} { error "${prefix}_$corner.spef is missing" }
+        dict set files $corner ${prefix}_$corner.spef
+    }
+    return $files
+}

@@ -21,10 +21,8 @@ if {$corner eq "slow"} {
     flow_note "wrote the LEF abstract and the netlist"
 }
 
-# Extract
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(FLOW_RESULTS)/abstract_$corner.spef
-write_spef $spef
+# Extract with the kit's rules of the corner
+set spef [dict get [extract_corners $::env(FLOW_RESULTS)/abstract [list $corner]] $corner]
 read_spef $spef
 
 # Read the constraints without their driving cells

@@ -14,13 +14,20 @@ proc load_corner_stage {name} {
 # Behind the tree (::clock_tree_built set to 1) the SDC counts the port
 # budgets from the register whose clock arrives nearest the mean, so the
 # wires must be known first. The loads that it sets on the outputs count
-# only once the wires are annotated again.
-proc read_constraints {{spef ""}} {
+# only once the wires are annotated again. Extracted wires come as one SPEF
+# file for each corner.
+proc read_constraints {{spefs {}}} {
     read_sdc $::env(FLOW_SDC)
-    if {$spef eq ""} {
+    if {![dict size $spefs]} {
         estimate_parasitics -placement
     } else {
-        read_spef $spef
+        read_corner_parasitics $spefs
+    }
+}
+
+proc read_corner_parasitics {spefs} {
+    dict for {corner file} $spefs {
+        read_spef -corner $corner $file
     }
 }
 
@@ -57,11 +64,9 @@ proc report_clock_insertion {name} {
     }
 }
 
-# Extract the routed layout and time it with the result
+# Extract the routed layout at each corner and time it with the result
 proc read_extracted_parasitics {name} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set file $::env(FLOW_RESULTS)/$name.spef
-    write_spef $file
-    read_spef $file
-    return $file
+    set spefs [extract_corners $::env(FLOW_RESULTS)/$name $::corners]
+    read_corner_parasitics $spefs
+    return $spefs
 }

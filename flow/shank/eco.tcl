@@ -17,7 +17,7 @@ proc eco_open {} {
     set ::clock_tree_built 1
     load_corner_stage route
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    read_constraints $eco_results/route.spef
+    read_constraints [corner_spefs $eco_results/route $::corners]
 }
 
 proc eco_worst_hold {} {

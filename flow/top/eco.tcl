@@ -23,13 +23,12 @@ proc eco_open {} {
         define_scene shift_$corner -mode shift -liberty [list $cell_libs($corner) $shank_libs($corner) $sram_lib]
     }
 
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/route.spef
-    read_spef $build/route.spef
+    set ::eco_spefs [extract_corners $build/route {slow fast}]
+    read_scene_parasitics
 
     # Read both modes behind the tree
     # The port budgets count from the mean clock arrival, so the constraints are read
-    # once the wires are annotated.
+    # once the wires are annotated, and the wires again for the loads that they set.
     set ::clock_tree_built 1
     read_sdc -mode func $sdc_file
     read_sdc -mode shift $shift_sdc_file
@@ -38,6 +37,15 @@ proc eco_open {} {
         set_propagated_clock [all_clocks]
     }
     set_mode func
+    read_scene_parasitics
+}
+
+# Time each scene with the parasitics of its corner
+proc read_scene_parasitics {} {
+    global scenes
+    foreach {mode corner scene} $scenes {
+        read_spef -corner $scene [dict get $::eco_spefs $corner]
+    }
 }
 
 # Report both modes at both corners
@@ -64,11 +72,10 @@ proc eco_worst_hold {} {
 }
 
 proc eco_save {} {
-    global build platform
+    global build
     write_stage eco
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/eco.spef
-    read_spef $build/eco.spef
+    set ::eco_spefs [extract_corners $build/eco {slow fast}]
+    read_scene_parasitics
 }
 
 # List negative slack in either mode

@@ -30,10 +30,10 @@ flow_note "router violations in the final layout: $violations"
 set antennas [check_antennas -report_file $build/reports/finish_antennas.rpt]
 flow_note "antenna violations in the final layout: $antennas"
 
-# Time the routed layout
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/finish.spef
-read_spef $build/finish.spef
+# Time the routed layout with the parasitics of each corner
+dict for {corner spef} [extract_corners $build/finish {slow fast}] {
+    read_spef -corner $corner $spef
+}
 report_stage finish
 check_tree_constraints $build/reports/finish_check_setup.rpt
 report_tree finish
