@@ -284,3 +284,6 @@ include tests/tests.mk
 
 # Hand-off views
 include flow/handoff.mk
+
+# Flow against sign-off timing
+include flow/correlation.mk
