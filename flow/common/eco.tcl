@@ -14,16 +14,20 @@ set reports $eco_results/reports
 file mkdir $reports
 
 # Find what is left to repair
+# Hold is repaired up to the margin plus the gap by which the flow's hold slack
+# can exceed sign-off's.
+set hold_target [expr {$eco_hold_margin + $eco_hold_gap}]
 set hold_slack [eco_worst_hold]
 set limit_misses 0
-set note [format "worst hold slack %.3f ns against a margin of %.3f ns" $hold_slack $eco_hold_margin]
+set note [format "worst hold slack %.3f ns against %.3f ns, a margin of %.3f ns and a gap of %.3f ns" \
+    $hold_slack $hold_target $eco_hold_margin $eco_hold_gap]
 if {$eco_repair_limits} {
     set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
         + [sta::max_fanout_violation_count]}]
     append note ", $limit_misses slew, capacitance or fanout misses"
 }
 flow_note $note
-set repair [expr {$hold_slack < $eco_hold_margin || $limit_misses > 0}]
+set repair [expr {$hold_slack < $hold_target || $limit_misses > 0}]
 
 if {$repair} {
     # Record every cell before the repair
@@ -38,7 +42,7 @@ if {$repair} {
     }
     global_route -start_incremental
     if {$eco_repair_limits} { repair_design }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $hold_target
 
     # Legalize the new and resized cells alone
     # Cells that kept their master are locked, so that the rest of the routing stays valid.

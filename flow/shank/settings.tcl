@@ -118,8 +118,14 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 
 # ECO
 # The round repairs the routed layout where hold slack at either corner is
-# under this margin, or where a slew, capacitance or fanout limit is broken.
+# under the margin m plus the gap g, or where a slew, capacitance or fanout
+# limit is broken. Sign-off must still find m of hold slack. g is the most by
+# which the flow's hold slack exceeded sign-off's on the 50 worst hold
+# endpoints of each mode and corner at both levels, with each corner
+# extracted by the kit's own rules (run E1, make correlation): 0.080 ns here
+# in shift mode at ss, 0.043 ns here and 0.040 ns on the strip at ff.
 set eco_hold_margin 0.05
+set eco_hold_gap 0.08
 set eco_repair_limits 1
 set eco_layer_adjustments {}
 set eco_route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]

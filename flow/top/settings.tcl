@@ -177,7 +177,13 @@ set route_setup_margin 0.0
 set route_hold_margin 0.05
 
 # ECO on the routed layout
+# The round repairs every endpoint whose hold slack in any mode and corner is under
+# the margin m that sign-off must still find, plus the gap g. g is the most by which
+# the flow's hold slack exceeded sign-off's on the 50 worst hold endpoints of each
+# mode and corner at both levels (run E1, make correlation): 0.080 ns in the
+# partition in shift mode at ss, 0.040 ns here in shift mode at ff.
 set eco_hold_margin 0.05
+set eco_hold_gap 0.08
 set eco_repair_limits 0
 set eco_layer_adjustments $route_adjustments
 set eco_route_options {}
