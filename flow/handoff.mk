@@ -185,14 +185,14 @@ handoff-fails: handoff
 # These are reports, not checks: they print the clock insertion of both levels and the
 # port arcs and pin plans of the views. They read a finished build and build nothing,
 # so that they can be run on a release build without touching it.
-# The strip is timed with the parasitics of its timing views, which the kit's rules of
-# each corner give, as the clock arrival check does. The layout flow's own extraction
-# gives 2 to 3% less insertion at ss.
+# Each level is timed with the parasitics of its timing views, which the kit's rules of
+# each corner give, as the clock arrival check does.
 DOC_FIGURES ?= $(BUILD)/doc_figures
 DOC_TOP_ABSTRACT ?= $(TOP)/abstract
 DOC_SHANK_CORNERS := slow typical fast
 DOC_TOP_CORNERS := slow fast
-DOC_INPUTS = $(SHANK)/final.odb $(SHANK)/final.spef $(TOP)/finish.odb $(TOP_SRAM_LIB) \
+DOC_INPUTS = $(SHANK)/final.odb $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK)/abstract_$(corner).spef) \
+    $(TOP)/finish.odb $(TOP_SRAM_LIB) \
     $(SHANK_ABSTRACT)/sed_shank.lef $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK_ABSTRACT)/sed_shank_$(corner).lib) \
     $(DOC_TOP_ABSTRACT)/sed_top.lef $(foreach corner,$(DOC_TOP_CORNERS),$(DOC_TOP_ABSTRACT)/sed_top_$(corner).lib \
         $(DOC_TOP_ABSTRACT)/sed_top_$(corner).spef)
@@ -208,7 +208,7 @@ doc-figures:
 	    echo "[doc figures] FAILED: build both levels and the top's views first (make signoff sed_top-abstract)"; exit 1; fi
 	@rm -rf $(DOC_FIGURES)
 	$(call sessions,clock sed_shank,func shift,$(DOC_SHANK_CORNERS),$(DOC_FIGURES)/logs/sed_shank,$(DOC_REPORT_ENV) REPORT_LEVEL=sed_shank \
-	    REPORT_DB=$(SHANK)/final.odb REPORT_SPEF=$(SHANK)/final.spef,scripts/clock_report.tcl,REPORT,clock report)
+	    REPORT_DB=$(SHANK)/final.odb REPORT_SPEF=$(SHANK)/abstract_$${corner}.spef,scripts/clock_report.tcl,REPORT,clock report)
 	$(call sessions,clock sed_top,func shift,$(DOC_TOP_CORNERS),$(DOC_FIGURES)/logs/sed_top,$(DOC_REPORT_ENV) REPORT_LEVEL=sed_top \
 	    REPORT_DB=$(TOP)/finish.odb REPORT_SPEF=$(DOC_TOP_ABSTRACT)/sed_top_$${corner}.spef,scripts/clock_report.tcl,REPORT,clock report)
 	@set -e; \
