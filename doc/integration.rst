@@ -156,9 +156,8 @@ outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
      - 3.260
      - 1.216
 
-The flow's notes time the strip with the layout's own extraction, which
-gives about 3% less insertion at the top's registers at ss than the kit's
-rules of the table in Clocks.
+The flow's notes time the strip with the same rules of each corner as the
+table in Clocks, and with the kit's via resistance.
 
 The Liberty views of the strip state the same budgets as arcs from the
 clock pins, with the insertion included. The tables give the worst value
@@ -451,10 +450,9 @@ budget names its reference register, the one nearest the mean clock
 arrival at all three corners. The strip's functional constraints hold
 ``test_mode``, ``scan_en``, ``scan_clk`` and the scan inputs at 0, as
 functional use ties them. A driving cell is named without its library, so
-that a timer finds it at any corner. The partition's timing views were
-characterized with the layout platform's own extraction rules at every
-corner, because the strip was laid out and signed off against them. Only
-the partition's SPEF files follow the corner's rules.
+that a timer finds it at any corner. The partition's timing views are
+characterized with the kit's rules of each corner, as its SPEF files are
+and as sign-off extracts.
 
 The read-back links every netlist against its libraries, places both
 abstracts in a small floorplan, compares the GDS outlines with the LEF,

@@ -425,9 +425,10 @@ and hide hold misses at the top. The slow session also writes the LEF and
 the netlist. Each session extracts the wires, reads the constraints with
 the built tree, so that the budgets count from the mean register arrival,
 and writes the timing model. The driving cells are left out, because a
-driving cell on ``clk`` would be counted into every arc of the view. The
-kit has one set of extraction rules, so the three SPEF files hold the same
-wires.
+driving cell on ``clk`` would be counted into every arc of the view. Each
+session extracts with the kit's rules for its corner (maximum RC for
+``slow``, nominal for ``typical``, minimum for ``fast``) and the kit's via
+resistance, as sign-off does, so the three SPEF files differ.
 
 ``make handoff`` copies the GDS, the LEF and the three Liberty views into
 ``build/handoff/``, writes the netlists and each corner's parasitics from
