@@ -158,9 +158,10 @@ What was not checked
   both against 400). They are already there after routing, before the ECO,
   and the flow's own antenna check finds none. The partition passes those
   groups. No other group was run, and no full sign-off.
-- The flow's finish notes now read the partition's latest clock arrival at
-  ss as 2.102 ns with the maximum rules. The clock insertion check still
-  extracts with the platform's rules and reads 2.034 ns against the 2.04 ns
-  ceiling. Sign-off's mean arrival at ss stayed at 1.926 ns.
+- The flow's finish notes and ``make doc-figures`` now read the partition's
+  latest clock arrival at ss as 2.102 ns (mean 1.993 ns) with the maximum
+  rules, over the 2.04 ns ceiling. The clock insertion check still extracts
+  with the platform's rules and reads 2.034 ns. Sign-off's mean arrival at
+  ss stayed at 1.926 ns. The tree was not changed.
 - The hand-off export and the strip's own timing views extract with the
   kit's rules of each corner but without the via resistance.
