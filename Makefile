@@ -285,3 +285,6 @@ include tests/tests.mk
 # Hand-off views
 include flow/handoff.mk
 include flow/power.mk
+
+# Flow against sign-off timing
+include flow/correlation.mk
