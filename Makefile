@@ -284,6 +284,8 @@ include tests/tests.mk
 
 # Hand-off views
 include flow/handoff.mk
+
+# Power at the workload
 include flow/power.mk
 
 # Flow against sign-off timing
