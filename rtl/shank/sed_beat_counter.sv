@@ -2,6 +2,7 @@
 module sed_beat_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        beat_valid,
   input  logic        beat_frame,
   output logic        frame_start,
@@ -14,6 +15,8 @@ module sed_beat_counter (
 
   logic [6:0] next_beat;
   logic       in_frame;
+  logic       count_enable;
+  logic       count_clk;
 
   // Detect frame start
   assign frame_start = beat_valid & beat_frame;
@@ -25,26 +28,44 @@ module sed_beat_counter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_beat <= BEATS;
       site_accepted <= 1'b0;
     end else begin
       site_accepted <= frame_start | (beat_valid & in_frame);
-      if (frame_start) begin
-        next_beat <= 7'd1;
-      end else if (beat_valid & in_frame) begin
-        next_beat <= next_beat + 7'd1;
-      end
+    end
+  end
+
+  // Clock the counters on beats
+  // The gate is held open during reset, so that the counters also clear on a
+  // clock edge, as the state-file gates do.
+  assign count_enable = beat_valid | !rst_n;
+
+  sed_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_beat <= BEATS;
+    end else if (frame_start) begin
+      next_beat <= 7'd1;
+    end else if (beat_valid & in_frame) begin
+      next_beat <= next_beat + 7'd1;
     end
   end
 
   // Register site address
-  always_ff @(posedge clk) begin
+  // Between beats the site keeps the last one. It is read only with
+  // site_accepted, which follows a beat.
+  always_ff @(posedge count_clk) begin
     site <= beat_frame ? 7'd0 : next_beat;
   end
 
   // Count frames
   // The counter leaves reset at 8191, so the first frame start gives frame 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '1;
     end else if (frame_start) begin

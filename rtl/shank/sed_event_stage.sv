@@ -4,7 +4,9 @@ module sed_event_stage #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    frame_start,
+  input  logic                    candidate_valid,
   input  logic [12:0]             frame_number,
   input  logic [ENTRIES-1:0]      entry_valid,
   input  logic [ENTRIES-1:0][5:0] entry_row,
@@ -14,6 +16,7 @@ module sed_event_stage #(
   input  logic                    overflow,
   output logic [ENTRIES-1:0]      entry_settled,
   output logic [ENTRIES-1:0]      entry_retire,
+  output logic                    settling,
   output logic                    record_valid,
   output logic                    record_overflow,
   output logic [29:0]             record
@@ -35,6 +38,12 @@ module sed_event_stage #(
   logic [FIELD_BITS-1:0]              selected;
   logic [7:0]                         frame_high;
   logic [7:0]                         frame_high_before;
+  logic                               frame_start_seen;
+  logic                               candidate_seen;
+  logic                               age_enable;
+  logic                               age_clk;
+  logic                               stage_enable;
+  logic [1:0]                         stage_clk;
 
   // Find entries six frames old
   // The age is taken against the frame that ends at the next frame start,
@@ -51,9 +60,33 @@ module sed_event_stage #(
   // Entry frames and the frame number hold still for at least four cycles
   // before every frame start (idle rule), so the registered test is current
   // when the frame start uses it, and the compare leaves the window's path.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge age_clk) begin
     aged <= old;
   end
+
+  // Clock the age test after each change of its inputs
+  // The frame number changes on the edge after a frame start, and an entry
+  // frame on the edge after a kept candidate, so the gate opens in the cycle
+  // after either. The test then takes an edge at every change, as it did
+  // ungated. The gate is held open during reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_start_seen <= 1'b0;
+      candidate_seen <= 1'b0;
+    end else begin
+      frame_start_seen <= frame_start;
+      candidate_seen <= candidate_valid;
+    end
+  end
+
+  assign age_enable = frame_start_seen | candidate_seen | !rst_n;
+
+  sed_clock_gate u_age_gate (
+    .clk       (clk),
+    .enable    (age_enable),
+    .scan_en   (scan_en),
+    .gated_clk (age_clk)
+  );
 
   // Confirm at frame start
   assign entry_settled = confirmed | (frame_start ? entry_valid & ~confirmed & aged : '0);
@@ -71,7 +104,23 @@ module sed_event_stage #(
   assign retire = ready & any_settled;
   assign entry_retire = ready ? grant : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the stage while entries can settle or records are spaced
+  // Entries settle only at a frame start or while confirmed entries wait, and
+  // every retirement is followed by three cycles of spacing. Two gates share
+  // the enable, one for the confirmed flags and one for spacing and record.
+  assign settling = frame_start | (|confirmed);
+  assign stage_enable = settling | (spacing != 2'd0) | !rst_n;
+
+  for (genvar half = 0; half < 2; half++) begin : g_stage_gate
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (stage_enable),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[half])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       confirmed <= '0;
     end else begin
@@ -80,7 +129,7 @@ module sed_event_stage #(
   end
 
   // Space records four cycles apart
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       spacing <= 2'd0;
     end else if (retire) begin
@@ -123,7 +172,7 @@ module sed_event_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     if (retire) begin
       record <= {selected[FIELD_BITS-1:6], frame_high, selected[5:1]};
     end

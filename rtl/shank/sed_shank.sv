@@ -78,14 +78,36 @@ module sed_shank #(
   logic [WINDOW_ENTRIES-1:0]          entry_settled;
   logic [WINDOW_ENTRIES-1:0]          entry_retire;
   logic                               overflow;
+  logic                               settling;
+
+  logic                               beat_enable;
+  logic                               beat_clk;
+  logic [3:0]                         history_valid;
+  logic [3:0]                         history_frame;
+  logic [39:0]                        history_sample;
+  logic                               config_enable;
+  logic                               config_clk;
 
   logic                               unused_scan_in;
 
   // Hold reset inactive in test mode
   assign reset_n = rst_n | test_mode;
 
+  // Clock the input, station and lane registers on a change
+  // Each gate opens only when a register's input differs from what it holds,
+  // so every port shows the same values as without the gate. The gates are
+  // held open during reset.
+  assign beat_enable = ({adc_valid, adc_frame, adc_sample} != {beat_valid, beat_frame, beat_sample}) | !reset_n;
+
+  sed_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_enable),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
   // Register the ADC beat
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge beat_clk or negedge reset_n) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
       beat_frame <= 1'b0;
@@ -95,42 +117,107 @@ module sed_shank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     beat_sample <= adc_sample;
   end
 
   // Forward history lanes
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      hist_e_valid <= '0;
-      hist_e_frame <= '0;
-    end else begin
-      hist_e_valid <= {hist_w_valid, beat_valid};
-      hist_e_frame <= {hist_w_frame, beat_frame};
-    end
-  end
+  assign history_valid = {hist_w_valid, beat_valid};
+  assign history_frame = {hist_w_frame, beat_frame};
+  assign history_sample = {hist_w_sample, beat_sample};
 
-  always_ff @(posedge clk) begin
-    hist_e_sample <= {hist_w_sample, beat_sample};
+  for (genvar lane = 0; lane < 4; lane++) begin : g_history
+    logic       lane_enable;
+    logic       lane_clk;
+    logic       valid;
+    logic       frame;
+    logic [9:0] sample;
+
+    assign lane_enable = ({history_valid[lane], history_frame[lane], history_sample[10*lane+:10]}
+                          != {valid, frame, sample})
+                       | !reset_n;
+
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (lane_enable),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        valid <= 1'b0;
+        frame <= 1'b0;
+      end else begin
+        valid <= history_valid[lane];
+        frame <= history_frame[lane];
+      end
+    end
+
+    always_ff @(posedge lane_clk) begin
+      sample <= history_sample[10*lane+:10];
+    end
+
+    assign hist_e_valid[lane] = valid;
+    assign hist_e_frame[lane] = frame;
+    assign hist_e_sample[10*lane+:10] = sample;
   end
 
   // Forward event lanes
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      evt_e_valid[3:1] <= '0;
-      evt_e_overflow[3:1] <= '0;
-    end else begin
-      evt_e_valid[3:1] <= evt_w_valid;
-      evt_e_overflow[3:1] <= evt_w_overflow;
+  for (genvar lane = 1; lane < 4; lane++) begin : g_event
+    logic        lane_enable;
+    logic        lane_clk;
+    logic        valid;
+    logic        overflow;
+    logic [29:0] record;
+
+    assign lane_enable = ({evt_w_valid[lane-1], evt_w_overflow[lane-1], evt_w_record[30*(lane-1)+:30]}
+                          != {valid, overflow, record})
+                       | !reset_n;
+
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (lane_enable),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        valid <= 1'b0;
+        overflow <= 1'b0;
+      end else begin
+        valid <= evt_w_valid[lane-1];
+        overflow <= evt_w_overflow[lane-1];
+      end
     end
+
+    always_ff @(posedge lane_clk) begin
+      record <= evt_w_record[30*(lane-1)+:30];
+    end
+
+    assign evt_e_valid[lane] = valid;
+    assign evt_e_overflow[lane] = overflow;
+    assign evt_e_record[30*lane+:30] = record;
   end
 
-  always_ff @(posedge clk) begin
-    evt_e_record[119:30] <= evt_w_record;
-  end
+  // Clock the configuration on a frame start or a lane change
+  // The held configuration keeps its frame-start select, and the west copy
+  // takes an edge whenever it differs from the east lane.
+  assign config_enable = frame_start
+                       | ({cfg_e_enable, cfg_e_threshold, cfg_e_refractory, cfg_e_noise_shift}
+                          != {cfg_w_enable, cfg_w_threshold, cfg_w_refractory, cfg_w_noise_shift})
+                       | !reset_n;
+
+  sed_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_enable),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
 
   // Pass configuration west
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge config_clk or negedge reset_n) begin
     if (!reset_n) begin
       cfg_w_enable <= RESET_ENABLE;
       cfg_w_threshold <= RESET_THRESHOLD;
@@ -145,7 +232,7 @@ module sed_shank #(
   end
 
   // Take configuration at frame start
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge config_clk or negedge reset_n) begin
     if (!reset_n) begin
       enable <= RESET_ENABLE;
       threshold <= RESET_THRESHOLD;
@@ -159,9 +246,13 @@ module sed_shank #(
     end
   end
 
+  // Every clock gate of the partition takes clk itself and never a gated
+  // clock. A gate ahead of the 96 site gates would push the site registers
+  // past the Specification's insertion ceiling.
   sed_beat_counter u_beat_counter (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_frame    (beat_frame),
     .frame_start   (frame_start),
@@ -194,6 +285,7 @@ module sed_shank #(
   sed_trough_detector u_trough_detector (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .enable              (enable),
     .threshold           (threshold),
     .frame_low           (frame_number[4:0]),
@@ -217,6 +309,7 @@ module sed_shank #(
   ) u_suppression_window (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .candidate_valid     (candidate_valid),
     .candidate_row       (update_site[6:1]),
     .candidate_row_low   (candidate_row_low),
@@ -226,6 +319,7 @@ module sed_shank #(
     .candidate_frame     (candidate_frame),
     .entry_settled       (entry_settled),
     .entry_retire        (entry_retire),
+    .settling            (settling),
     .entry_valid         (entry_valid),
     .entry_row           (entry_row),
     .entry_column        (entry_column),
@@ -239,7 +333,9 @@ module sed_shank #(
   ) u_event_stage (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .frame_start     (frame_start),
+    .candidate_valid (candidate_valid),
     .frame_number    (frame_number),
     .entry_valid     (entry_valid),
     .entry_row       (entry_row),
@@ -249,6 +345,7 @@ module sed_shank #(
     .overflow        (overflow),
     .entry_settled   (entry_settled),
     .entry_retire    (entry_retire),
+    .settling        (settling),
     .record_valid    (evt_e_valid[0]),
     .record_overflow (evt_e_overflow[0]),
     .record          (evt_e_record[29:0])

@@ -4,6 +4,7 @@ module sed_suppression_window #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    candidate_valid,
   input  logic [5:0]              candidate_row,
   input  logic [5:0]              candidate_row_low,
@@ -13,6 +14,7 @@ module sed_suppression_window #(
   input  logic [4:0]              candidate_frame,
   input  logic [ENTRIES-1:0]      entry_settled,
   input  logic [ENTRIES-1:0]      entry_retire,
+  input  logic                    settling,
   output logic [ENTRIES-1:0]      entry_valid,
   output logic [ENTRIES-1:0][5:0] entry_row,
   output logic [ENTRIES-1:0]      entry_column,
@@ -30,6 +32,9 @@ module sed_suppression_window #(
   logic               any_free;
   logic               dominated;
   logic               keep;
+  logic               valid_enable;
+  logic               valid_clk;
+  logic               entry_enable;
 
   // Compare candidate with every entry
   for (genvar index = 0; index < ENTRIES; index++) begin : g_compare
@@ -64,8 +69,20 @@ module sed_suppression_window #(
   assign remove = keep ? neighbour : '0;
   assign overflow = keep & ~any_free;
 
+  // Clock the valid flags on a candidate or a possible retirement
+  // A retirement needs a settled entry, and entries settle only while the
+  // event stage reports settling. The gate is held open during reset.
+  assign valid_enable = candidate_valid | settling | !rst_n;
+
+  sed_clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (valid_enable),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
   // Update valid flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
@@ -74,15 +91,38 @@ module sed_suppression_window #(
   end
 
   // Store written entries
+  // Each entry's gate opens on candidate_valid, a register output, and not on
+  // its write select, which ends the window's longest path. The write select
+  // still picks the entry through the D-mux.
+  assign entry_enable = candidate_valid | !rst_n;
+
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    always_ff @(posedge clk) begin
+    logic       entry_clk;
+    logic [5:0] row;
+    logic       column;
+    logic [9:0] amplitude;
+    logic [4:0] frame;
+
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (write[index]) begin
-        entry_row[index] <= candidate_row;
-        entry_column[index] <= candidate_column;
-        entry_amplitude[index] <= candidate_amplitude;
-        entry_frame[index] <= candidate_frame;
+        row <= candidate_row;
+        column <= candidate_column;
+        amplitude <= candidate_amplitude;
+        frame <= candidate_frame;
       end
     end
+
+    assign entry_row[index] = row;
+    assign entry_column[index] = column;
+    assign entry_amplitude[index] = amplitude;
+    assign entry_frame[index] = frame;
   end
 
 endmodule

@@ -42,11 +42,57 @@ module sed_threshold_unit (
 
   logic               write_accepted;
   logic [6:0]         write_site;
+  logic [13:0]        write_noise;
+  logic [4:0]         write_refractory;
+  logic [9:0]         write_last;
+  logic               write_falling;
   logic [29:0]        write_word;
 
+  logic               read_stage_enable;
+  logic               update_stage_enable;
+  logic               write_stage_enable;
+  logic [1:0]         read_stage_clk;
+  logic [1:0]         update_stage_clk;
+  logic [1:0]         write_stage_clk;
+
+  // Clock each pipeline stage only behind an accepted beat
+  // A stage's registers are used only while its accept flag is set, so they
+  // keep the last beat in between. Each gate is held open during reset, as
+  // the site gates are.
+  assign read_stage_enable = site_accepted | !rst_n;
+  assign update_stage_enable = read_accepted | !rst_n;
+  assign write_stage_enable = update_accepted | !rst_n;
+
+  // Split each stage over two gates of at most 30 registers, like a site's
+  for (genvar half = 0; half < 2; half++) begin : g_stage_gate
+    sed_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_stage_enable),
+      .scan_en   (scan_en),
+      .gated_clk (read_stage_clk[half])
+    );
+
+    sed_clock_gate u_update_gate (
+      .clk       (clk),
+      .enable    (update_stage_enable),
+      .scan_en   (scan_en),
+      .gated_clk (update_stage_clk[half])
+    );
+
+    sed_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (write_stage_enable),
+      .scan_en   (scan_en),
+      .gated_clk (write_stage_clk[half])
+    );
+  end
+
   // Read site word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_stage_clk[0]) begin
     {read_noise, read_refractory, read_last, read_falling} <= site_word[site];
+  end
+
+  always_ff @(posedge read_stage_clk[1]) begin
     read_site <= site;
     read_sample <= sample;
     read_magnitude <= sample[9] ? 9'((~sample + 10'd1) >> 1) : sample[9:1];
@@ -61,10 +107,13 @@ module sed_threshold_unit (
   // The magnitude's low bit is the sample's own, so it is not stored twice.
   assign difference = $signed({1'b0, read_magnitude, read_sample[0], 4'b0000}) - $signed({1'b0, read_noise});
 
-  always_ff @(posedge clk) begin
-    update_site <= read_site;
+  always_ff @(posedge update_stage_clk[0]) begin
     update_step <= 14'(difference >>> noise_shift);
     update_noise <= read_noise;
+  end
+
+  always_ff @(posedge update_stage_clk[1]) begin
+    update_site <= read_site;
     update_refractory <= read_refractory;
     update_last <= read_sample;
     update_falling <= sample_below;
@@ -99,10 +148,18 @@ module sed_threshold_unit (
   // Register the new word
   // The word fans out to all 96 sites, so it leaves a register rather than
   // the adder.
-  always_ff @(posedge clk) begin
-    write_site <= update_site;
-    write_word <= {next_noise, next_refractory, update_last, update_falling};
+  always_ff @(posedge write_stage_clk[0]) begin
+    write_noise <= next_noise;
+    write_refractory <= next_refractory;
   end
+
+  always_ff @(posedge write_stage_clk[1]) begin
+    write_site <= update_site;
+    write_last <= update_last;
+    write_falling <= update_falling;
+  end
+
+  assign write_word = {write_noise, write_refractory, write_last, write_falling};
 
   // Write the site of the beat
   // The word is written three cycles after it is read. The same site is read

@@ -2,6 +2,7 @@
 module sed_trough_detector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [4:0]  threshold,
   input  logic [4:0]  frame_low,
@@ -23,6 +24,8 @@ module sed_trough_detector (
   logic [12:0]        limit;
   logic signed [10:0] amplitude;
   logic               found;
+  logic               field_enable;
+  logic               field_clk;
 
   // Scale noise by threshold
   assign product = read_noise * threshold;
@@ -48,8 +51,19 @@ module sed_trough_detector (
     end
   end
 
+  // Clock the candidate fields behind a read beat
+  // The window uses them only with candidate_valid, which follows a read beat.
+  assign field_enable = read_accepted | !rst_n;
+
+  sed_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (field_enable),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
   // Precompute row bounds for the window
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     candidate_row_low <= (read_row < 6'd2) ? 6'd0 : read_row - 6'd2;
     candidate_row_high <= read_row + 6'd2;
     candidate_amplitude <= 10'(amplitude);

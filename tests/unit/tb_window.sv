@@ -7,6 +7,7 @@ module tb_window;
 
   logic                    clk = 1'b0;
   logic                    rst_n = 1'b0;
+  logic                    scan_en = 1'b0;
   logic                    candidate_valid = 1'b0;
   logic [5:0]              candidate_row = '0;
   logic [5:0]              candidate_row_low = '0;
@@ -16,12 +17,16 @@ module tb_window;
   logic [4:0]              candidate_frame = '0;
   logic [ENTRIES-1:0]      entry_settled = '0;
   logic [ENTRIES-1:0]      entry_retire = '0;
+  logic                    settling;
   logic [ENTRIES-1:0]      entry_valid;
   logic [ENTRIES-1:0][5:0] entry_row;
   logic [ENTRIES-1:0]      entry_column;
   logic [ENTRIES-1:0][9:0] entry_amplitude;
   logic [ENTRIES-1:0][4:0] entry_frame;
   logic                    overflow;
+
+  // The event stage reports settling whenever it may retire an entry
+  assign settling = (|entry_settled) | (|entry_retire);
 
   sed_suppression_window #(.ENTRIES(ENTRIES)) dut (.*);
 
