@@ -357,6 +357,68 @@ west and east ends of the strip. The 3% static drop is shared as 2.0% for
 the top and 1.0% inside a partition, counting 4 mW per memory. With feeds
 only at the ends, each net needs about 25 um of met5 strap width in total.
 
+Clock gating
+------------
+
+The sample stream is idle in about 96% of cycles (one 96-beat frame every
+2,733 cycles), so the partition clocks a register only when it can change
+or when its value is used. Besides the 96 state-file gates, 53 more
+``sed_clock_gate`` cells (``sky130_fd_sc_hd__sdlclkp`` with ``SCE`` on
+``scan_en``) clock the registers below. Each enable also holds its gate
+open while the partition's reset is asserted, so that every register
+clears on a clock edge in simulation as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Opens on
+   * - window entry fields (row, column, amplitude, frame), 22 each
+     - 32, one an entry
+     - ``candidate_valid``
+   * - window valid flags
+     - 1
+     - ``candidate_valid`` or settling
+   * - event stage confirmed flags; spacing and record
+     - 2
+     - settling, or spacing not zero
+   * - event stage age test
+     - 1
+     - the frame start or ``candidate_valid`` of the cycle before
+   * - threshold read, update and write stages
+     - 6, two a stage
+     - ``site_accepted``, ``read_accepted``, ``update_accepted``
+   * - trough detector candidate fields
+     - 1
+     - ``read_accepted``
+   * - beat counter (next beat, site, frame number)
+     - 1
+     - ``beat_valid``
+   * - ADC input register, each history lane, each west event lane,
+       configuration
+     - 1, 4, 3, 1
+     - input differs from the register
+
+Settling is a frame start or any confirmed entry, the only cases in which
+an entry can settle or retire. Entry fields keep their write select, so
+their gates open on ``candidate_valid`` and not on the select, which ends
+the window's longest path. The age test takes an edge after every change
+of the frame number and of an entry's frame. A register whose value is
+read only behind an accept flag (pipeline stages, the site address, the
+candidate fields) holds its last value in between. Lane, input and
+configuration registers open only when their input differs from what they
+hold, so every port shows the same value in every cycle as without gates.
+
+The one-bit flags that change in any cycle stay on the ungated clock:
+``site_accepted``, the three accept flags of the threshold pipeline,
+``candidate_valid``, the event stage's record valid and overflow flags and
+the two registered copies that open the age test, nine in all.
+
+Every gate takes ``clk`` itself. A gate ahead of another would add its
+delay to the state-file registers, whose insertion is held by the ceiling
+in Clocking.
+
 Scan
 ----
 
