@@ -74,9 +74,10 @@ $(POWER)/breakdown.txt: $(foreach class,$(POWER_CLASSES),$(POWER)/cells/$(class)
 power-breakdown: $(POWER)/breakdown.txt
 	@cat $<
 
-# The activity reader must fail on a dump with a line it cannot read, and the
-# power session on activity without one partition
-power-breakdown-fails: $(POWER)/activity/cycles.json
+# The activity reader must fail on a dump with a line it cannot read, the
+# power session on activity without one partition, and the tables on a
+# partition target that no layout meets
+power-breakdown-fails: $(POWER)/activity/cycles.json $(foreach class,$(POWER_CLASSES),$(POWER)/cells/$(class).tsv)
 	@mkdir -p $(POWER)/bad
 	@cat $(POWER)/sim/header.vcd tests/cases/power_bad_body.vcd > $(POWER)/bad/workload.vcd
 	$(call expect_failure,power bad case,python3 scripts/power_activity.py --vcd $(POWER)/bad/workload.vcd \
@@ -88,3 +89,7 @@ power-breakdown-fails: $(POWER)/activity/cycles.json
 	    FLAT_CLOCKS=propagated SRAM_LIB=$(POWER_SRAM_LIB) POWER_CLASS=frame POWER_ACTIVITY=$(POWER)/bad \
 	    POWER_SCOPE=power_bench/sed_tb/dut POWER_OUTPUT=$(POWER)/bad/cells POWER_MAX_UNANNOTATED=$(POWER_MAX_UNANNOTATED_PCT) \
 	    $(PNR) scripts/power_session.tcl,$(POWER)/logs/bad_case_session.log,of the pins are unannotated)
+	@sed 's/^partition_mw = .*/partition_mw = 0.1/' $(POWER_SETTINGS) > $(POWER)/bad/settings.toml
+	$(call expect_failure,power bad case,python3 scripts/power_breakdown.py $(POWER_NETLISTS) $(POWER_LIBS) \
+	    --settings $(POWER)/bad/settings.toml --limits signoff/sed_top.limits.toml --activity $(POWER)/activity \
+	    --power $(POWER)/cells --out $(POWER)/bad/tables,$(POWER)/logs/bad_case_targets.log,target missed: u_shank0)

@@ -508,6 +508,25 @@ def main():
             registers = sum(len(gates[gate]) for gate in groups)
             body.append([kind, len(groups), registers])
         out.append(table("Clock gates found in the netlists", ["kind", "gates", "registers behind them"], body))
+        # Targets of the workload
+        targets = settings.get("targets")
+        if not targets:
+            raise PowerError(f"{arguments.settings} gives no [targets]")
+        measured = [(f"{level}", "partition_mw", total("workload", level)) for level in partitions]
+        measured.append(("top's own cells", "top_mw", total("workload", "top")))
+        measured.append(("memories, from their Liberty view", "memories_mw", total("workload", "memory")))
+        measured.append(("strip, with the fixed power of the memories", "strip_mw", None))
+        body = []
+        missed = []
+        for label, key, value in measured:
+            if key not in targets:
+                raise PowerError(f"{arguments.settings} gives no target {key}")
+            figure = float(mw(cells_total)) + fixed if value is None else float(mw(value))
+            verdict = "met" if figure <= float(targets[key]) else "missed"
+            if verdict == "missed":
+                missed.append(f"{label} {figure:.3f} mW over {float(targets[key]):.3f} mW")
+            body.append([label, f"{figure:.3f}", f"{float(targets[key]):.3f}", verdict])
+        out.append(table("Targets", ["part", "mW", "at most mW", "verdict"], body))
         text = "\n".join(out)
         with open(os.path.join(arguments.out, "breakdown.txt"), "w") as file:
             file.write(text)
@@ -523,6 +542,8 @@ def main():
                 file.write(f"{cell}\t{design.level(cell) or 'top'}\t{structure.unit[cell]}\t{structure.kind[cell]}\n")
         print(text)
         say(f"tables in {arguments.out}/breakdown.txt and breakdown.csv")
+        if missed:
+            raise PowerError("target missed: " + "; ".join(missed))
         say("PASS")
     except PowerError as error:
         say(f"FAIL: {error}")
