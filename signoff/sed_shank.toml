@@ -48,3 +48,8 @@ reason = "scan flops, chains and lock-up latches are added by the layout flow"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches at the ends of the scan chains, open while the clock is low"
+
+# Power at the workload, tt: the target of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 3.0

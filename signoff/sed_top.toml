@@ -100,3 +100,15 @@ reason = "lock-up latches at the ends of the scan chains, open while the clock i
 what = "unread_input"
 names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "write data bits that no register field takes (Interface, APB registers); they read as 0"
+
+# Power at the workload, tt: the targets of release 1.1
+# The strip counts the memories' fixed 4 mW each; the top's own cells are
+# the strip less its macros (memories and partitions).
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
+[[goal]]
+figure = "top_cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.7
