@@ -379,6 +379,7 @@ module sed_top (
   // History memories, u_sram{2s+c} for column c of shank s
   sed_sram u_sram0 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[0][0]),
     .write_address  (write_address[0][0]),
     .write_data     ({2'b00, write_data[0][0]}),
@@ -389,6 +390,7 @@ module sed_top (
 
   sed_sram u_sram1 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[0][1]),
     .write_address  (write_address[0][1]),
     .write_data     ({2'b00, write_data[0][1]}),
@@ -399,6 +401,7 @@ module sed_top (
 
   sed_sram u_sram2 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[1][0]),
     .write_address  (write_address[1][0]),
     .write_data     ({2'b00, write_data[1][0]}),
@@ -409,6 +412,7 @@ module sed_top (
 
   sed_sram u_sram3 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[1][1]),
     .write_address  (write_address[1][1]),
     .write_data     ({2'b00, write_data[1][1]}),
@@ -419,6 +423,7 @@ module sed_top (
 
   sed_sram u_sram4 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[2][0]),
     .write_address  (write_address[2][0]),
     .write_data     ({2'b00, write_data[2][0]}),
@@ -429,6 +434,7 @@ module sed_top (
 
   sed_sram u_sram5 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[2][1]),
     .write_address  (write_address[2][1]),
     .write_data     ({2'b00, write_data[2][1]}),
@@ -439,6 +445,7 @@ module sed_top (
 
   sed_sram u_sram6 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[3][0]),
     .write_address  (write_address[3][0]),
     .write_data     ({2'b00, write_data[3][0]}),
@@ -449,6 +456,7 @@ module sed_top (
 
   sed_sram u_sram7 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[3][1]),
     .write_address  (write_address[3][1]),
     .write_data     ({2'b00, write_data[3][1]}),
