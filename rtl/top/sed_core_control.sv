@@ -43,6 +43,9 @@ module sed_core_control (
   logic [15:0] stale_words_q;
   logic [15:0] framing_errors_q;
 
+  logic [2:0]  counter_enable;
+  logic [2:0]  counter_clk;
+
   // Synchronize the requests
   sed_sync u_config_request_sync (
     .clk   (clk),
@@ -85,22 +88,55 @@ module sed_core_control (
   // before the adders to leave the port its input budget.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snippet_sent_q     <= 1'b0;
-      stale_word_q       <= 1'b0;
-      events_q           <= 16'd0;
-      overflows_q        <= 16'd0;
-      snippets_sent_q    <= 16'd0;
+      snippet_sent_q <= 1'b0;
+      stale_word_q   <= 1'b0;
+    end else begin
+      snippet_sent_q <= snippet_sent;
+      stale_word_q   <= stale_word;
+    end
+  end
+
+  // Clock each pair of counters only in a cycle that adds to it
+  // Every input of the adders is a register output.
+  assign counter_enable[0] = event_sent || overflow_count != 3'd0;
+  assign counter_enable[1] = snippet_sent_q || stale_word_q;
+  assign counter_enable[2] = dropped_count != 2'd0 || framing_error != 4'd0;
+
+  for (genvar pair = 0; pair < 3; pair++) begin : g_counter
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (counter_enable[pair] || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk[pair])
+    );
+  end
+
+  always_ff @(posedge counter_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      events_q    <= 16'd0;
+      overflows_q <= 16'd0;
+    end else begin
+      events_q    <= events_q + 16'(event_sent);
+      overflows_q <= overflows_q + 16'(overflow_count);
+    end
+  end
+
+  always_ff @(posedge counter_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      snippets_sent_q <= 16'd0;
+      stale_words_q   <= 16'd0;
+    end else begin
+      snippets_sent_q <= snippets_sent_q + 16'(snippet_sent_q);
+      stale_words_q   <= stale_words_q + 16'(stale_word_q);
+    end
+  end
+
+  always_ff @(posedge counter_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       snippets_dropped_q <= 16'd0;
-      stale_words_q      <= 16'd0;
       framing_errors_q   <= 16'd0;
     end else begin
-      snippet_sent_q     <= snippet_sent;
-      stale_word_q       <= stale_word;
-      events_q           <= events_q + 16'(event_sent);
-      overflows_q        <= overflows_q + 16'(overflow_count);
-      snippets_sent_q    <= snippets_sent_q + 16'(snippet_sent_q);
       snippets_dropped_q <= snippets_dropped_q + 16'(dropped_count);
-      stale_words_q      <= stale_words_q + 16'(stale_word_q);
       framing_errors_q   <= framing_errors_q + 16'(framing_error[0]) + 16'(framing_error[1])
                           + 16'(framing_error[2]) + 16'(framing_error[3]);
     end

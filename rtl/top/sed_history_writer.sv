@@ -3,6 +3,7 @@
 module sed_history_writer (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            lane_valid,
   input  logic            lane_frame,
   input  logic [9:0]      lane_sample,
@@ -42,6 +43,10 @@ module sed_history_writer (
   logic       column;
   logic [1:0] group_row;
   logic [3:0] group;
+  logic [1:0] word_write;
+
+  logic       count_clk;
+  logic       row_clk;
 
   // Land the lane
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,9 +72,19 @@ module sed_history_writer (
   assign group_row   = beat_start ? 2'd0 : group_row_q;
   assign group       = beat_start ? 4'd0 : group_q;
 
+  // Gate the counters while no beat has landed
+  // The frame start and error flags and the write selects are pulses, so the
+  // gate stays open until each has fallen again.
+  sed_clock_gate u_count_clock_gate (
+    .clk       (clk),
+    .enable    (lane_valid_q || frame_start_q || framing_error_q || !(&write_select_n_q) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
   // Count beats, rows and frames
   // The frame number starts one below 0, so the first frame start gives frame 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       started_q       <= 1'b0;
       beat_q          <= 7'd0;
@@ -103,7 +118,14 @@ module sed_history_writer (
   end
 
   // Keep the first two rows of each word
-  always_ff @(posedge clk) begin
+  sed_clock_gate u_row_clock_gate (
+    .clk       (clk),
+    .enable    (beat_accept),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (beat_accept && group_row == 2'd0) begin
       first_row_q[column] <= lane_sample_q;
     end
@@ -113,20 +135,34 @@ module sed_history_writer (
   end
 
   // Write the word on its third row
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar index = 0; index < 2; index++) begin : g_word
+    logic        word_clk;
+    logic [8:0]  address_q;
+    logic [29:0] data_q;
+
+    assign word_write[index] = beat_accept && group_row == 2'd2 && column == index[0];
+
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (word_write[index]),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      address_q <= {frame_number_q[4:0], group};
+      data_q    <= {lane_sample_q, second_row_q[index], first_row_q[index]};
+    end
+
+    assign write_address_q[index] = address_q;
+    assign write_data_q[index]    = data_q;
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select_n_q <= 2'b11;
     end else begin
-      for (int index = 0; index < 2; index++) begin
-        write_select_n_q[index] <= !(beat_accept && group_row == 2'd2 && column == index[0]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_accept && group_row == 2'd2) begin
-      write_address_q[column] <= {frame_number_q[4:0], group};
-      write_data_q[column]    <= {lane_sample_q, second_row_q[column], first_row_q[column]};
+      write_select_n_q <= ~word_write;
     end
   end
 

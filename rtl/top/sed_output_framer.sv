@@ -3,6 +3,7 @@
 module sed_output_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        merge_valid,
   input  logic [31:0] merge_record,
   input  logic        word_valid,
@@ -25,16 +26,30 @@ module sed_output_framer (
   logic        snip_last_q;
   logic        snip_load;
 
+  logic        event_clk;
+  logic        word_clk;
+
   // Drive the event record
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evt_valid_q <= 1'b0;
-      evt_data_q  <= 32'd0;
     end else begin
       evt_valid_q <= merge_valid;
-      if (merge_valid) begin
-        evt_data_q <= merge_record;
-      end
+    end
+  end
+
+  sed_clock_gate u_event_clock_gate (
+    .clk       (clk),
+    .enable    (merge_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_data_q <= 32'd0;
+    end else begin
+      evt_data_q <= merge_record;
     end
   end
 
@@ -45,14 +60,26 @@ module sed_output_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snip_valid_q <= 1'b0;
-      snip_data_q  <= 32'd0;
-      snip_last_q  <= 1'b0;
     end else if (snip_load) begin
       snip_valid_q <= word_valid;
-      if (word_valid) begin
-        snip_data_q <= word_data;
-        snip_last_q <= word_last;
-      end
+    end
+  end
+
+  // Clock the word register only while a word waits
+  sed_clock_gate u_word_clock_gate (
+    .clk       (clk),
+    .enable    (word_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snip_data_q <= 32'd0;
+      snip_last_q <= 1'b0;
+    end else if (snip_load) begin
+      snip_data_q <= word_data;
+      snip_last_q <= word_last;
     end
   end
 

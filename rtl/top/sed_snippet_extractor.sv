@@ -92,6 +92,12 @@ module sed_snippet_extractor (
   logic [12:0] word_age;
   logic        stale;
 
+  // Clocks of the snippet in service
+  logic        request_clk;
+  logic        issue_clk;
+  logic        address_clk;
+  logic        word_clk;
+
   // Place the five rows inside 0 to 47
   assign start_row       = start_request[18:13];
   assign start_first_row = (start_row < 6'd2)  ? 6'd0  :
@@ -122,16 +128,21 @@ module sed_snippet_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      shank_q      <= start_request[21:20];
-      column_q     <= start_request[19];
-      row_q        <= start_row;
-      frame_q      <= start_request[12:0];
-      first_row_q  <= start_first_row;
-      base_group_q <= 4'(start_first_row / 6'd3);
-      row_offset_q <= 2'(start_first_row % 6'd3);
-    end
+  sed_clock_gate u_request_clock_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    shank_q      <= start_request[21:20];
+    column_q     <= start_request[19];
+    row_q        <= start_row;
+    frame_q      <= start_request[12:0];
+    first_row_q  <= start_first_row;
+    base_group_q <= 4'(start_first_row / 6'd3);
+    row_offset_q <= 2'(start_first_row % 6'd3);
   end
 
   assign idle = !busy_q;
@@ -182,7 +193,17 @@ module sed_snippet_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the issue state and the read tags only around a snippet
+  // The tags run three cycles behind the reads, so they also move while
+  // any is still valid.
+  sed_clock_gate u_issue_clock_gate (
+    .clk       (clk),
+    .enable    (busy_q || start || |tag_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (start) begin
       issue_frame_q <= 5'd0;
       issue_group_q <= 2'd0;
@@ -196,13 +217,23 @@ module sed_snippet_extractor (
         issue_group_q <= issue_group_q + 2'd1;
       end
     end
+    tag_count_q <= {tag_count_q[1:0], issue_count};
+    tag_skip_q  <= {tag_skip_q[1:0], issue_skip};
+  end
+
+  sed_clock_gate u_address_clock_gate (
+    .clk       (clk),
+    .enable    (busy_q),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int shank = 0; shank < 4; shank++) begin
       if (issue && shank_q == shank[1:0]) begin
         read_address_q[shank] <= {issue_slot_q, base_group_q + 4'(issue_group_q)};
       end
     end
-    tag_count_q <= {tag_count_q[1:0], issue_count};
-    tag_skip_q  <= {tag_skip_q[1:0], issue_skip};
   end
 
   assign read_select_n = read_select_n_q;
@@ -239,17 +270,41 @@ module sed_snippet_extractor (
   assign word_pop    = busy_q && !header_pending_q && queue_room && buffer_count_q >= 5'd3;
   assign buffer_base = word_pop ? buffer_count_q - 5'd3 : buffer_count_q;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < BUFFER_SAMPLES; slot++) begin
-      if (tag_valid_q[2] && 5'(slot) >= buffer_base && 5'(slot) < buffer_base + 5'(tag_count_q[2])) begin
-        buffer_q[slot] <= push_sample[3'(5'(slot) - buffer_base) + tag_skip_q[2]];
-      end else if (word_pop && slot + 3 < BUFFER_SAMPLES) begin
-        buffer_q[slot] <= buffer_q[slot+3];
+  // Clock the buffer in groups of three samples while a snippet is served
+  for (genvar group = 0; group < BUFFER_SAMPLES / 3; group++) begin : g_buffer
+    logic            buffer_clk;
+    logic [2:0][9:0] sample_q;
+
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (busy_q || tag_valid_q[2]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      for (int index = 0; index < 3; index++) begin
+        if (tag_valid_q[2] && 5'(3 * group + index) >= buffer_base
+            && 5'(3 * group + index) < buffer_base + 5'(tag_count_q[2])) begin
+          sample_q[index] <= push_sample[3'(5'(3 * group + index) - buffer_base) + tag_skip_q[2]];
+        end else if (word_pop && 3 * group + index + 3 < BUFFER_SAMPLES) begin
+          sample_q[index] <= buffer_q[3 * group + index + 3];
+        end
       end
     end
+
+    assign buffer_q[3*group +: 3] = sample_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the counts and the word position only around a snippet
+  sed_clock_gate u_word_clock_gate (
+    .clk       (clk),
+    .enable    (busy_q || start || tag_valid_q[2] || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_count_q <= 5'd0;
       credit_q       <= 5'd0;
@@ -266,7 +321,7 @@ module sed_snippet_extractor (
   // Follow the frame of the first sample of each word
   assign next_position = word_position_q + 4'd3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (start) begin
       word_frame_q    <= start_request[12:0] - 13'd8;
       word_position_q <= 4'd0;
@@ -303,15 +358,33 @@ module sed_snippet_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_header_q[queue_write_q]   <= header_push;
-      queue_last_q[queue_write_q]     <= !header_push && word_index_q == 7'd79;
-      queue_frame_q[queue_write_q]    <= word_frame_q;
-      queue_data_q[queue_write_q]     <= header_push
-                                         ? {shank_q, first_row_q, row_q, column_q, 2'b00, frame_q}
-                                         : {buffer_q[2], buffer_q[1], buffer_q[0]};
+  for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_queue
+    logic        queue_clk;
+    logic        entry_header_q;
+    logic        entry_last_q;
+    logic [12:0] entry_frame_q;
+    logic [29:0] entry_data_q;
+
+    sed_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (queue_push && queue_write_q == 1'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      entry_header_q <= header_push;
+      entry_last_q   <= !header_push && word_index_q == 7'd79;
+      entry_frame_q  <= word_frame_q;
+      entry_data_q   <= header_push
+                        ? {shank_q, first_row_q, row_q, column_q, 2'b00, frame_q}
+                        : {buffer_q[2], buffer_q[1], buffer_q[0]};
     end
+
+    assign queue_header_q[entry] = entry_header_q;
+    assign queue_last_q[entry]   = entry_last_q;
+    assign queue_frame_q[entry]  = entry_frame_q;
+    assign queue_data_q[entry]   = entry_data_q;
   end
 
   // Mark the word stale as it goes to the output register

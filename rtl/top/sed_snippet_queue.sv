@@ -38,6 +38,10 @@ module sed_snippet_queue (
 
   logic [1:0]  dropped_count_q;
 
+  logic        queue_active;
+  logic        pointer_clk;
+  logic        head_clk;
+
   // Age the head against the frame of its own shank
   // The result is registered, so a new head waits one cycle before it can
   // leave, and decisions see F one cycle late.
@@ -79,7 +83,19 @@ module sed_snippet_queue (
   end
 
   // Move the pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens for a push, for any stored or held request, and until the
+  // settled and dropped flags have returned to rest.
+  assign queue_active = push_valid || head_valid_q || array_count_q != 8'd0 || !head_settled_q
+                     || dropped_count_q != 2'd0;
+
+  sed_clock_gate u_pointer_clock_gate (
+    .clk       (clk),
+    .enable    (queue_active || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= 8'd0;
       read_pointer_q  <= 8'd0;
@@ -106,10 +122,15 @@ module sed_snippet_queue (
   end
 
   // Load the head
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_q <= array_q[read_pointer_q];
-    end
+  sed_clock_gate u_head_clock_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= array_q[read_pointer_q];
   end
 
   assign start_request = head_q;

@@ -303,6 +303,7 @@ module sed_top (
   sed_event_landing u_event_landing (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_evt_valid),
     .lane_overflow  (shank3_evt_overflow),
     .lane_record    (shank3_evt_record),
@@ -315,6 +316,7 @@ module sed_top (
   sed_history_writer u_history_writer0 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[3]),
     .lane_frame     (shank3_hist_frame[3]),
     .lane_sample    (shank3_hist_sample[39:30]),
@@ -331,6 +333,7 @@ module sed_top (
   sed_history_writer u_history_writer1 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[2]),
     .lane_frame     (shank3_hist_frame[2]),
     .lane_sample    (shank3_hist_sample[29:20]),
@@ -347,6 +350,7 @@ module sed_top (
   sed_history_writer u_history_writer2 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[1]),
     .lane_frame     (shank3_hist_frame[1]),
     .lane_sample    (shank3_hist_sample[19:10]),
@@ -363,6 +367,7 @@ module sed_top (
   sed_history_writer u_history_writer3 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[0]),
     .lane_frame     (shank3_hist_frame[0]),
     .lane_sample    (shank3_hist_sample[9:0]),
@@ -504,6 +509,7 @@ module sed_top (
   sed_output_framer u_output_framer (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .merge_valid  (merge_valid),
     .merge_record (merge_record),
     .word_valid   (word_valid),
