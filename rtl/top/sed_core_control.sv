@@ -43,6 +43,7 @@ module sed_core_control (
   logic [15:0] stale_words_q;
   logic [15:0] framing_errors_q;
 
+  logic        running_q;
   logic [2:0]  counter_enable;
   logic [2:0]  counter_clk;
 
@@ -96,6 +97,17 @@ module sed_core_control (
     end
   end
 
+  // Hold the reset gates open until the first edge after reset
+  // A register of its own carries the reset into the gate enables, so that
+  // the reset tree still drives only reset pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= 1'b1;
+    end
+  end
+
   // Clock each pair of counters only in a cycle that adds to it
   // Every input of the adders is a register output.
   assign counter_enable[0] = event_sent || overflow_count != 3'd0;
@@ -105,7 +117,7 @@ module sed_core_control (
   for (genvar pair = 0; pair < 3; pair++) begin : g_counter
     sed_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (counter_enable[pair] || !rst_n),
+      .enable    (counter_enable[pair] || !running_q),
       .scan_en   (scan_en),
       .gated_clk (counter_clk[pair])
     );

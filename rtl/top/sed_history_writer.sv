@@ -45,6 +45,7 @@ module sed_history_writer (
   logic [3:0] group;
   logic [1:0] word_write;
 
+  logic       running_q;
   logic       count_clk;
   logic       row_clk;
 
@@ -72,12 +73,23 @@ module sed_history_writer (
   assign group_row   = beat_start ? 2'd0 : group_row_q;
   assign group       = beat_start ? 4'd0 : group_q;
 
+  // Hold the reset gates open until the first edge after reset
+  // A register of its own carries the reset into the gate enables, so that
+  // the reset tree still drives only reset pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= 1'b1;
+    end
+  end
+
   // Gate the counters while no beat has landed
   // The frame start and error flags and the write selects are pulses, so the
   // gate stays open until each has fallen again.
   sed_clock_gate u_count_clock_gate (
     .clk       (clk),
-    .enable    (lane_valid_q || frame_start_q || framing_error_q || !(&write_select_n_q) || !rst_n),
+    .enable    (lane_valid_q || frame_start_q || framing_error_q || !(&write_select_n_q) || !running_q),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );

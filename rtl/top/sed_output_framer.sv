@@ -26,8 +26,20 @@ module sed_output_framer (
   logic        snip_last_q;
   logic        snip_load;
 
+  logic        running_q;
   logic        event_clk;
   logic        word_clk;
+
+  // Hold the reset gates open until the first edge after reset
+  // A register of its own carries the reset into the gate enables, so that
+  // the reset tree still drives only reset pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= 1'b1;
+    end
+  end
 
   // Drive the event record
   always_ff @(posedge clk or negedge rst_n) begin
@@ -40,7 +52,7 @@ module sed_output_framer (
 
   sed_clock_gate u_event_clock_gate (
     .clk       (clk),
-    .enable    (merge_valid || !rst_n),
+    .enable    (merge_valid || !running_q),
     .scan_en   (scan_en),
     .gated_clk (event_clk)
   );
@@ -68,7 +80,7 @@ module sed_output_framer (
   // Clock the word register only while a word waits
   sed_clock_gate u_word_clock_gate (
     .clk       (clk),
-    .enable    (word_valid || !rst_n),
+    .enable    (word_valid || !running_q),
     .scan_en   (scan_en),
     .gated_clk (word_clk)
   );

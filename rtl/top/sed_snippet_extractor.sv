@@ -96,6 +96,7 @@ module sed_snippet_extractor (
   logic        request_clk;
   logic        issue_clk;
   logic        address_clk;
+  logic        running_q;
   logic        word_clk;
 
   // Place the five rows inside 0 to 47
@@ -296,10 +297,21 @@ module sed_snippet_extractor (
     assign buffer_q[3*group +: 3] = sample_q;
   end
 
+  // Hold the reset gates open until the first edge after reset
+  // A register of its own carries the reset into the gate enables, so that
+  // the reset tree still drives only reset pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= 1'b1;
+    end
+  end
+
   // Clock the counts and the word position only around a snippet
   sed_clock_gate u_word_clock_gate (
     .clk       (clk),
-    .enable    (busy_q || start || tag_valid_q[2] || !rst_n),
+    .enable    (busy_q || start || tag_valid_q[2] || !running_q),
     .scan_en   (scan_en),
     .gated_clk (word_clk)
   );

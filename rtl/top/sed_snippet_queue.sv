@@ -38,6 +38,7 @@ module sed_snippet_queue (
 
   logic [1:0]  dropped_count_q;
 
+  logic        running_q;
   logic        queue_active;
   logic        pointer_clk;
   logic        head_clk;
@@ -82,6 +83,17 @@ module sed_snippet_queue (
     assign array_q[entry] = entry_q;
   end
 
+  // Hold the reset gates open until the first edge after reset
+  // A register of its own carries the reset into the gate enables, so that
+  // the reset tree still drives only reset pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+    end else begin
+      running_q <= 1'b1;
+    end
+  end
+
   // Move the pointers
   // The gate opens for a push, for any stored or held request, and until the
   // settled and dropped flags have returned to rest.
@@ -90,7 +102,7 @@ module sed_snippet_queue (
 
   sed_clock_gate u_pointer_clock_gate (
     .clk       (clk),
-    .enable    (queue_active || !rst_n),
+    .enable    (queue_active || !running_q),
     .scan_en   (scan_en),
     .gated_clk (pointer_clk)
   );
