@@ -60,7 +60,7 @@ module sed_output_framer (
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       evt_data_q <= 32'd0;
-    end else begin
+    end else if (merge_valid) begin
       evt_data_q <= merge_record;
     end
   end
@@ -78,6 +78,8 @@ module sed_output_framer (
   end
 
   // Clock the word register only while a word waits
+  // The gate also opens on the first edge after reset, so the load keeps
+  // its own condition.
   sed_clock_gate u_word_clock_gate (
     .clk       (clk),
     .enable    (word_valid || !running_q),
@@ -89,7 +91,7 @@ module sed_output_framer (
     if (!rst_n) begin
       snip_data_q <= 32'd0;
       snip_last_q <= 1'b0;
-    end else if (snip_load) begin
+    end else if (snip_load && word_valid) begin
       snip_data_q <= word_data;
       snip_last_q <= word_last;
     end
