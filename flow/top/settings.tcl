@@ -120,6 +120,10 @@ set feed_length 10.0
 set place_density 0.55
 set place_seed 1
 set gated_net_weight 8
+# Only the queue's entry gates are weighted. The writers' gated registers follow
+# the memory pins along the north margin, and pulled together there they
+# overflowed its routing.
+set weighted_gate_pattern {^u_snippet_queue\.g_entry}
 set sram_pin_driver sky130_fd_sc_hd__buf_4
 set sram_pin_reach 20.0
 set max_fanout 24
