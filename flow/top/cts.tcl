@@ -144,13 +144,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { lappend gated_nets [$net getName] }
 }
 set_placement_padding -masters $spaced_cells -left 1 -right 1
-clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $tree_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -apply_ndr $clock_ndr
 
 # Build the trees below the taps and the pclk root
 set tap_nets [lmap tap [dict values $east_taps] { get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]] }]
 lappend tap_nets [$apb_root_net getName]
-clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $tree_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -apply_ndr $clock_ndr
 flow_note "trees on [llength $gated_nets] gated nets, then on [llength $tap_nets] tap and root nets"
 set_propagated_clock [all_clocks]

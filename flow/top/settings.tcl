@@ -155,7 +155,10 @@ set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # Repeater pitch and inset below the core's top edge on the scan_clk wire to the pclk mux
 set scan_clk_repeat_step 700.0
 set scan_clk_repeat_inset 10.0
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The trees below the taps and gates leave out clkbuf_16, which drew about 26 uW
+# at the workload however light its load, twice as much as clkbuf_8.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set tree_root_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_max_skew 0.15
 # No limit asks for shielded or spaced clock wires, and the wide rule on the tree
 # roots left the east logic short of tracks.
