@@ -151,7 +151,7 @@ clock_tree_synthesis -clk_nets $gated_nets -root_buf $tree_root_buffer -buf_list
 set tap_nets [lmap tap [dict values $east_taps] { get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]] }]
 lappend tap_nets [$apb_root_net getName]
 clock_tree_synthesis -clk_nets $tap_nets -root_buf $tree_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+    -max_skew $tap_max_skew -apply_ndr $clock_ndr
 flow_note "trees on [llength $gated_nets] gated nets, then on [llength $tap_nets] tap and root nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
