@@ -147,6 +147,55 @@ set_placement_padding -masters $spaced_cells -left 1 -right 1
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $tree_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -apply_ndr $clock_ndr
 
+# Count the buffer stages from a gate to its deepest sink, and collect its sinks
+proc gated_branch {net} {
+    set deepest 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[[$inst getMaster] isBlock] || $output eq "NULL"
+                || ![get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]} {
+            lappend sinks $iterm
+            continue
+        }
+        lassign [gated_branch [$output getNet]] stages below
+        set deepest [expr {max($deepest, $stages + 1)}]
+        lappend sinks {*}$below
+    }
+    list $deepest $sinks
+}
+
+# Delay the memory clocks behind their gates
+# A memory gate drives a single clock pin, so its branch is far shorter than those of
+# the register gates, and the tree above would pad it with stages that switch every
+# cycle. The same stages behind the gate switch only at an access.
+set memory_branches {}
+set stage_counts {}
+foreach name $gated_nets {
+    lassign [gated_branch [$block findNet $name]] stages sinks
+    if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        lappend memory_branches [list [lindex $sinks 0] $stages]
+    } else {
+        lappend stage_counts $stages
+    }
+}
+if {[llength $memory_branches] == 0 || [llength $stage_counts] == 0} {
+    error "cts: [llength $memory_branches] memory gates and [llength $stage_counts] register gates found"
+}
+set memory_stages [lindex [lsort -integer $stage_counts] [expr {[llength $stage_counts] / 2}]]
+set added 0
+foreach branch $memory_branches {
+    lassign $branch iterm stages
+    for {} {$stages < $memory_stages} {incr stages} {
+        insert_buffer -buffer_cell $memory_clock_buffer -load_pins [sta_pin $iterm] -location [pin_center $iterm] \
+            -buffer_name memory_clock_delay -net_name memory_clock_delay
+        incr added
+    }
+}
+flow_note "$added stages delay [llength $memory_branches] memory clock pins to $memory_stages stages, the median of [llength $stage_counts] register gates"
+
 # Build the trees below the taps and the pclk root
 set tap_nets [lmap tap [dict values $east_taps] { get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/X]] }]
 lappend tap_nets [$apb_root_net getName]

@@ -159,6 +159,7 @@ set scan_clk_repeat_inset 10.0
 # at the workload however light its load, twice as much as clkbuf_8.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_8
+set memory_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_max_skew 0.15
 # The trees below the taps balance each gate against the free registers. At
 # 0.15 ns two in three of their buffers were single-load delay stages.
