@@ -145,7 +145,8 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -masters $spaced_cells -left 1 -right 1
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $tree_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -apply_ndr $clock_ndr
+    -max_skew $clock_max_skew -apply_ndr $clock_ndr -sink_clustering_size $gated_cluster_size \
+    -sink_clustering_max_diameter $gated_cluster_diameter
 
 # Count the buffer stages from a gate to its deepest sink, and collect its sinks
 proc gated_branch {net} {

@@ -160,6 +160,10 @@ set scan_clk_repeat_inset 10.0
 set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_8
 set memory_clock_buffer sky130_fd_sc_hd__clkbuf_4
+# Each gate's registers form one cluster, so that its branch is a single stage and the
+# trees above need fewer stages to balance the free registers against it
+set gated_cluster_size 48
+set gated_cluster_diameter 200
 set clock_max_skew 0.15
 # The trees below the taps balance each gate against the free registers. At
 # 0.15 ns two in three of their buffers were single-load delay stages.
