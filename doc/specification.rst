@@ -135,7 +135,9 @@ memory sees at most one write every six cycles. Port 0 only writes. Port 1
 only reads, for the extractor, with one address for both columns of a
 shank. The memories register their inputs on the rising edge and give
 read data after the falling edge. The capture flip-flops sit next to
-``dout1`` and take the data on the next rising edge. Only a typical view
+``dout1`` and take the data on the next rising edge. Each port's clock
+passes a clock gate that its own select opens, so a memory is clocked only
+in the cycles that write or read it (see Clock gating). Only a typical view
 of the memories exists, so every figure on these paths is an estimate.
 
 A snippet needs at most three reads a frame (five rows span at most three
@@ -244,6 +246,116 @@ corners, and fails on a negative one.
 The crossings between ``clk`` and ``pclk`` are request and acknowledge
 handshakes with held data, plus the synchronized core reset into
 ``pclk``. Each is bounded by ``set_max_delay`` of one core period.
+
+Clock gating
+------------
+
+The top's units idle in most cycles. In the workload of the testbench one
+96-beat frame arrives every 2,733 cycles, and the snippet backlog that a
+spike frame leaves runs for about 5,600 cycles, almost all of it between
+frames. Every unit therefore clocks its registers through gates that its
+own state opens. The gates are ``sed_clock_gate`` instances, so ``SCE`` on
+``scan_en`` opens them all in shift mode and every register shifts.
+
+Gates follow four rules:
+
+* Every gate is driven by the tree directly, and no gate stands behind
+  another.
+* An enable comes from registers of the gate's own unit: a landed beat, a
+  valid record, a snippet in service, the queue head or a synchronized
+  request. No enable depends on the frame. Gated on frames, the extractor
+  would stop in the middle of a backlog, and the counter snapshot at the
+  end of a run would never be acknowledged.
+* A gate over registers that have a reset also opens while the reset is
+  asserted. Each unit holds a register that the reset clears and the first
+  edge after reset sets, and its enables read that register, so that the
+  reset tree drives only reset pins. Gate-level runs start from random
+  values with the reset low from time 0.
+* A register that follows a changing input still takes an edge at every
+  change of that input. The landing's record stages are gated by their
+  valid, because a partition changes a lane's record only together with
+  its valid. Registers that follow a free-running input, such as the
+  landed history samples, stay on the free tree.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - Unit
+     - Gates x registers
+     - Enable
+   * - each history writer
+     - 1 x 37 (beat, row and frame counts, flags, write selects)
+     - a landed beat, a flag or write select still set, or reset
+   * -
+     - 1 x 40 (first and second rows)
+     - a beat accepted
+   * -
+     - 2 x 39 (address and data of one column)
+     - the word of that column is written
+   * - event landing
+     - 6 x 30 (lane record stages)
+     - the valid that travels with the stage's input
+   * -
+     - 4 x 30 (holding registers)
+     - a record arrives at a free holding register
+   * -
+     - 1 x 32 (merge register)
+     - a record is granted
+   * - snippet queue
+     - 1 x 28 (pointers, count, head flags, dropped count)
+     - a push, a stored or held request, a flag still set, or reset
+   * -
+     - 1 x 22 (head request)
+     - the head is loaded
+   * - snippet extractor
+     - 1 x 34 (request in service)
+     - a snippet starts
+   * -
+     - 1 x 30 (read issue state and read tags)
+     - busy, a start or a read in flight
+   * -
+     - 1 x 36 (read addresses)
+     - busy
+   * -
+     - 7 x 30 (sample buffer, three samples each)
+     - busy or read data landing
+   * -
+     - 1 x 34 (word position, buffer count, credit)
+     - busy, a start, read data landing, or reset
+   * -
+     - 2 x 45 (one word of the output queue each)
+     - a push into that word
+   * - output framer
+     - 1 x 32 (``evt_data``), 1 x 33 (``snip_data`` and its last flag)
+     - a merged record, a waiting word, or reset
+   * - core control
+     - 3 x 32 (two event counters each)
+     - a cycle that adds to either counter, or reset
+   * - each memory
+     - 2 x 1 (``clk0`` and ``clk1``)
+     - the registered write or read select is low
+
+The queue's 191 entry gates, the four read capture gates and the snapshot
+gate of release 1.0 stay as they were. About 130 registers of ``clk`` stay
+on the free tree: the valid and pulse registers that follow their inputs
+every cycle, the landed history samples, the synchronizers, the
+configuration and each unit's reset register.
+
+Each enable is launched by a register of the same clock and passes a few
+gates, so it meets the gate's setup at the gate's own clock arrival, which
+comes before that of its registers. The memory gates' enables are the
+selects themselves, which come straight from registers and stay high
+outside an access. Behind a memory gate the data still arrives after the
+falling edge of ``clk1``, and the capture flops take it at the next rising
+edge.
+
+The layout builds the trees below the taps and gates without
+``clkbuf_16``, which drew about twice the power of ``clkbuf_8`` at the
+workload however light its load. Each gate's registers form one cluster,
+so that a gate's branch is a single stage, and the stages that line a
+memory clock up with the register gates stand behind the memory gate,
+where they switch only at an access. You find the gates, their slack and
+the power they saved in run G1.
 
 Floorplan
 ---------
@@ -356,6 +468,12 @@ partitions' and memories' met4. The chip feeds the met5 straps at the
 west and east ends of the strip. The 3% static drop is shared as 2.0% for
 the top and 1.0% inside a partition, counting 4 mW per memory. With feeds
 only at the ends, each net needs about 25 um of met5 strap width in total.
+
+At the workload of the testbench (tt), the top's own cells may draw at
+most 6.7 mW and the memories, by their Liberty view, at most 9 mW. The
+clock gates above reach both: run G1 measured 6.17 mW for the top's own
+cells and 0.80 mW for the eight memories, against 13.39 and 36.37 mW in
+release 1.0.
 
 Scan
 ----
