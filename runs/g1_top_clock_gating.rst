@@ -139,7 +139,10 @@ The sign-off command's equiv, rtl, structure, crossings, size, placement,
 macros, grid, routing, antenna, corners, parasitics, sdc, constrained and
 exceptions checks passed on the same layout, each in a run with ``--only``.
 IR drop read 0.29%, which leaves out the partitions' power for the reason
-above (run C1: 0.69%).
+above (run C1: 0.69%). DRC passed. LVS matched the top (265,721 instances,
+26,545 nets, 223 ports, no open or short) but failed its item
+``inside/sed_shank``, because no partition sign-off run was in this build
+to show that the partition itself is clean.
 
 Not run here: the whole sign-off, the hand-off and the release bars. The
 partition was not rebuilt, and its 1.1 changes were not in this layout.
