@@ -120,6 +120,10 @@ set feed_length 10.0
 set place_density 0.55
 set place_seed 1
 set gated_net_weight 8
+# Only the queue's entry gates are weighted. The writers' gated registers follow
+# the memory pins along the north margin, and pulled together there they
+# overflowed its routing.
+set weighted_gate_pattern {^u_snippet_queue\.g_entry}
 set sram_pin_driver sky130_fd_sc_hd__buf_4
 set sram_pin_reach 20.0
 set max_fanout 24
@@ -151,8 +155,19 @@ set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # Repeater pitch and inset below the core's top edge on the scan_clk wire to the pclk mux
 set scan_clk_repeat_step 700.0
 set scan_clk_repeat_inset 10.0
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The trees below the taps and gates leave out clkbuf_16, which drew about 26 uW
+# at the workload however light its load, twice as much as clkbuf_8.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set tree_root_buffer sky130_fd_sc_hd__clkbuf_8
+set memory_clock_buffer sky130_fd_sc_hd__clkbuf_4
+# Each gate's registers form one cluster, so that its branch is a single stage and the
+# trees above need fewer stages to balance the free registers against it
+set gated_cluster_size 48
+set gated_cluster_diameter 200
 set clock_max_skew 0.15
+# The trees below the taps balance each gate against the free registers. At
+# 0.15 ns two in three of their buffers were single-load delay stages.
+set tap_max_skew 0.3
 # No limit asks for shielded or spaced clock wires, and the wide rule on the tree
 # roots left the east logic short of tracks.
 set clock_ndr none

@@ -303,6 +303,7 @@ module sed_top (
   sed_event_landing u_event_landing (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_evt_valid),
     .lane_overflow  (shank3_evt_overflow),
     .lane_record    (shank3_evt_record),
@@ -315,6 +316,7 @@ module sed_top (
   sed_history_writer u_history_writer0 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[3]),
     .lane_frame     (shank3_hist_frame[3]),
     .lane_sample    (shank3_hist_sample[39:30]),
@@ -331,6 +333,7 @@ module sed_top (
   sed_history_writer u_history_writer1 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[2]),
     .lane_frame     (shank3_hist_frame[2]),
     .lane_sample    (shank3_hist_sample[29:20]),
@@ -347,6 +350,7 @@ module sed_top (
   sed_history_writer u_history_writer2 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[1]),
     .lane_frame     (shank3_hist_frame[1]),
     .lane_sample    (shank3_hist_sample[19:10]),
@@ -363,6 +367,7 @@ module sed_top (
   sed_history_writer u_history_writer3 (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .lane_valid     (shank3_hist_valid[0]),
     .lane_frame     (shank3_hist_frame[0]),
     .lane_sample    (shank3_hist_sample[9:0]),
@@ -379,6 +384,7 @@ module sed_top (
   // History memories, u_sram{2s+c} for column c of shank s
   sed_sram u_sram0 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[0][0]),
     .write_address  (write_address[0][0]),
     .write_data     ({2'b00, write_data[0][0]}),
@@ -389,6 +395,7 @@ module sed_top (
 
   sed_sram u_sram1 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[0][1]),
     .write_address  (write_address[0][1]),
     .write_data     ({2'b00, write_data[0][1]}),
@@ -399,6 +406,7 @@ module sed_top (
 
   sed_sram u_sram2 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[1][0]),
     .write_address  (write_address[1][0]),
     .write_data     ({2'b00, write_data[1][0]}),
@@ -409,6 +417,7 @@ module sed_top (
 
   sed_sram u_sram3 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[1][1]),
     .write_address  (write_address[1][1]),
     .write_data     ({2'b00, write_data[1][1]}),
@@ -419,6 +428,7 @@ module sed_top (
 
   sed_sram u_sram4 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[2][0]),
     .write_address  (write_address[2][0]),
     .write_data     ({2'b00, write_data[2][0]}),
@@ -429,6 +439,7 @@ module sed_top (
 
   sed_sram u_sram5 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[2][1]),
     .write_address  (write_address[2][1]),
     .write_data     ({2'b00, write_data[2][1]}),
@@ -439,6 +450,7 @@ module sed_top (
 
   sed_sram u_sram6 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[3][0]),
     .write_address  (write_address[3][0]),
     .write_data     ({2'b00, write_data[3][0]}),
@@ -449,6 +461,7 @@ module sed_top (
 
   sed_sram u_sram7 (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .write_select_n (write_select_n[3][1]),
     .write_address  (write_address[3][1]),
     .write_data     ({2'b00, write_data[3][1]}),
@@ -496,6 +509,7 @@ module sed_top (
   sed_output_framer u_output_framer (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .merge_valid  (merge_valid),
     .merge_record (merge_record),
     .word_valid   (word_valid),
