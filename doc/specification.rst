@@ -690,8 +690,10 @@ at most 16 of them, and confirmed ones drain faster than new ones arrive
 RTL freeze
 ----------
 
-The RTL is frozen at commit e2df04d, with 100% line and branch coverage
-of the partition and the top's coverage check passing in the sign-off
-runs. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, and the change and its reason are recorded in
-runs/.
+The RTL of release 1.1 is frozen at commit 8e0c7a1, where the clock
+gates of both levels came in. The power breakdown of release 1.0 (run B0)
+and the sign-off power reports of runs G1 and G2 are the reason for that
+change, and the coverage checks of both levels pass on it (100% of lines
+and branches). Release 1.0's RTL was frozen at commit e2df04d. After a
+freeze an RTL change needs a reason from a report, a review or a failing
+test, and the change and its reason are recorded in runs/.
