@@ -218,6 +218,31 @@ Findings of this implementation
        window directly to cover the full-window and overflow logic.
      - unit test ``window32`` and the mutants of the
        window entries, which stay listed
+   * - N5
+     - With the top's core reset wired into its new gate enables, timing
+       repair treated the reset tree as a data path and rebuilt it, and the
+       partitions' ``rst_n`` missed setup by 1.96 ns at ss.
+     - medium
+     - Each top unit holds a register that the reset clears and the first
+       edge after reset sets, and the enables read that register, so the
+       reset tree drives only reset pins.
+     - run G2 (top timing at ss and ff in both modes)
+   * - N6
+     - Behind a gate that also opened after reset, the framer's snippet word
+       register lost its own load condition. The RTL testbench passed, and
+       only the workload on the final netlist showed ``snip_data`` changing
+       while ``snip_valid`` was low.
+     - high
+     - The framer's registers keep their own load conditions behind their
+       gates.
+     - sign-off gate-level runs on the synthesized and final netlists (run
+       G2)
+   * - N7
+     - With every gated clock net weighted in global placement, global
+       routing of the strip overflowed on 436 edges in the north margin.
+     - medium
+     - Only the queue's entry gates are weighted.
+     - global route of the strip without overflow (run G2)
 
 Release 1.1 power plan
 ----------------------
