@@ -302,10 +302,12 @@ clears on a clock edge in simulation as well.
    * - beat counter (next beat, site, frame number)
      - 1
      - ``beat_valid``
-   * - ADC input register, each history lane, each west event lane,
-       configuration
-     - 1, 4, 3, 1
+   * - ADC input register, each history lane, configuration
+     - 1, 4, 1
      - input differs from the register
+   * - record of each west event lane
+     - 3
+     - the lane's valid
 
 Settling is a frame start or any confirmed entry, the only cases in which
 an entry can settle or retire. Entry fields keep their write select, so
@@ -313,14 +315,19 @@ their gates open on ``candidate_valid`` and not on the select, which ends
 the window's longest path. The age test takes an edge after every change
 of the frame number and of an entry's frame. A register whose value is
 read only behind an accept flag (pipeline stages, the site address, the
-candidate fields) holds its last value in between. Lane, input and
-configuration registers open only when their input differs from what they
-hold, so every port shows the same value in every cycle as without gates.
+candidate fields) holds its last value in between. History lane, input
+and configuration registers open only when their input differs from what
+they hold, so those ports show the same value in every cycle as without
+gates. An event lane's record opens only with the lane's valid, so a
+record at an east pin holds between records. Its register has no reset,
+and a compare with unknown data would leave the gate unknown in
+four-state simulation until a record passed.
 
 The one-bit flags that change in any cycle stay on the ungated clock:
 ``site_accepted``, the three accept flags of the threshold pipeline,
-``candidate_valid``, the event stage's record valid and overflow flags and
-the two registered copies that open the age test, nine in all.
+``candidate_valid``, the event stage's record valid and overflow flags,
+the two registered copies that open the age test, and the valid and
+overflow flags of the three west event lanes, fifteen in all.
 
 Every gate takes ``clk`` itself. A gate ahead of another would add its
 delay to the state-file registers, whose insertion is held by the ceiling

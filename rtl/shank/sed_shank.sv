@@ -164,6 +164,10 @@ module sed_shank #(
   end
 
   // Forward event lanes
+  // A record register has no reset and holds unknown data until the first
+  // record passes, so its gate opens on the lane's valid and never on a
+  // compare with the record, which would stay unknown in four-state
+  // simulation. The valid and overflow flags follow every cycle.
   for (genvar lane = 1; lane < 4; lane++) begin : g_event
     logic        lane_enable;
     logic        lane_clk;
@@ -171,9 +175,7 @@ module sed_shank #(
     logic        overflow;
     logic [29:0] record;
 
-    assign lane_enable = ({evt_w_valid[lane-1], evt_w_overflow[lane-1], evt_w_record[30*(lane-1)+:30]}
-                          != {valid, overflow, record})
-                       | !reset_n;
+    assign lane_enable = evt_w_valid[lane-1] | !reset_n;
 
     sed_clock_gate u_clock_gate (
       .clk       (clk),
@@ -182,7 +184,7 @@ module sed_shank #(
       .gated_clk (lane_clk)
     );
 
-    always_ff @(posedge lane_clk or negedge reset_n) begin
+    always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         valid <= 1'b0;
         overflow <= 1'b0;

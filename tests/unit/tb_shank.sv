@@ -267,7 +267,9 @@ module tb_shank;
     seen_hist_w_sample <= hist_w_sample;
     seen_evt_w_valid <= evt_w_valid;
     seen_evt_w_overflow <= evt_w_overflow;
-    seen_evt_w_record <= evt_w_record;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (evt_w_valid[lane] || !rst_n) seen_evt_w_record[30*lane+:30] <= evt_w_record[30*lane+:30];
+    end
     seen_cfg_e <= {cfg_e_enable, cfg_e_threshold, cfg_e_refractory, cfg_e_noise_shift};
     seen_adc[0] <= {adc_valid, adc_frame, adc_sample};
     seen_adc[1] <= seen_adc[0];
