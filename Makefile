@@ -246,7 +246,7 @@ sed_shank-clock-check: $(SHANK)/final.odb
 
 # Clock latency split at the state-file gates, a report for the run records
 sed_shank-clock-breakdown: $(SHANK)/final.odb
-	@if CHECK_DEF=$(SHANK)/final.def CHECK_SPEF=$(SHANK)/final.clock.spef $(CHECK_CLOCK) $(PNR) scripts/clock_breakdown.tcl \
+	@if CHECK_DEF=$(SHANK)/final.def $(CHECK_CLOCK) $(PNR) scripts/clock_breakdown.tcl \
 	        > $(SHANK)/logs/clock_breakdown.log 2>&1; then \
 	    sed -n '/^clock_breakdown: [0-9]/,$$p' $(SHANK)/logs/clock_breakdown.log; \
 	else tail -n 5 $(SHANK)/logs/clock_breakdown.log; echo "[sed_shank clock breakdown] FAILED"; exit 1; fi

@@ -11,24 +11,8 @@ puts "check_clock_insertion: $def_file against $settings_file"
 source $settings_file
 read_slow_layout $def_file $sdc_file
 
-# Extract a routed layout, estimate a placed one
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set spef [file rootname $def_file].clock.spef
-    write_spef $spef
-    read_spef $spef
-    puts "check_clock_insertion: parasitics extracted from the routed wires"
-} else {
-    estimate_parasitics -placement
-    puts "check_clock_insertion: no routed wires, parasitics estimated from the placement"
-}
+# Extract a routed layout at the slow corner, estimate a placed one
+puts "check_clock_insertion: parasitics [read_slow_parasitics $def_file]"
 
 # Late arrival of the rising clock at the pin, with the SDC's derates
 set port [get_ports $clock_port]

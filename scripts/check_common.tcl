@@ -1,5 +1,7 @@
 # Check results and inputs
 
+source [file join [file dirname [info script]] .. flow common stage.tcl]
+
 set passed 0
 set failed 0
 
@@ -213,4 +215,24 @@ proc read_slow_layout {def_file sdc_file} {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     source [require_env PLATFORM_DIR]/setRC.tcl
+}
+
+# Extract a routed layout as sign-off's ss corner does, estimate a placed one
+# The routed wires are extracted with the slow corner's rules and the kit's
+# via resistances by the flow's own procedure, into DEF_ROOT.clock_slow.spef.
+proc read_slow_parasitics {def_file} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {!$routed} {
+        estimate_parasitics -placement
+        return "estimated from the placement"
+    }
+    set spef [dict get [extract_corners [file rootname $def_file].clock {slow}] slow]
+    read_spef $spef
+    return "extracted from the routed wires with [file tail [extraction_rules slow]] into [file tail $spef]"
 }

@@ -8,13 +8,7 @@ puts "clock_breakdown: $def_file"
 
 # Time the slow corner alone, with the tree propagated
 read_slow_layout $def_file $sdc_file
-if {[info exists ::env(CHECK_SPEF)]} {
-    read_spef $::env(CHECK_SPEF)
-    puts "clock_breakdown: parasitics from $::env(CHECK_SPEF)"
-} else {
-    estimate_parasitics -placement
-    puts "clock_breakdown: parasitics estimated from the placement"
-}
+puts "clock_breakdown: parasitics [read_slow_parasitics $def_file]"
 set port_arrival [get_property [get_ports clk] arrival_max_rise]
 
 proc late_arrival {pin} {
