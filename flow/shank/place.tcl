@@ -6,6 +6,29 @@ source flow/shank/settings.tcl
 
 load_stage scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Move each clock gate to the centre of its registers
+# The placer draws a gate towards the logic of its enable, away from the
+# registers that it clocks, and the tree behind the gate must then reach back
+# to them. Each gate also starts at the strongest drive, and the tree builder
+# sizes it from there.
+set gate_master [[ord::get_db] findMaster $clock_gate_drive_cell]
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match $clock_gate_cell [$master getName]]} continue
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lrange [$iterm getAvgXY] 1 2
+    }]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+    $inst swapMaster $gate_master
+    $inst setLocation [expr {round($x - [$gate_master getWidth] / 2.0)}] \
+        [expr {round($y - [$gate_master getHeight] / 2.0)}]
+    incr moved
+}
+flow_note "moved $moved clock gates to the centres of their registers"
 estimate_parasitics -placement
 
 # Buffer the ports and repair slew, load and fanout

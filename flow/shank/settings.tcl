@@ -87,6 +87,7 @@ set clock_max_insertion 2.04
 set clock_max_skew 0.15
 set clock_cells {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
     sky130_fd_sc_hd__inv_16}
+set clock_gate_drive_cell sky130_fd_sc_hd__sdlclkp_4
 
 # Legalization from the tree on
 # Beside some cells and in some flips, and2_0 and conb_1 break the kit's
