@@ -176,9 +176,10 @@ Open and unchecked
   part is the tree behind the widest site gates. Splitting each site gate
   into two, by bit range, in the RTL would give the equivalence check a
   partner for each copy.
-* Sign-off was not run. The shift mode was not timed, because the flow
-  times the functional clock only. Flat timing of the neighbour hops was
-  not run.
+* Sign-off's slack and clocks groups pass on the final layout of 483edd6
+  (``signoff run ... --only slack,clocks``: 36 and 10 items, both modes,
+  worst setup +0.372 ns, worst hold +0.161 ns). The rest of sign-off and
+  flat timing of the neighbour hops were not run.
 * The partition's views were written again from 483edd6, with an
   insertion about 0.29 ns lower at ss and 0.12 ns lower at ff. The top was
   not built again and must balance to the new views.
