@@ -142,6 +142,9 @@ trees with long wires read higher.
    * - the fix with the trees behind the gates built first
      - 2.460
      -
+   * - the fix with a skew limit of 0.08 ns in place of 0.15 ns
+     -
+     - 2.467
    * - gates split into west and east copies, two-level trunk, padding
      - 1.869
      - 1.855
