@@ -610,10 +610,12 @@ Uncertainty is 0.37 ns for setup and 50 ps for hold, with 5% OCV on cells
 and nets and 10% on the memories.
 
 The layout flow extracts each corner with the kit's rules for it, as
-sign-off does. Its hold slack on the routed layout can still read up to
-g = 0.08 ns more than sign-off's (run E1), so the hold ECO of both levels
-repairs every endpoint under m + g = 0.13 ns in every mode and corner.
-Sign-off then finds at least the margin m = 0.05 ns.
+sign-off does. Its hold slack on the routed layout can still read more
+than sign-off's, by up to g = 0.08 ns in the partition and g = 0.04 ns in
+the strip (run E1, ``make correlation``). The hold ECO of each level
+therefore repairs every endpoint under m + g in every mode and corner,
+0.13 ns in the partition and 0.09 ns in the strip, and sign-off then
+finds at least the margin m = 0.05 ns.
 
 Every port budget counts from the mean clock arrival at the registers
 behind the ports, as the sign-off timing does. The four partitions share

@@ -195,10 +195,12 @@ set route_hold_margin 0.05
 # The round repairs every endpoint whose hold slack in any mode and corner is under
 # the margin m that sign-off must still find, plus the gap g. g is the most by which
 # the flow's hold slack exceeded sign-off's on the 50 worst hold endpoints of each
-# mode and corner at both levels (run E1, make correlation): 0.080 ns in the
-# partition in shift mode at ss, 0.040 ns here in shift mode at ff.
+# mode and corner of this level (run E1, make correlation): 0.040 ns in shift
+# mode at ff. The partition's own gap (0.080 ns at ss) is larger, but its
+# layout is not this one, and the strip's 0.08 ns would pad about 1,200 more
+# scan hops at ff.
 set eco_hold_margin 0.05
-set eco_hold_gap 0.08
+set eco_hold_gap 0.04
 set eco_repair_limits 0
 set eco_layer_adjustments $route_adjustments
 set eco_route_options {}
