@@ -646,7 +646,8 @@ and frame in 12:0, as in the event record without the shank. Lane ``m``
 of a bus is bits ``30m+29:30m`` of ``*_record`` and bits ``10m+9:10m`` of
 ``*_sample``. A history lane beat is the registered ADC beat
 (``valid``, ``frame``, ``sample``), forwarded whether it is accepted or
-not. An overflow is a one-cycle pulse on the lane's ``overflow`` bit. A
+not. A lane's sample is defined only in a cycle in which its ``valid`` is
+set, and it holds its last value between beats. An overflow is a one-cycle pulse on the lane's ``overflow`` bit. A
 lane's record is defined only in a cycle in which its ``valid`` is set,
 and it holds its last value between records.
 

@@ -302,12 +302,15 @@ clears on a clock edge in simulation as well.
    * - beat counter (next beat, site, frame number)
      - 1
      - ``beat_valid``
-   * - ADC input register, each history lane, configuration
-     - 1, 4, 1
-     - input differs from the register
+   * - ADC input sample, the sample of each history lane
+     - 1, 4
+     - ``adc_valid``, the lane's valid
    * - record of each west event lane
      - 3
      - the lane's valid
+   * - held configuration
+     - 1
+     - the frame start
 
 Settling is a frame start or any confirmed entry, the only cases in which
 an entry can settle or retire. Entry fields keep their write select, so
@@ -315,19 +318,20 @@ their gates open on ``candidate_valid`` and not on the select, which ends
 the window's longest path. The age test takes an edge after every change
 of the frame number and of an entry's frame. A register whose value is
 read only behind an accept flag (pipeline stages, the site address, the
-candidate fields) holds its last value in between. History lane, input
-and configuration registers open only when their input differs from what
-they hold, so those ports show the same value in every cycle as without
-gates. An event lane's record opens only with the lane's valid, so a
-record at an east pin holds between records. Its register has no reset,
-and a compare with unknown data would leave the gate unknown in
-four-state simulation until a record passed.
+candidate fields) holds its last value in between. A sample or a lane
+record is defined only with its valid, so its register opens only with
+that valid and holds between beats and records, and so do the east pins
+that it drives. These registers have no reset, and a gate that compared
+them with their input would stay unknown in four-state simulation until
+the first beat or record passed.
 
 The one-bit flags that change in any cycle stay on the ungated clock:
 ``site_accepted``, the three accept flags of the threshold pipeline,
 ``candidate_valid``, the event stage's record valid and overflow flags,
-the two registered copies that open the age test, and the valid and
-overflow flags of the three west event lanes, fifteen in all.
+the two registered copies that open the age test, the valid and frame
+flags of the ADC input and the four history lanes, the valid and overflow
+flags of the three west event lanes, and the west copy of the
+configuration, which follows the east lane in every cycle.
 
 Every gate takes ``clk`` itself. A gate ahead of another would add its
 delay to the state-file registers, whose insertion is held by the ceiling
@@ -488,10 +492,13 @@ top logic.
 Length that the aspect ratio leaves over goes to the column gaps and the
 landing region, never to the partitions.
 
-The outline was frozen with the RTL and is a limit of this specification.
-The partition's die may take at most 310,000 um2 (337.18 x 919.36 um at
-48% start utilization) and the strip's at most 5,662,000 um2 (5,579.80 x
-1,014.56 um). Sign-off checks both areas at each level.
+The outline was frozen with the RTL of release 1.0 and is a limit of this
+specification. The partition's die may take at most 310,000 um2 (337.18 x
+919.36 um, sized then for 48% start utilization) and the strip's at most
+5,662,000 um2 (5,579.80 x 1,014.56 um). Sign-off checks both areas at each
+level. The partition's floorplan takes the frozen outline, and its start
+utilization must stay within half a percent of 48%. The clock gates of
+release 1.1 take it to 48.4%.
 
 The floorplan built in run C1 follows from these rules. The lower memory
 row sits at y 39.66 um, so that its top edge lies 0.8 um above a multiple

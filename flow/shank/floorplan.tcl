@@ -22,12 +22,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Size the core from the synthesized cell area
+# Take the frozen outline
 set cell_area [block_area]
 set core_rows [expr {$die_rows - 2 * $core_margin_rows}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($cell_area / $core_utilization / $core_height / $site_width))}]
-set die_width [expr {($core_sites + 2 * $core_margin_sites) * $site_width}]
+set die_width [expr {$die_sites * $site_width}]
 set die_height [expr {$die_rows * $row_height}]
 set core_left [expr {$core_margin_sites * $site_width}]
 set core_bottom [expr {$core_margin_rows * $row_height}]

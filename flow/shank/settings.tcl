@@ -12,6 +12,10 @@ set die_rows 338
 set core_margin_rows 2
 set core_margin_sites 12
 set core_utilization 0.48
+# The outline was frozen with the RTL of release 1.0 (733 sites), sized for
+# 48% start utilization. The clock gates of release 1.1 raise that within
+# the floorplan check's half a percent, and the outline stays.
+set die_sites 733
 set site_name unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 # Taps stand 14 um apart in each row, inside the kit's 15 um.

@@ -93,11 +93,11 @@ module sed_shank #(
   // Hold reset inactive in test mode
   assign reset_n = rst_n | test_mode;
 
-  // Clock the input, station and lane registers on a change
-  // Each gate opens only when a register's input differs from what it holds,
-  // so every port shows the same values as without the gate. The gates are
-  // held open during reset.
-  assign beat_enable = ({adc_valid, adc_frame, adc_sample} != {beat_valid, beat_frame, beat_sample}) | !reset_n;
+  // Clock each sample register only with a valid beat
+  // A sample is defined only with its valid, so it holds between beats. The
+  // valid and frame flags follow every cycle. The gates are held open during
+  // reset.
+  assign beat_enable = adc_valid | !reset_n;
 
   sed_clock_gate u_beat_gate (
     .clk       (clk),
@@ -107,7 +107,7 @@ module sed_shank #(
   );
 
   // Register the ADC beat
-  always_ff @(posedge beat_clk or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
       beat_frame <= 1'b0;
@@ -133,9 +133,7 @@ module sed_shank #(
     logic       frame;
     logic [9:0] sample;
 
-    assign lane_enable = ({history_valid[lane], history_frame[lane], history_sample[10*lane+:10]}
-                          != {valid, frame, sample})
-                       | !reset_n;
+    assign lane_enable = history_valid[lane] | !reset_n;
 
     sed_clock_gate u_clock_gate (
       .clk       (clk),
@@ -144,7 +142,7 @@ module sed_shank #(
       .gated_clk (lane_clk)
     );
 
-    always_ff @(posedge lane_clk or negedge reset_n) begin
+    always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         valid <= 1'b0;
         frame <= 1'b0;
@@ -203,13 +201,8 @@ module sed_shank #(
     assign evt_e_record[30*lane+:30] = record;
   end
 
-  // Clock the configuration on a frame start or a lane change
-  // The held configuration keeps its frame-start select, and the west copy
-  // takes an edge whenever it differs from the east lane.
-  assign config_enable = frame_start
-                       | ({cfg_e_enable, cfg_e_threshold, cfg_e_refractory, cfg_e_noise_shift}
-                          != {cfg_w_enable, cfg_w_threshold, cfg_w_refractory, cfg_w_noise_shift})
-                       | !reset_n;
+  // Clock the held configuration on a frame start
+  assign config_enable = frame_start | !reset_n;
 
   sed_clock_gate u_config_gate (
     .clk       (clk),
@@ -219,7 +212,7 @@ module sed_shank #(
   );
 
   // Pass configuration west
-  always_ff @(posedge config_clk or negedge reset_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       cfg_w_enable <= RESET_ENABLE;
       cfg_w_threshold <= RESET_THRESHOLD;

@@ -264,15 +264,17 @@ module tb_shank;
     if (rst_n) model_cycle(cycle - 1);
     seen_hist_w_valid <= hist_w_valid;
     seen_hist_w_frame <= hist_w_frame;
-    seen_hist_w_sample <= hist_w_sample;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (hist_w_valid[lane] || !rst_n) seen_hist_w_sample[10*lane+:10] <= hist_w_sample[10*lane+:10];
+    end
     seen_evt_w_valid <= evt_w_valid;
     seen_evt_w_overflow <= evt_w_overflow;
     for (int lane = 0; lane < 3; lane++) begin
       if (evt_w_valid[lane] || !rst_n) seen_evt_w_record[30*lane+:30] <= evt_w_record[30*lane+:30];
     end
     seen_cfg_e <= {cfg_e_enable, cfg_e_threshold, cfg_e_refractory, cfg_e_noise_shift};
-    seen_adc[0] <= {adc_valid, adc_frame, adc_sample};
-    seen_adc[1] <= seen_adc[0];
+    seen_adc[0] <= {adc_valid, adc_frame, (adc_valid || !rst_n) ? adc_sample : seen_adc[0][9:0]};
+    seen_adc[1] <= {seen_adc[0][11:10], (seen_adc[0][11] || !rst_n) ? seen_adc[0][9:0] : seen_adc[1][9:0]};
     live <= rst_n ? live + 1 : 0;
   end
 
