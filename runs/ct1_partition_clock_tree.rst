@@ -1,5 +1,5 @@
-T1: partition clock tree of the gated partition
-===============================================
+CT1: partition clock tree of the gated partition
+================================================
 
 Run G1 left the gated partition over the Specification's insertion ceiling
 of 2.04 ns at ss. This run first makes the insertion check measure what
@@ -59,7 +59,7 @@ um), and the gates sit among their registers.
 
    * - Part
      - Main's flow (faa5bd9)
-     - T1 (483edd6)
+     - CT1 (483edd6)
    * - ``clk`` pin to gate
      - 1.205, 1.413, 1.652
      - 0.805, 1.114, 1.483
@@ -86,7 +86,7 @@ From the check on 483edd6::
 
    * - Figure
      - Main's flow (faa5bd9)
-     - T1 (483edd6)
+     - CT1 (483edd6)
    * - ss setup, hold slack
      - -0.079, +0.457 ns
      - +0.249, +0.463 ns
