@@ -64,7 +64,8 @@ SHANK_THREADS := 6
 $(SHANK)/%: THREADS := $(SHANK_THREADS)
 SHANK_RTL = rtl/lib/sed_clock_gate.sv $(sort $(wildcard rtl/shank/*.sv))
 SHANK_SDC := constraints/sed_shank.sdc
-SHANK_TCL := flow/shank/settings.tcl $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
+SHANK_TCL := flow/shank/settings.tcl \
+    $(filter-out flow/common/eco.tcl flow/common/antenna.tcl,$(wildcard flow/common/*.tcl))
 
 .PHONY: sed_shank sed_shank-synth sed_shank-abstract sed_shank-equiv sed_shank-early \
     sed_shank-check check-floorplan-fails equiv-fails flow-checks-fail ci-flow clean-sed_shank \
@@ -95,7 +96,7 @@ $(SHANK_JOBS): export FLOW_NETLIST = $(SHANK)/synth/sed_shank.v
 
 define shank_stage
 $(SHANK)/$(1).sum: $(2) flow/shank/$(1).tcl $(SHANK_TCL) $(SHANK_SDC) FORCE
-	$$(call stamp,$(PNR_VERSION))
+	$$(call stamp,$(strip $(PNR_VERSION) $(3)))
 
 $(SHANK)/$(1).odb: $(SHANK)/$(1).sum
 	$$(call logged,sed_shank $(1),$(SHANK)/logs/$(1).log,$(PNR) flow/shank/$(1).tcl)
@@ -114,17 +115,21 @@ $(eval $(call shank_stage,place,$(SHANK)/scan_stitch.odb))
 $(eval $(call shank_stage,cts,$(SHANK)/place.odb))
 $(eval $(call shank_stage,route,$(SHANK)/cts.odb))
 $(eval $(call shank_stage,eco,$(SHANK)/route.odb))
+$(eval $(call shank_stage,antenna,$(SHANK)/eco.odb,$(LAYOUT_CHECK_VERSION)))
 
 # Stages after the tree load both corners
-$(SHANK)/cts.sum $(SHANK)/route.sum $(SHANK)/eco.sum: flow/shank/corners.tcl
+$(SHANK)/cts.sum $(SHANK)/route.sum $(SHANK)/eco.sum $(SHANK)/antenna.sum: flow/shank/corners.tcl
 
 # The ECO stage runs the ECO shared with the top
 $(SHANK)/eco.sum: flow/common/eco.tcl
 
+# The antenna repair and the final check run the open tool's antenna check
+$(SHANK)/antenna.sum $(SHANK)/finish.sum: flow/common/antenna.tcl scripts/check_antennas.tcl
+
 # Fill, final database and reports
-$(SHANK)/finish.sum: $(SHANK)/eco.odb flow/shank/finish.tcl flow/shank/corners.tcl $(SHANK_TCL) \
+$(SHANK)/finish.sum: $(SHANK)/antenna.odb flow/shank/finish.tcl flow/shank/corners.tcl $(SHANK_TCL) \
         $(SHANK_SDC) FORCE
-	$(call stamp,$(PNR_VERSION))
+	$(call stamp,$(PNR_VERSION) $(LAYOUT_CHECK_VERSION))
 
 $(SHANK)/final.odb: $(SHANK)/finish.sum
 	$(call logged,sed_shank finish,$(SHANK)/logs/finish.log,$(PNR) flow/shank/finish.tcl)

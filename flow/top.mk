@@ -5,7 +5,8 @@ TOP_THREADS := 4
 TOP_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/sed_top_func.sdc
 export TOP_SHIFT_SDC := constraints/sed_top_shift.sdc
-TOP_TCL := flow/top/settings.tcl flow/top/clock.tcl $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl))
+TOP_TCL := flow/top/settings.tcl flow/top/clock.tcl \
+    $(filter-out flow/common/eco.tcl flow/common/antenna.tcl,$(wildcard flow/common/*.tcl))
 
 # Partition abstract and layout
 SHANK_ABSTRACT ?= $(SHANK)/abstract
@@ -94,7 +95,7 @@ sed_top-synth: $(TOP)/synth/sed_top.v
 # Layout stages, each from the one before
 define top_stage
 $(TOP)/$(1).sum: $(2) flow/top/$(1).tcl $(TOP_TCL) $(TOP_SDC) $(TOP_VIEWS) FORCE
-	$$(call stamp,$(PNR_VERSION))
+	$$(call stamp,$(strip $(PNR_VERSION) $(3)))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).sum
 	$$(call logged,sed_top $(1),$(TOP)/logs/$(1).log,TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) $(PNR) flow/top/$(1).tcl)
@@ -113,10 +114,14 @@ $(eval $(call top_stage,place,$(TOP)/scan_stitch.odb))
 $(eval $(call top_stage,cts,$(TOP)/place.odb))
 $(eval $(call top_stage,route,$(TOP)/cts.odb))
 $(eval $(call top_stage,eco,$(TOP)/route.odb))
-$(eval $(call top_stage,finish,$(TOP)/eco.odb))
+$(eval $(call top_stage,antenna,$(TOP)/eco.odb,$(LAYOUT_CHECK_VERSION)))
+$(eval $(call top_stage,finish,$(TOP)/antenna.odb,$(LAYOUT_CHECK_VERSION)))
 
 # The ECO times the shift mode as well, and runs the ECO shared with the partition
 $(TOP)/eco.sum: $(TOP_SHIFT_SDC) flow/common/eco.tcl
+
+# The antenna repair and the final check run the open tool's antenna check
+$(TOP)/antenna.sum $(TOP)/finish.sum: flow/common/antenna.tcl scripts/check_antennas.tcl
 
 # GDS of the strip
 # The merge takes every cell's layout from its GDS: the kit's cells, the memory and

@@ -2,7 +2,8 @@
 
 source flow/top/settings.tcl
 source flow/top/clock.tcl
-open_stage $build/eco.odb 1
+source flow/common/antenna.tcl
+open_stage $build/antenna.odb 1
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -29,6 +30,8 @@ close $file
 flow_note "router violations in the final layout: $violations"
 set antennas [check_antennas -report_file $build/reports/finish_antennas.rpt]
 flow_note "antenna violations in the final layout: $antennas"
+set antenna_pins [antenna_check $build/finish.def [list $tech_lef $cell_lef $sram_lef $shank_lef] \
+    $build/reports/finish_antenna_pins.rpt]
 
 # Time the routed layout with the parasitics of each corner
 dict for {corner spef} [extract_corners $build/finish {slow fast}] {
@@ -55,6 +58,7 @@ foreach net [$block getNets] {
 flow_note [format "%d cells besides %d fill cells, %.0f um of signal wire" $cells $fill [microns $length]]
 
 # Fail on what sign-off would fail
-if {$violations || $antennas} {
-    error "finish: $violations router violations and $antennas antenna violations, see $drc_report"
+if {$violations || $antennas || [llength $antenna_pins]} {
+    error "finish: $violations router violations, $antennas antenna violations and [llength $antenna_pins]\
+        pins that break the antenna rule, see $drc_report and reports/finish_antenna_pins.rpt"
 }
