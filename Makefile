@@ -69,7 +69,8 @@ SHANK_TCL := flow/shank/settings.tcl \
 
 .PHONY: sed_shank sed_shank-synth sed_shank-abstract sed_shank-equiv sed_shank-early \
     sed_shank-check check-floorplan-fails equiv-fails flow-checks-fail ci-flow clean-sed_shank \
-    sed_shank-finish sed_shank-gds sed_shank-clock-check sed_shank-clock-breakdown check-clock-insertion-fails
+    sed_shank-finish sed_shank-gds sed_shank-clock-check sed_shank-clock-breakdown check-clock-insertion-fails \
+    antenna-check-fails
 
 sed_shank: sed_shank-gds sed_shank-abstract
 
@@ -89,7 +90,7 @@ $(SHANK)/synth/sed_shank.v: $(SHANK)/synth.sum
 sed_shank-synth: $(SHANK)/synth/sed_shank.v
 
 # Layout stages, each from the one before
-SHANK_JOBS := $(SHANK)/% flow-checks-fail check-floorplan-fails equiv-fails
+SHANK_JOBS := $(SHANK)/% flow-checks-fail check-floorplan-fails equiv-fails antenna-check-fails
 $(SHANK_JOBS): export FLOW_RESULTS = $(SHANK)
 $(SHANK_JOBS): export FLOW_SDC = $(SHANK_SDC)
 $(SHANK_JOBS): export FLOW_NETLIST = $(SHANK)/synth/sed_shank.v
@@ -238,6 +239,13 @@ flow-checks-fail: $(SHANK)/global_place.odb
 	    echo "[flow checks bad case] FAILED: the log screen passed an unmatched constraint"; exit 1; fi
 	@echo "[flow checks bad case] the log screen found the unmatched constraint"
 
+# The antenna check and repair must fail on faulty views, reports and layouts
+antenna-check-fails: $(SHANK)/antenna.odb
+	@mkdir -p $(SHANK)/bad
+	$(call logged,antenna bad case,$(SHANK)/logs/antenna_bad.log,$(PNR) tests/cases/antenna_bad.tcl)
+	@grep -h '^expected failure' $(SHANK)/logs/antenna_bad.log | cut -c1-160 | sed 's/^/[antenna bad case] /'
+	@grep -h '^antenna bad case: [0-9]* passed' $(SHANK)/logs/antenna_bad.log
+
 # Clock insertion check on the final layout
 CHECK_CLOCK = CHECK_SETTINGS=flow/shank/settings.tcl CHECK_SDC=$(SHANK_SDC)
 
@@ -272,7 +280,7 @@ check-clock-insertion-fails: $(SHANK)/cts.odb
 # Continuous integration
 ci-flow: sed_shank-place flow-checks-fail sed_shank-check check-floorplan-fails \
     sed_shank-equiv equiv-fails sed_shank-early sed_shank-gds sed_shank-abstract \
-    check-clock-insertion-fails
+    check-clock-insertion-fails antenna-check-fails
 	@echo "[ci-flow] passed"
 
 clean-sed_shank:
