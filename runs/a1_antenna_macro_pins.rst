@@ -127,7 +127,11 @@ Limits and what was not checked
   wires beyond what a few ``diode_2`` cells protect, and diodes that
   legalization had put up to 20 um from their pins. Such nets would need
   a layer change or a shorter route, which the stage does not try.
-* The strip of main's current RTL (the gated partition) was not built
-  here. Its routes differ, so its violations, if any, were not seen.
+* A build from scratch at commit 805704f, with main's current RTL (the
+  gated partition), ran the partition's antenna stage clean (0 of 13,150
+  routed nets) but stopped in the strip's route stage on global route
+  overflow (2 gcell edges near x = 5175 um). Commit a8754ba, without the
+  antenna stage, stops there in the same way. The new strip's antenna
+  violations, if any, were therefore not seen.
 * The full sign-off was not run. LVS, the partition's sign-off and the
   strip's remaining groups were not run on the repaired layout.
