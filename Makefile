@@ -171,7 +171,10 @@ $(SHANK)/abstract/sed_shank_typical.lib: $(SHANK)/abstract.sum
 	$(call logged,sed_shank abstract typical,$(SHANK)/logs/abstract_typical.log,ABSTRACT_CORNER=typical $(PNR) flow/shank/abstract.tcl)
 	@$(LOG_CHECK) pnr $(SHANK)/logs/abstract_typical.log
 
+# The slow session writes the LEF too. Touching it tells make so, and the top's
+# copy of the view follows.
 $(SHANK)/abstract/sed_shank.lef: $(SHANK)/abstract/sed_shank_slow.lib
+	@touch $@
 
 sed_shank-abstract: $(SHANK)/abstract/sed_shank_slow.lib $(SHANK)/abstract/sed_shank_fast.lib $(SHANK)/abstract/sed_shank_typical.lib \
     $(SHANK)/abstract/sed_shank.lef
