@@ -256,8 +256,21 @@ foreach instance $partitions {
         set budget [port_budget [regsub {\[\d+\]$} $port {}]]
         set arrival [pin_arrival $instance $port $clock [expr {[dict get $budget kind] eq "input" ? "input" : "output"}]]
         # The top ties the west lanes of the westmost partition
+        # Their east copies, lanes 1 to 3, open their gates only on the tied
+        # valids. In capture mode the reset term is constant too, so those
+        # registers take no clock and hold, and so do the next partition's
+        # west lanes 1 and 2 that they drive.
         if {$arrival eq ""} {
+            set lane -1
+            if {[regexp {^(hist_[we]_sample|evt_[we]_record)\[(\d+)\]$} $port -> bus bit]} {
+                set lane [expr {$bit / ([string match hist* $bus] ? 10 : 30)}]
+            }
+            set stopped [expr {$mode eq "capture" && $lane >= 1
+                && (($instance eq "u_shank0" && $group in {hist_e_ evt_e_})
+                    || ($instance eq "u_shank1" && $group in {hist_w_ evt_w_}))}]
             if {$instance eq "u_shank0" && $group in {hist_w_ evt_w_}} {
+                incr tied
+            } elseif {$stopped} {
                 incr tied
             } else {
                 lappend failures "$instance/$port has no arrival from $clock"
@@ -304,7 +317,7 @@ if {![info exists least_late]} {
 puts [format "flat: lane budgets: least margin %.3f ns late (%s), %.3f ns early (%s), table in %s" \
     {*}$least_late {*}$least_early $name.budgets.txt]
 if {[info exists tied]} {
-    puts "flat: u_shank0 has $tied tied west lane inputs, which have no budget to meet"
+    puts "flat: u_shank0 has $tied tied west lane pins and east lane copies of them, which have no budget to meet"
 }
 
 # Verdict

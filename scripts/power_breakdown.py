@@ -127,11 +127,12 @@ class Structure:
         behind = collections.defaultdict(list)
         for name, sinks in self.clock_sinks.items():
             gates = {gate for _, gate in sinks}
+            # A memory has a clock pin, and since release 1.1 a gate, for each port
+            if design.cells[name][0].macro:
+                continue
             if len(gates) > 1:
                 raise PowerError(f"{name} takes its clocks through {len(gates)} different gates")
             gate = gates.pop()
-            if design.cells[name][0].macro:
-                continue
             if gate is not None:
                 behind[gate].append(name)
         for name, gate in self.network.items():
