@@ -70,6 +70,7 @@ set scan_no_chain_end {*sync*}
 
 # Global placement
 set place_density 0.62
+set gated_net_weight 8
 
 # Placement
 set max_fanout 24
