@@ -93,6 +93,18 @@ set clock_max_skew 0.15
 set clock_cells {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
     sky130_fd_sc_hd__inv_16}
 set clock_gate_drive_cell sky130_fd_sc_hd__sdlclkp_4
+# The trunk is built by the flow, not by the tree builder, whose own top
+# zig-zags over the core and pads the branches behind shallow gates. An
+# inverter at the pin drives the spine driver, which feeds one tap for each
+# pair of bands, and each tap drives one leaf for each band and column. Every
+# leaf drives the gates and free registers of its part of the core directly.
+set trunk_root_cell sky130_fd_sc_hd__inv_8
+set trunk_cell sky130_fd_sc_hd__inv_16
+set trunk_bands 8
+set trunk_columns 2
+# Each group of free registers waits behind a delay cell, which stands in for
+# the gate and its tree that the gated registers of the band pass through.
+set free_register_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
 
 # Legalization from the tree on
 # Beside some cells and in some flips, and2_0 and conb_1 break the kit's
