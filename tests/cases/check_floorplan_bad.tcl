@@ -30,7 +30,8 @@ place_pin -pin_name cfg_w_enable -layer met5 -location [list 0 $y] -force_to_die
 puts "fault: cfg_w_enable on met5"
 
 # Move a flop into the east margin
-set flop [$block findInst {hist_e_valid[0]$_DFF_PP0_}]
+set flop [$block findInst {g_history[0].valid$_DFF_PP0_}]
+if {$flop eq "NULL"} { error "bad case: no flop g_history\[0\].valid to move" }
 lassign [$flop getLocation] x y
 $flop setLocation [expr {[$die xMax] - [[$flop getMaster] getWidth]}] $y
 puts "fault: [$flop getName] in the east margin"
