@@ -255,6 +255,21 @@ gates, each of which clocks one site's 30 registers. Five tree structures
 (run P5) did not reach 1.5 ns, so the budget is the best routed figure,
 2.033 ns in run P5, rounded up to 10 ps. The release run C1 measures the
 same 2.033 ns. It is a ceiling, and no later change may exceed it.
+Since release 1.1 the check extracts the slow corner with the kit's max
+rules and via resistances, as sign-off does, which reads about 4% more
+than the single rule file of release 1.0 (2.102 ns for release 1.0's
+layout).
+
+Release 1.1 puts every register of the partition behind a gate, so the
+flow builds the top of the tree itself. An ``inv_8`` at the ``clk`` pin
+drives an ``inv_16`` spine down the middle of the core to four taps, and
+the taps drive sixteen leaves (eight bands of two columns), each of which
+drives the gates of its area directly. Every gate is then four inverters
+from the pin, and the free registers of a leaf wait behind one delay cell.
+Global placement weights each gated clock net, which keeps a gate's
+registers together (runs CT1 and CT2). The tree builder builds only the
+trees behind the gates and delay cells.
+
 The hazard itself is checked where it arises. Flat timing reports the hold
 slack of every hop between neighbouring partitions, in both modes at both
 corners, and fails on a negative one.
