@@ -49,6 +49,7 @@ $(TOP)/abstract/sed_top_%.lib: $(TOP)/finish.odb flow/top/abstract.tcl $(TOP_TCL
 	@$(LOG_CHECK) pnr $(TOP)/logs/abstract_$*.log
 
 $(TOP)/abstract/sed_top.lef: $(TOP)/abstract/sed_top_slow.lib
+	@touch $@
 
 sed_top-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_$(corner).lib)
 

@@ -29,8 +29,11 @@ $(POWER_INPUTS)/sed_shank_typical.spef: $(POWER_SHANK_DB) scripts/export_level.t
 $(POWER_INPUTS)/sed_top_typical.spef: $(POWER_TOP_DB) scripts/export_level.tcl
 	$(call logged,power inputs sed_top,$(POWER)/logs/export_sed_top.log,$(call level_export,$(POWER_TOP_DB),typical,$(POWER_INPUTS),$(LIB_TYPICAL) $(POWER_SRAM_LIB),extract))
 
+# The export writes the netlists too. Touching them tells make so.
 $(POWER_INPUTS)/sed_shank.v: $(POWER_INPUTS)/sed_shank_typical.spef
+	@touch $@
 $(POWER_INPUTS)/sed_top.v: $(POWER_INPUTS)/sed_top_typical.spef
+	@touch $@
 
 # Workload on the netlists, counted by class of cycle
 # The dump takes about 1.3 GB and is removed once it is counted. Its header
