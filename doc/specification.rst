@@ -721,10 +721,13 @@ at most 16 of them, and confirmed ones drain faster than new ones arrive
 RTL freeze
 ----------
 
-The RTL of release 1.1 is frozen at commit 8e0c7a1, where the clock
-gates of both levels came in. The power breakdown of release 1.0 (run B0)
-and the sign-off power reports of runs G1 and G2 are the reason for that
-change, and the coverage checks of both levels pass on it (100% of lines
-and branches). Release 1.0's RTL was frozen at commit e2df04d. After a
+The RTL of release 1.1 is frozen at commit c6ce086. The clock gates of
+both levels came in at commit 8e0c7a1, with the power breakdown of release
+1.0 (run B0) and the sign-off power reports of runs G1 and G2 as their
+reason, and commits 87276af and c6ce086 moved the partition's sample and
+lane record gates onto their valids, because compares with data that has
+no reset left gates unknown in four-state simulation (run I1). The
+coverage checks of both levels pass on it: the partition reaches 100% of
+its lines and 98.4% of its branches (run C2). Release 1.0's RTL was frozen at commit e2df04d. After a
 freeze an RTL change needs a reason from a report, a review or a failing
 test, and the change and its reason are recorded in runs/.
