@@ -309,7 +309,7 @@ chain ends in a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) that opens
 while its clock is low, one in each partition and one at the top, so a
 core chain holds five latches.
 
-.. list-table:: Scan chains, from the flow's notes of run C1
+.. list-table:: Scan chains, from the flow's notes of run C2
    :header-rows: 1
 
    * - Chain
@@ -317,20 +317,20 @@ core chain holds five latches.
      - Flip-flops at the top
      - Flip-flops in all
      - Lock-up latches
-   * - 0
-     - 512
-     - 782
-     - 2,830
-     - 5
-   * - 1, 2, 4, 5, 6
-     - 513
-     - 782
-     - 2,834
-     - 5
-   * - 3, 7
+   * - 0, 1, 2, 4, 5, 6
      - 513
      - 783
      - 2,835
+     - 5
+   * - 3
+     - 513
+     - 784
+     - 2,836
+     - 5
+   * - 7
+     - 514
+     - 784
+     - 2,840
      - 5
    * - APB
      -
@@ -338,7 +338,7 @@ core chain holds five latches.
      - 172
      - 1
 
-A full load of the core chains takes 2,835 shift cycles, 141.75 us at
+A full load of the core chains takes 2,840 shift cycles, 142 us at
 20 MHz. The scan shift check shifted a pattern through every chain of the
 routed netlists, and each came out after its chain length.
 
@@ -346,9 +346,18 @@ Shift at up to 20 MHz with ``test_mode`` and ``scan_en`` high, and hold
 ``rst_n`` and ``presetn`` high for the whole shift, because the shift
 constraints do not time their removal. ``scan_en`` switches every scan
 flip-flop to its scan input and opens every clock gate through its ``SCE``
-pin (96 in each partition, 197 at the top). Change ``scan_en`` only between
-shift and capture. Neither mode times a capture cycle (``test_mode`` 1,
-``scan_en`` 0).
+pin: 149 in each partition and 260 at the top, of which 16 clock the
+memories' ports. Change ``scan_en`` only between shift and capture.
+
+In a capture cycle (``test_mode`` 1, ``scan_en`` 0) the gates follow their
+enables, as in functional use, and ``scan_clk`` drives both trees, so the
+paths between ``clk`` and ``pclk`` registers are timed as one clock. The
+locked limits of the sign-off command name only the ``func`` and ``shift``
+modes, so the capture cycle is timed by the project's own checks: ``make
+check-capture-timing`` at each level and the flat timing check across
+both, for setup at ss and hold at ss and ff (run CP1). Because the top ties
+``u_shank0``'s west lanes, that instance's east lane registers 1 to 3 take
+no clock in capture and hold what the last shift loaded.
 
 In functional use tie ``test_mode`` and ``scan_en`` low. ``scan_clk``,
 ``scan_in`` and ``scan_apb_in`` may be tied low as well, which is how
