@@ -307,11 +307,17 @@ after the hold that the west lanes need at ff (0.536 ns), as long as the two
 Clock
 -----
 
-The partition's tree is built of inverters (``inv_4`` to ``inv_16``). It
-feeds 96 clock gates (``sky130_fd_sc_hd__sdlclkp``), one for each site of
-the state file, each clocking that site's 30 registers, and the other
-registers directly. The gates take ``SCE`` from ``scan_en``, so they pass
-the clock while you shift.
+Almost every register of the partition sits behind a clock gate
+(``sky130_fd_sc_hd__sdlclkp``): 96 gates for the sites of the state file
+and 53 more for the window, the event stage, the pipeline, the lanes and
+the configuration, 149 in all. Only 40 registers, one-bit flags and the
+lock-up latches, take the free clock. The flow builds the top of the tree
+from inverters: an ``inv_8`` at the ``clk`` pin, an ``inv_16`` spine, four
+taps and sixteen leaves that drive the gates directly, so that every gate
+is four inverters from the pin. The tree builder adds the trees behind the
+gates and a delay cell ahead of each leaf's free registers. The gates take
+``SCE`` from ``scan_en``, so they pass the clock while you shift. In a
+capture cycle they follow their enables.
 
 The insertion is the late arrival at the 4,103 flip-flops after the ``clk``
 pin, with the 5% derate, on the routed layout with its extracted
