@@ -395,19 +395,30 @@ about 25 um of met5 strap width in total (Specification, Power), and the
 grid gives it 80 um. The static drop budget is 3% per rail, shared as 2.0%
 for the top and 1.0% inside each partition, counting 4 mW per memory.
 
-.. list-table:: Power of run C1
+.. list-table:: Power of run C3
    :header-rows: 1
 
    * - Figure
      - Value
    * - power of the strip at the sign-off workload, tt
-     - 110.7 mW (estimate)
+     - 45.2 mW, of which 32 mW are the limits' fixed 4 mW a memory
+       (estimate; 110.7 mW in release 1.0)
    * - power of one partition at its workload, tt
-     - 7.24 mW
+     - 1.57 mW (7.24 mW in release 1.0)
+   * - power of the top's own cells, tt
+     - 6.16 mW (13.39 mW in release 1.0)
+   * - power of the eight memories from their Liberty view, tt
+     - 0.80 mW (estimate; 36.37 mW in release 1.0)
    * - static IR drop of the top
-     - 0.69% (12.3 mV) on ``VSS``, against 2.0% (estimate)
+     - 0.30% (5.4 mV) on ``VSS``, against 2.0% (estimate)
    * - static IR drop inside the partition
-     - 0.0057%, 0.10 mV, against 1.0%
+     - 0.008%, 0.14 mV, against 1.0%
+
+Most of the remaining power is the clock trees ahead of the gates and the
+gates' own clock pins, which take every edge. The memories' clocks run only
+in the cycles that access them, so their power follows the access count: a
+write of 16 words a frame to each memory and the snippets' reads. ``make
+power-breakdown`` splits the figures by unit, kind and class of cycle.
 
 Hand-off views
 --------------

@@ -383,15 +383,16 @@ straps.
 The static drop budget is 3% per rail, shared as 2.0% for the top and 1.0%
 inside each partition (Specification, Power).
 
-.. list-table:: Power of run C1
+.. list-table:: Power of run C3
    :header-rows: 1
 
    * - Figure
      - Value
    * - static IR drop inside the partition
-     - 0.0057% (0.10 mV) on ``VPWR``, against 1.0%
+     - 0.008% (0.14 mV), against 1.0%
    * - power at the workload, tt
-     - 7.24 mW, of which 3.10 mW in the clock network
+     - 1.57 mW, of which 1.30 mW in the clock network (7.24 and 3.10 mW
+       in release 1.0)
 
 Views
 -----

@@ -1,6 +1,140 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of GARGZDAI-SED is the commit to which run R2 applied the
+release bars (runs/r2_release.rst). It cuts the power at the
+testbench's workload, which carries one 96-beat frame every 2,733 cycles,
+by stopping the clock of every register and memory port that has no work
+in a cycle. Everything else that release 1.0 reached was kept. It is not
+signed off: the testbench and the model are locked at their release 1.0
+text, and on the gated RTL the locked bench no longer reaches the mutation
+bars at either level. Both levels otherwise pass every sign-off check.
+
+Run C3, one clean ``make signoff SIGNOFF_FLAGS=--record`` of commit
+eaefe31, gave::
+
+  SIGNOFF OPEN sed_shank (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF OPEN sed_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
+
+Run R2 then applied the release bars to the same build with ``signoff run
+--release`` on both levels::
+
+@R2VERDICTS@
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock gating, at the cause that the power breakdown of release 1.0 named
+  (run B0). In the partition, 53 gates join the 96 state-file gates and
+  clock the window entries, the event stage, the threshold pipeline, the
+  trough detector, the beat counter, the lanes and the held configuration
+  only while they have work. At the top, 47 more gates clock the history
+  writers, the landing, the queue, the extractor, the framer and the
+  counters on each unit's own state, and 16 gates stop each memory port's
+  clock outside an access. No gate stands behind another, every gate over
+  registers with a reset opens in reset, and registers that follow a
+  changing input take an edge at each change (design review, P1 to P4).
+* The RTL freeze of release 1.1 is commit c6ce086 (Specification, RTL
+  freeze).
+* The flow builds the top of the partition's clock tree (a spine, four
+  taps and sixteen leaves that drive every gate at the same depth) and
+  weights each gated clock net in global placement, which keeps the
+  insertion under its 2.04 ns ceiling (runs CT1, CT2).
+* The routed stages, the ECO and the partition's timing views extract each
+  corner with the kit's own rules and via resistances. A correlation table
+  (``make correlation``) compares the flow's slack with sign-off's on the
+  50 worst endpoints of each mode and corner, and each level's ECO repairs
+  hold up to the margin plus that level's worst gap (run E1, P5).
+* A new antenna stage after the ECO checks each routed layout with
+  OpenROAD's antenna check, which counts macro input pins that the router's
+  own check misses, and repairs what it finds with diodes (run A1).
+* The capture cycle is timed at both levels and across them, for setup at
+  ss and hold at ss and ff (run CP1).
+* Every read-back check of ``make handoff`` that a faulty view can reach
+  has a faulty case (run HF1).
+* The partition takes the outline frozen with release 1.0's RTL, at 48.4%
+  start utilization with the gates.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off power at tt, the testbench's workload run on the final netlists.
+The memory figures rest on their typical-only Liberty view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0 (run C1), mW
+     - Release 1.1 (run C3), mW
+     - Target, mW
+   * - each partition
+     - 7.24
+     - 1.565
+     - 3.0
+   * - the top's own cells
+     - 13.39
+     - 6.163
+     - 6.7
+   * - the eight memories, from their Liberty view
+     - 36.37
+     - 0.800
+     - 9
+   * - the eight memories, the fixed 4 mW each
+     - 32.00
+     - 32.00
+     -
+   * - the strip
+     - 110.73
+     - 45.23
+     - 60
+
+The power breakdown of run C3 (``make power-breakdown``) splits the
+strip's 13.23 mW of cells and memories as 1.40 mW in frame beats,
+3.26 mW in the snippet backlog and 8.58 mW in idle cycles, against
+3.44, 13.54 and 61.93 mW in release 1.0 (run B0). What remains is mostly
+the fixed cost of the trees ahead of the gates and the gates' own clock
+pins.
+
+Targets
+~~~~~~~
+
+The README opens with release 1.1's table of targets and results.
+
+Open points and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutation bars. The partition's draw catches 22 of 30 mutants over all
+  modules and 12 of 20 in control logic, the strip's 25 and 13, against 26
+  and 14. Most survivors lie in window entries 16 to 31, which no port
+  input reaches (finding N4), or only hold a clock gate open or change its
+  reset term, which changes no output. The testbench is locked, and a bench
+  that drives the partition alone does not count for its sign-off. Both
+  are listed in tb/pending.
+* Flat hold at ``snip_valid``. The flat check reads -0.009 ns at ff on the
+  top's ``snip_valid`` output against the strip-wide mean clock arrival,
+  which the partitions' registers pull later; the top's sign-off times the
+  same port from the top's own registers and reads +0.313 ns. Listed in
+  tb/pending.
+* The memories have a typical-only timing and power model, so their paths,
+  the memory and strip power and the IR drop are estimates.
+* The partition's IR drop inside its own grid reads 0.008% against 0.006%
+  in release 1.0, both against 1.0%; the trunk's drivers now sit together
+  near the spine.
+* The top's own cells draw 6.163 mW against 6.7 mW, most of it in the
+  clock trees ahead of the gates (``make power-breakdown``).
+* The equivalence check of the partition rests on 20,000 random cycles for
+  one of its 12,506 compare points, as the sign-off report notes.
+* The locked cell limit of the partition (36,000) differs from the
+  requirements' estimate of 18,000; it is an upper bound.
+* Two read-back weaknesses of ``make handoff`` stay: a duplicated instance
+  in the netlist with supplies, and LEF pins shifted against the GDS, pass
+  (run HF1).
+
 Release 1.0
 -----------
 
@@ -34,7 +168,7 @@ Verdicts of run R1::
   SIGNOFF PASS sed_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +209,7 @@ Targets
      - least +2.409 ns setup, +0.206 ns hold
 
 Open points and estimates
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The memories have a typical-only timing and power model. Paths through
   them are timed with the typical view under a wider derate at every

@@ -8,56 +8,68 @@ controller and as a 24-frame snippet of the ten sites around it to
 telemetry. One partition (`sed_shank`) is placed four times in a long
 strip, and the top (`sed_top`) holds eight 512x32 SRAMs with the last 32
 frames of every site, the snippet extractor, the output framer and the
-APB registers.
+APB registers. Release 1.1 stops the clocks of every register and memory
+port that has no work in a cycle, which takes the strip from 110.7 mW to
+45.2 mW at the workload.
 
 ![The strip: four partitions at the west end, the landing region, the SRAM block and the top logic at the east end](doc/images/strip.png)
 
-The picture shows metal 1 to 5 of the routed strip of run C1, 5,580 um
+The picture shows metal 1 to 5 of the routed strip of run C3, 5,580 um
 long and 1,015 um tall.
 
-## Targets and results
+## Targets and results of release 1.1
 
-Every figure below comes from run C1, one clean `make signoff` of commit
-02ad677 ([runs/c1_clean_signoff.rst](runs/c1_clean_signoff.rst)), unless
-the last column names another run. The runs, their commits and their
-records are listed in [runs/README.rst](runs/README.rst). Slacks are in ns.
+Every figure below comes from run C3, one clean `make signoff` of commit
+eaefe31 ([runs/c3_clean_signoff.rst](runs/c3_clean_signoff.rst)), unless
+the last column names another run. Release 1.0's figures are in
+[doc/release_notes.rst](doc/release_notes.rst). Slacks are in ns. Power is
+the sign-off figure at the testbench's workload at tt.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.332 (partition), +1.597 (top), +0.868 (flat strip) | C1 |
-| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.089 (partition), +0.025 (top, shift), +0.061 (flat strip, func), +0.048 (flat strip, shift) | C1 |
-| Hops between neighbouring partitions | no negative hold slack | +0.376 at ff, both modes | C1 |
-| Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | C1 |
-| Snippets per frame | at least 16 | 31.24 | C1 |
-| Partition outline | at most 310,000 um2, 48% start utilization | 337.18 x 919.36 um (309,990 um2), 48.0% | C1 |
-| Strip outline | at most 5,662,000 um2, aspect about 5.5 | 5,579.80 x 1,014.56 um (5,661,042 um2), 5.50 | C1 |
-| Channels between partitions | at most 30 um | 29.90 um | C1 |
-| `clk` pins of the four partitions | within 100 ps | 2.7 ps (ss), 1.3 ps (ff) | C1 |
-| Partition clock insertion | at most 2.04 ns at ss (a ceiling; 1.5 ns planned) | 2.033 ns | C1, P5 |
-| Static IR drop, 3% per rail over both levels | 1.0% partition, 2.0% top | 0.006%, 0.69% (estimate, 4 mW per memory) | C1 |
-| Signal layers | met1 to met4, met5 power only | as required | C1 |
-| Bus-plan segments | non-negative routed slack | least +2.409 setup, +0.206 hold | C1 |
-| Power at the workload | none | 7.24 mW a partition, 110.7 mW the strip (estimate) | C1 |
-| Partition size | 18,000 cells (estimate) | 9,679 cells, estimate corrected to 10,000 | C1 |
-| Top size, own cells | 14,000 cells (estimate) | 13,816 cells | C1 |
+| Power of a partition | at most 3.0 mW (7.24 mW in release 1.0) | 1.565 mW | C3 |
+| Power of the top's own cells | at most 6.7 mW (13.39 mW) | 6.163 mW | C3 |
+| Power of the eight memories, from their Liberty view | at most 9 mW (36.37 mW) | 0.800 mW (estimate) | C3 |
+| Power of the strip, with 4 mW a memory | at most 60 mW (110.73 mW) | 45.23 mW (estimate) | C3 |
+| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.443 (partition), +1.457 (top), +0.587 (flat strip) | C3 |
+| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.157 (partition), +0.134 (top), -0.009 at `snip_valid` (flat strip, listed) | C3 |
+| Capture cycle, the project's own check | no negative slack | setup +0.310 (partition), +1.731 (top and flat); hold +0.160, +0.139, -0.009 (flat, the same `snip_valid`) | C3 |
+| Hops between neighbouring partitions | no negative hold slack | +0.530 at ff | C3 |
+| Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | C3 |
+| Snippets per frame | at least 16 | 31.24 | C3 |
+| Partition outline | at most 310,000 um2, 48% start utilization | 337.18 x 919.36 um (309,990 um2), 48.4% | C3 |
+| Strip outline | at most 5,662,000 um2, aspect about 5.5 | 5,579.80 x 1,014.56 um (5,661,042 um2), 5.50 | C3 |
+| Channels between partitions | at most 30 um | 29.90 um | C3 |
+| `clk` pins of the four partitions | within 100 ps | 2.7 ps (ss), 1.4 ps (ff) | C3 |
+| Partition clock insertion | at most 2.04 ns at ss (a ceiling) | 1.856 ns | C3 |
+| Static IR drop, 3% per rail over both levels | 1.0% partition, 2.0% top | 0.008%, 0.30% (estimate, 4 mW per memory) | C3 |
+| Signal layers | met1 to met4, met5 power only | as required | C3 |
+| Bus-plan segments | non-negative routed slack | least +2.765 setup, +0.344 hold | C3 |
+| Mutation bars of the locked testbench | 26 of 30, 14 of 20 | partition 22 and 12, strip 25 and 13 (listed) | C3 |
+| Partition size | 18,000 cells (estimate) | 9,784 cells | C3 |
+| Top size, own cells | 14,000 cells (estimate) | 13,247 cells | C3 |
 
 Figures marked as estimates rest on the memories' typical-only timing and
 power model.
 
 ## State
 
-This is release 1.0, commit 39aa36c, described in
-[doc/release_notes.rst](doc/release_notes.rst). Both levels are signed off.
-In run R1, one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit gave SIGNOFF PASS at both levels under the release
-bars, every project check passed, and `make handoff` read back all 24
-views. Run C1, the same run without the release bars on commit 02ad677,
-gave the figures above, and R1 repeated them. The commits after 39aa36c add
-the run records and move three repeated steps of the floorplan and clock
-checks into shared procedures, which give the same results on R1's layouts. No item is pending. The
-plan's 1.5 ns partition insertion was not reached in runs P2 and P5, so the
-specification holds it to a 2.04 ns ceiling and checks the hops that the
-budget protected directly. The RTL is frozen at commit e2df04d.
+This is release 1.1, described in
+[doc/release_notes.rst](doc/release_notes.rst). It is not signed off. Run
+C3, one clean `make signoff` of commit eaefe31, passed every check of the
+sign-off command at both levels but one: the mutation bars, which the
+testbench, locked at its release 1.0 text, cannot reach on the gated RTL.
+Most surviving mutants sit in logic that no port input reaches (design
+review, finding N4) or only keep a clock gate open. Both levels therefore
+end SIGNOFF OPEN, and under the release bars of run R2 both fail on that
+item alone. The flat check's hold at the top's `snip_valid` output, -0.009 ns
+at ff against the strip-wide mean clock arrival, is the other open item.
+Both are listed with their figures and causes in tb/pending. Every other
+project check passed in C3.
+
+Release 1.0 is commit 39aa36c and is signed off at both levels (run R1).
+To rebuild it, check out that commit in a clean clone and run `make
+signoff SIGNOFF_FLAGS=--release` there, with an empty `build/`.
 
 ## Using the repository
 
@@ -68,34 +80,47 @@ The test command is
 It runs the partition's unit tests, the testbench, coverage and mutants of
 both levels through the sign-off command, the partition's flow through
 placement with its floorplan and scan check, equivalence of that netlist
-with the RTL and early sign-off, the early sign-off of the placed top, and
-the top's floorplan and scan check with its bad case.
-`.ci/run` installs what it needs and calls it. It took 16 minutes on this
-machine.
+with the RTL and early sign-off, the antenna check's bad cases, the early
+sign-off of the placed top, and the top's floorplan and scan check with
+its bad case. `.ci/run` installs what it needs and calls it. It took
+@CITIME@ minutes on this machine.
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the partition and then the top, and runs the
-project's own checks (`make checks`: flat timing across both levels with
-the partition's budgets at all four positions, the partition `clk` pin
-arrivals, the bus plan's segment slacks, scan shift through every chain
-and event latency on the netlists). It also runs the four-state testbench,
-the partition's clock insertion check, both floorplan and scan checks and
-the IR drop of both levels against the 3% total, and it took 34 minutes.
-`make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and
-`SIGNOFF_FLAGS=--release` applies the release bars.
+project's own checks: flat timing across both levels in the `func`,
+`shift` and capture modes with the partition's budgets at all four
+positions and every hop between neighbours, the capture timing of each
+level, the partition `clk` pin arrivals, the bus plan's segment slacks,
+scan shift through every chain, event latency on the netlists, the
+four-state testbench, the partition's clock insertion check, both
+floorplan and scan checks, the IR drop of both levels against the 3%
+total, and the power breakdown with the release 1.1 power targets. It took
+39 minutes. `make signoff SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
+The capture cycle (`test_mode` 1, `scan_en` 0) is the project's own check,
+because the locked limits name only the `func` and `shift` modes.
 
-`make handoff` builds the GDS, LEF, Liberty, netlists, SPEF and
-constraints of both levels in `build/handoff/`, reads every view back and
-writes a manifest, and `make handoff-fails` shows the read-back failing on
-faulty views. `make doc-figures` prints the tables of the integration
-documents from a built release. Other targets: `make sed_shank`, `make
-sed_top`, `make unit`, `make sed_top-check`.
+`make power-breakdown` splits the power of both levels at the workload by
+unit, by kind (ungated registers, gates and the registers behind them, the
+clock tree ahead of the gates, each memory's clock pins) and by the cycles
+it is spent in (frame beats, snippet backlog, idle), and judges the power
+targets; `make power-breakdown-fails` shows it failing on faulty inputs.
+`make correlation` tables the flow's and sign-off's slack on the 50 worst
+endpoints of each mode and corner at both levels. `make handoff` builds the
+GDS, LEF, Liberty, netlists, SPEF and constraints of both levels in
+`build/handoff/`, reads every view back and writes a manifest, and `make
+handoff-fails` shows the read-back failing on 40 faulty views, one or more
+for every check that a faulty view can reach. `make doc-figures` prints the
+tables of the integration documents from a built release. Other targets:
+`make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`, `make
+check-capture-timing`, `make antenna-check-fails`.
 
 You need the sign-off command `signoff`, the four tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps,
-Verilator, KLayout's Python module (`$PYTHON_EXE`), the sky130A PDK in
-`$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
-Everything that names those tools is in `tools/`.
+OpenROAD for the antenna check of routed layouts, Verilator, KLayout's
+Python module (`$PYTHON_EXE`), the sky130A PDK in `$PDK_ROOT` and
+OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`. Everything that
+names those tools is in `tools/`.
 
 ## Documents
 
@@ -107,5 +132,5 @@ Everything that names those tools is in `tools/`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | what a chip integrator needs to place, feed and time the strip |
 | [doc/partition_abstract.rst](doc/partition_abstract.rst) | what another top needs to place, connect, clock and power the partition from its views |
-| [doc/release_notes.rst](doc/release_notes.rst) | what release 1.0 holds, its verdicts and what stays open or estimated |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.1 and 1.0 hold, their verdicts, the power table before and after, and what stays open or estimated |
 | [runs/README.rst](runs/README.rst) | the runs that decided something, with records |
