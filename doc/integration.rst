@@ -8,8 +8,10 @@ memories. This note tells you how to place the strip, feed it and time it.
 Ports, registers and behaviour are in the Interface document, and the
 partition's own views are described in the Partition abstract document.
 
-Every figure comes from the release run C1, a clean build and sign-off of
-commit 02ad677, unless it names another run. Times are in ns and lengths in
+The placement, pins and power grid are those of release 1.0 (run C1,
+commit 02ad677), which release 1.1 kept. The clocks, arcs, power and test
+figures come from run C3, the clean build and sign-off of release 1.1 at
+commit eaefe31. Other figures name their run. Times are in ns and lengths in
 um. The memories have only a typical view, which stands in at every corner,
 so every figure that rests on it is marked as an estimate.
 
@@ -63,7 +65,7 @@ of the strip's timing views, which the kit's RC rules of each corner give
 partition's own insertion (Partition abstract, Clock) to the arrival at its
 ``clk`` pin. The memory rows are estimates.
 
-.. list-table:: Clock insertion of run C1
+.. list-table:: Clock insertion of run C3
    :header-rows: 1
 
    * - Mode
@@ -74,58 +76,62 @@ partition's own insertion (Partition abstract, Clock) to the arrival at its
    * - ``func``
      - ``clk``
      - ``clk`` pins of the four partitions
-     - 3.671, 3.672, 3.673
-     - 1.377, 1.378, 1.378
+     - 5.020, 5.021, 5.023
+     - 1.927, 1.927, 1.928
    * - ``func``
      - ``clk``
-     - partition flip-flops, 4 x 4,103
-     - 5.490, 5.594, 5.706
-     - 2.098, 2.135, 2.183
+     - partition flip-flops, 4 x 4,105
+     - 6.460, 6.716, 6.879
+     - 2.462, 2.558, 2.625
    * - ``func``
      - ``clk``
-     - top flip-flops, 6,258
-     - 5.397, 5.484, 5.775
-     - 1.976, 2.025, 2.199
+     - top flip-flops, 6,266
+     - 6.252, 6.555, 6.899
+     - 2.282, 2.373, 2.582
    * - ``func``
      - ``clk``
      - memory clock pins, 16 (estimate)
-     - 5.368, 5.511, 5.739
-     - 2.000, 2.055, 2.180
+     - 6.354, 6.466, 6.626
+     - 2.284, 2.348, 2.419
    * - ``func``
      - ``pclk``
      - APB flip-flops, 172
-     - 3.462, 3.472, 3.483
-     - 1.247, 1.252, 1.255
+     - 4.544, 4.579, 4.602
+     - 1.664, 1.682, 1.702
    * - ``shift``
      - ``scan_clk``
      - ``clk`` pins of the four partitions
-     - 4.029, 4.031, 4.032
-     - 1.511, 1.512, 1.513
+     - 5.421, 5.423, 5.424
+     - 2.076, 2.077, 2.077
    * - ``shift``
      - ``scan_clk``
-     - partition flip-flops, 4 x 4,103
-     - 5.848, 5.953, 6.065
-     - 2.232, 2.269, 2.318
+     - partition flip-flops, 4 x 4,105
+     - 6.861, 7.118, 7.280
+     - 2.611, 2.708, 2.774
    * - ``shift``
      - ``scan_clk``
-     - top flip-flops of the core tree, 6,258
-     - 5.755, 5.843, 6.133
-     - 2.110, 2.159, 2.333
+     - top flip-flops of the core tree, 6,266
+     - 6.653, 6.956, 7.300
+     - 2.432, 2.522, 2.731
    * - ``shift``
      - ``scan_clk``
      - memory clock pins, 16 (estimate)
-     - 5.726, 5.870, 6.097
-     - 2.134, 2.189, 2.315
+     - 6.755, 6.867, 7.028
+     - 2.433, 2.497, 2.568
    * - ``shift``
      - ``scan_clk``
      - APB flip-flops, 172
-     - 5.592, 5.602, 5.613
-     - 2.051, 2.056, 2.059
+     - 6.797, 6.833, 6.856
+     - 2.510, 2.528, 2.549
 
 The four partition ``clk`` pins lie within 100 ps of each other at every
 corner, as the Specification (Timing budgets) requires. The clock arrival
-check measured 2.7 ps at ss and 1.3 ps at ff in the ``func`` mode, and
-2.6 ps and 1.3 ps in the ``shift`` mode. The ``pclk`` tree carries delay
+check measured 2.6 ps at ss and 1.3 ps at ff in the ``func`` mode, and
+2.7 ps and 1.4 ps in the ``shift`` mode (run C3). At both corners the
+partitions' flip-flops arrive on average about 0.16 ns (ss) and 0.19 ns
+(ff) after the top's, because the top balances the partitions' ``clk``
+pins to the insertion that the partition's view gives, which lies under
+its mean. The ``pclk`` tree carries delay
 pads, so that it stays close to the core tree in the ``shift`` mode, where
 both carry ``scan_clk``.
 
@@ -140,7 +146,7 @@ outputs and ``snip_ready``, and 50 ns for APB, each with a minimum of 0.
 falling edge. In the ``shift`` mode every input and output gets 10 ns
 outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
 
-.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C1
+.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C3
    :header-rows: 1
 
    * - Clock
@@ -149,12 +155,12 @@ outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
      - ff
    * - ``clk``
      - 73
-     - 5.050
-     - 1.979
+     - 6.244
+     - 2.261
    * - ``pclk``
      - 51
-     - 3.260
-     - 1.216
+     - 4.362
+     - 1.602
 
 The flow's notes time the strip with the same rules of each corner as the
 table in Clocks, and with the kit's via resistance.
@@ -162,14 +168,14 @@ table in Clocks, and with the kit's via resistance.
 The Liberty views of the strip state the same budgets as arcs from the
 clock pins, with the insertion included. The tables give the worst value
 over each group at 0.1 ns transition on the clock and data pins and 0.020
-pF of load. The views were written from run C1's routed strip by
+pF of load. The views were written from run C3's routed strip by
 ``flow/top/abstract.tcl`` (``make sed_top-abstract``), which ``make
 signoff`` does not run, from the functional constraints as the layout flow
 reads them, which also time ``scan_en``, ``scan_in`` and ``scan_apb_in``.
 Every figure of the views rests on the memories' typical view and is an
 estimate.
 
-.. list-table:: Input arcs of the strip's Liberty views, run C1 (estimate)
+.. list-table:: Input arcs of the strip's Liberty views, run C3 (estimate)
    :header-rows: 1
 
    * - Inputs
@@ -180,66 +186,66 @@ estimate.
      - Hold, ff
    * - ``adc*_sample``, ``adc*_valid``, ``adc*_frame``
      - ``clk``
-     - -2.791
-     - -1.208
-     - 4.333
-     - 1.722
+     - -2.330
+     - -1.090
+     - 4.613
+     - 1.812
    * - ``snip_ready``
      - ``clk``
-     - -0.652
-     - -0.414
-     - 3.913
-     - 1.486
+     - -1.634
+     - -0.711
+     - 5.118
+     - 1.855
    * - APB inputs
      - ``pclk``
-     - 3.592
-     - 0.945
-     - 2.384
-     - 0.908
+     - 3.082
+     - 0.552
+     - 3.166
+     - 1.201
    * - ``scan_en``
      - ``clk``
-     - 2.483
-     - 0.774
-     - 4.121
-     - 1.657
+     - 1.368
+     - 0.536
+     - 4.649
+     - 1.730
    * - ``scan_en``
      - ``pclk``
-     - 1.324
-     - 0.545
-     - 0.694
-     - 0.210
+     - 0.348
+     - 0.131
+     - 2.396
+     - 0.881
    * - ``scan_in``
      - ``clk``
-     - -2.746
-     - -1.194
-     - 4.326
-     - 1.717
+     - -2.725
+     - -1.198
+     - 4.565
+     - 1.810
    * - ``scan_apb_in``
      - ``pclk``
-     - -1.646
-     - -0.663
-     - 2.312
-     - 0.876
+     - -2.070
+     - -0.801
+     - 2.863
+     - 1.069
    * - ``rst_n``
      - ``clk``
-     - -5.199
-     - -1.954
+     - -6.336
+     - -2.345
      - none
      - none
    * - ``rst_n``
      - ``pclk``
-     - 4.327
-     - 1.565
+     - 6.446
+     - 2.352
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - -2.676
-     - -0.958
+     - -3.560
+     - -1.301
      - none
      - none
 
-.. list-table:: Output arcs of the strip's Liberty views, run C1 (estimate)
+.. list-table:: Output arcs of the strip's Liberty views, run C3 (estimate)
    :header-rows: 1
 
    * - Outputs
@@ -248,20 +254,20 @@ estimate.
      - Clock to output, earliest at ff
    * - ``evt_data``, ``evt_valid``, ``snip_data``, ``snip_valid``
      - ``clk`` rising
-     - 8.472
-     - 2.271
+     - 8.082
+     - 2.640
    * - APB outputs
      - ``pclk`` rising
-     - 5.823
-     - 1.441
+     - 7.445
+     - 1.858
    * - ``scan_out``
      - ``clk`` falling
-     - 7.329
-     - 2.261
+     - 8.458
+     - 2.698
    * - ``scan_apb_out``
      - ``pclk`` falling
-     - 4.316
-     - 1.450
+     - 5.607
+     - 1.875
 
 The APB inputs are the 30 inputs that reach a register. The 17 write data
 bits that no register field takes have no arcs. The resets carry setup

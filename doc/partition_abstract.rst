@@ -8,8 +8,10 @@ sees the same boundary, so one set of views serves all four positions. This
 document tells you how to place, connect, clock and power the partition from
 its views alone.
 
-Every figure comes from the release run C1, a clean build and sign-off of
-commit 02ad677, unless it names another run. Times are in ns and lengths in
+The outline, the pins and the grid are those of release 1.0 (run C1, commit
+02ad677), which release 1.1 kept. The arcs, the clock insertion and the
+power come from run C3, the clean build and sign-off of release 1.1 at
+commit eaefe31. Other figures name their run. Times are in ns and lengths in
 um.
 
 Outline
@@ -34,7 +36,7 @@ The Specification (Floorplan) limits the die to 310,000 um2.
 .. figure:: images/partition.png
    :alt: The routed partition, metal 1 to 4, north at the top
 
-   The routed partition of run C1, metal 1 to 4 and the outline, north at
+   The routed partition of run C3, metal 1 to 4 and the outline, north at
    the top.
 
 The picture is generated from the partition's GDS by
@@ -150,8 +152,8 @@ beat. The valid, frame and overflow stations and ``cfg_w_*`` are reset by
 with ``enable`` at 0. The sample and record stations have no reset.
 
 The scan chains exist only in the layout netlist. The RTL ties
-``scan_out`` to 0, and the flow stitches the chains by place (512 flops in
-chain 0 and 513 in each other chain in run C1). Each chain ends in a
+``scan_out`` to 0, and the flow stitches the chains by place (514 flops in
+chain 7 and 513 in each other chain in run C3). Each chain ends in a
 lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) that is open while ``clk`` is
 low, so the east neighbour's first flop takes the last bit on the
 following rising edge.
@@ -236,7 +238,7 @@ with the partition's clock insertion included. The tables give the worst
 value over each group at 0.1 ns transition on ``clk`` and on the data pin
 and 0.020 pF of load. ``make doc-figures`` prints them.
 
-.. list-table:: Input arcs of the Liberty views of run C1
+.. list-table:: Input arcs of the Liberty views of run C3
    :header-rows: 1
 
    * - Ports
@@ -245,42 +247,42 @@ and 0.020 pF of load. ``make doc-figures`` prints them.
      - Hold, ss
      - Hold, ff
    * - ``adc_*``
-     - -0.586
-     - -0.333
-     - 1.421
-     - 0.625
+     - 1.050
+     - 0.234
+     - 0.705
+     - 0.306
    * - ``hist_w_*``, ``evt_w_*``
-     - -0.427
-     - -0.279
-     - 1.238
-     - 0.536
+     - 1.454
+     - 0.332
+     - 0.795
+     - 0.341
    * - ``cfg_e_*``
-     - 0.062
-     - -0.099
-     - 1.103
      - 0.458
+     - 0.065
+     - 0.814
+     - 0.336
    * - ``rst_n``
-     - 2.583
-     - 0.896
-     - 1.374
-     - 0.509
+     - 3.491
+     - 1.171
+     - 0.673
+     - 0.211
    * - ``scan_en``
-     - 2.040
-     - 0.748
-     - 0.948
-     - 0.394
+     - 2.511
+     - 0.844
+     - 0.402
+     - 0.190
    * - ``test_mode``
-     - 2.574
-     - 0.897
-     - 1.372
-     - 0.497
+     - 3.339
+     - 1.108
+     - 0.811
+     - 0.250
    * - ``scan_in[*]``
-     - -0.724
-     - -0.361
-     - 1.447
-     - 0.630
+     - -0.352
+     - -0.190
+     - 1.065
+     - 0.441
 
-.. list-table:: Output arcs of the Liberty views of run C1
+.. list-table:: Output arcs of the Liberty views of run C3
    :header-rows: 1
 
    * - Ports
@@ -289,20 +291,23 @@ and 0.020 pF of load. ``make doc-figures`` prints them.
      - Clock to output, earliest at ff
    * - ``hist_e_*``, ``evt_e_*``
      - rising
-     - 3.508
-     - 1.031
+     - 3.475
+     - 0.990
    * - ``cfg_w_*``
      - rising
-     - 2.866
-     - 1.058
+     - 3.144
+     - 0.962
    * - ``scan_out[*]``
      - falling
-     - 2.945
-     - 0.970
+     - 2.612
+     - 0.823
 
-A neighbour's east lane output at ff (1.031 ns at the earliest) comes well
-after the hold that the west lanes need at ff (0.536 ns), as long as the two
-``clk`` pins are balanced.
+A neighbour's east lane output at ff (0.990 ns at the earliest) comes well
+after the hold that the west lanes need at ff (0.341 ns), as long as the two
+``clk`` pins are balanced. The valids of the ADC port and of the west lanes
+now open clock gates, whose clock arrives ahead of the registers', so their
+setup arcs rose by about 1.6 ns at ss over release 1.0. Inputs that meet
+their 4.9 and 4.0 ns budgets still leave several nanoseconds.
 
 Clock
 -----
@@ -326,7 +331,7 @@ parasitics (``make doc-figures``). The view columns give the
 view at 0.1 ns on ``clk``, and the last column the mean clock arrival that
 the partition's sign-off reports.
 
-.. list-table:: Clock insertion of run C1
+.. list-table:: Clock insertion of run C3
    :header-rows: 1
 
    * - Corner
@@ -336,36 +341,39 @@ the partition's sign-off reports.
      - View, min to max
      - Sign-off
    * - ss, 1.60 V, 100 C
-     - 1.819
-     - 1.922
-     - 2.033
-     - 1.652 to 2.039
-     - 1.926
+     - 1.440
+     - 1.695
+     - 1.856
+     - 1.180 to 1.688
+     - 1.620
    * - tt, 1.80 V, 25 C
-     - 1.048
-     - 1.092
-     - 1.158
-     - 0.970 to 1.176
-     - 1.060
+     - 0.792
+     - 0.933
+     - 1.028
+     - 0.691 to 0.955
+     - 0.898
    * - ff, 1.95 V, -40 C
-     - 0.721
-     - 0.757
-     - 0.805
-     - 0.674 to 0.812
-     - 0.712
+     - 0.535
+     - 0.631
+     - 0.697
+     - 0.483 to 0.663
+     - 0.607
 
 The ``func`` and ``shift`` modes give the same figures. The Specification
 (Clocking) holds the insertion to at most 2.04 ns at ss, from the ``clk``
-pin to the latest register with the late derate. The clock insertion
-check (``make sed_shank-clock-check``) reads the same 2.033 ns at
-``u_threshold_unit.g_site[42].word[11]``, 7 ps under that ceiling.
+pin to the latest register with the late derate, extracted with the kit's
+max rules as sign-off does. The clock insertion check (``make
+sed_shank-clock-check``) reads 1.856 ns at
+``u_threshold_unit.g_site[46].word[24]``, 184 ps under that ceiling.
+Release 1.0 read 2.033 ns with the platform's single rule file and 2.102 ns
+with the max rules.
 
 The top must bring ``clk`` to the pins of the four instances within 100 ps
 of each other at every corner (Specification, Timing budgets). The station,
 configuration and scan hops between neighbours have almost no logic, and
 their hold depends on that balance. The strip meets it with 2.7 ps at ss
-and 1.3 ps at ff (clock arrival check), and the least hold slack of a hop
-between neighbours is +0.376 ns at ff (flat timing). If you place the partition
+and 1.4 ps at ff (clock arrival check, run C3), and the least hold slack of
+a hop between neighbours is +0.530 ns at ff (flat timing, run C3). If you place the partition
 in another top, balance the ``clk`` pins in the same way and time every hop
 between neighbours, because each instance's views alone cannot see the skew
 between them.
