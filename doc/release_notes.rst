@@ -117,9 +117,11 @@ Open points and estimates
   are listed in tb/pending.
 * Flat hold at ``snip_valid``. The flat check reads -0.009 ns at ff on the
   top's ``snip_valid`` output against the strip-wide mean clock arrival,
-  which the partitions' registers pull later; the top's sign-off times the
-  same port from the top's own registers and reads +0.313 ns. Listed in
-  tb/pending.
+  which the partitions' registers pull later: they arrive 0.16 ns (ss) and
+  0.19 ns (ff) after the top's on average, because the top balances them
+  to their view's insertion for the sharpest edge, which lies under their
+  mean. The top's sign-off times the same port from the top's own
+  registers and reads +0.313 ns. Listed in tb/pending.
 * The memories have a typical-only timing and power model, so their paths,
   the memory and strip power and the IR drop are estimates.
 * The partition's IR drop inside its own grid reads 0.008% against 0.006%

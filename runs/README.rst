@@ -243,3 +243,131 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r1_release.rst``
+   * - B0
+     - c015560 (layouts of 01bf40f)
+     - both
+     - power breakdown of release 1.0 at the workload
+     - +0.332, +1.597
+     - 0
+     - +0.089, +0.025 (shift)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``b0_power_baseline.rst``
+   * - HF1
+     - 230df38
+     - both
+     - ``make handoff`` and ``make handoff-fails``: 44 faulty read-backs
+       fail on their faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``hf1_handoff_faults.rst``
+   * - CP1
+     - adc2860
+     - both
+     - capture timing of each level and across them
+     - +0.214, +4.908 (capture)
+     - 0
+     - +0.050, +0.042 (capture)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``cp1_capture_timing.rst``
+   * - E1
+     - 142da52
+     - both
+     - each corner extracted with its own rules, correlation table, ECO to
+       m + g
+     - +0.320, +1.948
+     - 0
+     - +0.157, +0.144
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``e1_extraction_correlation.rst``
+   * - G1
+     - aa8ed70
+     - partition
+     - gated partition routed, 1.739 mW at the workload; insertion over
+       its ceiling
+     - +0.239
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 342 x 919 um
+     - ``g1_partition_clock_gating.rst``
+   * - G2
+     - 133bf1f
+     - top
+     - gated top and memory ports routed, 6.17 mW own cells, 0.80 mW
+       memories
+     - +1.097
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``g2_top_clock_gating.rst``
+   * - A1
+     - 805704f
+     - top
+     - antenna stage after the ECO, sign-off's antenna, routing and drc
+       pass
+     - +1.948
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``a1_antenna_macro_pins.rst``
+   * - CT1
+     - 483edd6
+     - partition
+     - gates at their registers' centre, insertion 2.044 ns against 2.04
+     - +0.249
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 337 x 919 um
+     - ``ct1_partition_clock_tree.rst``
+   * - CT2
+     - bf0857a
+     - partition
+     - weighted gated nets and a flow-built trunk, insertion 1.856 ns
+     - +0.443
+     - 0
+     - +0.157
+     - 53 edges, all with free tracks
+     - 0
+     - 337 x 919 um
+     - ``ct2_partition_clock_tree.rst``
+   * - I1
+     - 5a1b2c7 to d111b07
+     - both
+     - integration builds: four-state gates, frozen outline, strip ECO
+       threshold, capture check, flat hold miss
+     - +0.308, +1.441
+     - 0
+     - +0.161, +0.140
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``i1_integration.rst``
+   * - C2
+     - 72539ed
+     - both
+     - clean ``make signoff``: SIGNOFF OPEN partition, FAIL top on
+       mutants; stopped before the project checks
+     - +0.443, +1.457
+     - 0
+     - +0.157, +0.134
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``c3_clean_signoff.rst``

@@ -68,8 +68,15 @@ Flat hold at the top's outputs
 With the flow-built partition trunk the flat check reads hold -0.009 ns at
 ff on ``snip_valid`` in all three modes, against the strip-wide mean
 arrival, which lands on a partition register. The top's sign-off times
-the same port from the top's own registers and reads +0.313 ns. The miss
-is listed in tb/pending.
+the same port from the top's own registers and reads +0.313 ns. ``make
+doc-figures`` shows why the flat mean lies late: the partitions' registers
+arrive on average 0.16 ns (ss) and 0.19 ns (ff) after the top's, because
+the top's tree pads the spine until the partitions' ``clk`` pins plus the
+insertion of their view, taken for the sharpest edge (1.631 ns at ss),
+reach the top's mean, while the partition's own mean is 1.695 ns and its
+pin sees a slower edge. Balancing to the partition's mean register arrival
+would remove the offset; it was not tried before the release run, and the
+miss is listed in tb/pending.
 
 Figures of the last build (commit d111b07)
 ------------------------------------------
