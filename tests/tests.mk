@@ -1,6 +1,6 @@
 # Project tests, continuous integration and sign-off
 
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 12
 CI_OUT := $(BUILD)/ci
 
 .PHONY: unit ci ci-function ci-function-sed_shank ci-function-sed_top ci-early-top ci-top-check \
