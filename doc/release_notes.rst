@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of GARGZDAI-SED is the commit to which run R2 applied the
+Release 1.1 of GARGZDAI-SED is commit 7e08bf4, to which run R2 applied the
 release bars (runs/r2_release.rst). It cuts the power at the
 testbench's workload, which carries one 96-beat frame every 2,733 cycles,
 by stopping the clock of every register and memory port that has no work
@@ -20,9 +20,11 @@ eaefe31, gave::
   SIGNOFF OPEN sed_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
 
 Run R2 then applied the release bars to the same build with ``signoff run
---release`` on both levels::
+--release`` on both levels, at commit 7e08bf4. Under them the open items
+become failures::
 
-@R2VERDICTS@
+  SIGNOFF FAIL sed_shank (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
 What changed from release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -371,3 +371,27 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``c3_clean_signoff.rst``
+   * - C3
+     - eaefe31
+     - both
+     - clean ``make signoff``: SIGNOFF OPEN at both levels on the listed
+       mutation bars, every project check passed but the listed flat hold
+     - +0.443, +1.457 (flat +0.587)
+     - 0
+     - +0.157, +0.134 (flat -0.009)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``c3_clean_signoff.rst``
+   * - R2
+     - 7e08bf4
+     - both
+     - release bars on C3's build: SIGNOFF FAIL at both levels on the
+       mutation bars alone, hand-off views
+     - +0.443, +1.457
+     - 0
+     - +0.157, +0.134
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``r2_release.rst``

@@ -54,18 +54,24 @@ power model.
 
 ## State
 
-This is release 1.1, described in
+This is release 1.1, commit 7e08bf4, described in
 [doc/release_notes.rst](doc/release_notes.rst). It is not signed off. Run
 C3, one clean `make signoff` of commit eaefe31, passed every check of the
 sign-off command at both levels but one: the mutation bars, which the
 testbench, locked at its release 1.0 text, cannot reach on the gated RTL.
 Most surviving mutants sit in logic that no port input reaches (design
 review, finding N4) or only keep a clock gate open. Both levels therefore
-end SIGNOFF OPEN, and under the release bars of run R2 both fail on that
-item alone. The flat check's hold at the top's `snip_valid` output, -0.009 ns
-at ff against the strip-wide mean clock arrival, is the other open item.
-Both are listed with their figures and causes in tb/pending. Every other
-project check passed in C3.
+end SIGNOFF OPEN in C3. Under the release bars of run R2 (commit 7e08bf4,
+on C3's build) open items count as failures, so both levels end SIGNOFF
+FAIL on that item alone (the strip's `levels` follows the partition's
+verdict). The flat check's hold at the top's `snip_valid` output, -0.009 ns
+at ff against the strip-wide mean clock arrival, is the other open item:
+the top balances the partitions to the insertion that their view gives for
+the sharpest edge, which leaves their registers about 0.19 ns after the
+top's at ff. Both are listed with their figures and causes in tb/pending.
+Every other project check passed in C3, and `make handoff` read back the
+views of both levels from C3's build. The commits after 7e08bf4 add the
+records of runs C3 and R2, and give CI twelve sign-off jobs.
 
 Release 1.0 is commit 39aa36c and is signed off at both levels (run R1).
 To rebuild it, check out that commit in a clean clone and run `make
