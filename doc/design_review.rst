@@ -365,22 +365,22 @@ Status
    * - P1
      - closed: no gate stands behind another at either level, and the
        partition's latest register reaches 1.856 ns against the 2.04 ns
-       ceiling with the flow-built trunk (runs CT1, CT2, C2)
+       ceiling with the flow-built trunk (runs CT1, CT2, C3)
    * - P2
      - closed: every new gate over registers with a reset also opens in
        reset, and the sign-off gate-level runs from random starts pass at
-       both levels (runs G1, G2, C2)
+       both levels (runs G1, G2, C3)
    * - P3
      - closed: ``aged`` opens on registered copies of the frame start and
        of ``candidate_valid``, samples and lane records on their valids;
        the latency and workload runs pass on the RTL and the netlists
-       (runs G1, I1, C2)
+       (runs G1, I1, C3)
    * - P4
      - closed: the top's gates open on each unit's own state, and the
        workload run keeps 31.24 snippets a frame and its final snapshot
-       (runs G2, C2)
+       (runs G2, C3)
    * - P5
      - closed: each corner is extracted with its own rules, the
        correlation table gives g = 0.08 ns in the partition and 0.04 ns in
        the strip, and each level's ECO repairs every endpoint under m + g
-       (runs E1, I1, C2)
+       (runs E1, I1, C3)

@@ -580,9 +580,10 @@ only at the ends, each net needs about 25 um of met5 strap width in total.
 At the workload of the testbench (tt), each partition may draw at most
 3.0 mW, the top's own cells at most 6.7 mW, the memories by their Liberty
 view at most 9 mW, and the strip at most 60 mW with the memories' fixed
-4 mW each. The clock gates described above reach all four: run G1 measured 1.74 mW
-for a partition, and run G2 6.17 mW for the top's own cells and 0.80 mW
-for the eight memories, against 7.24, 13.39 and 36.37 mW in release 1.0.
+4 mW each. The clock gates described above reach all four: run C3 measured
+1.565 mW for a partition, 6.163 mW for the top's own cells, 0.800 mW for
+the eight memories and 45.2 mW for the strip, against 7.24, 13.39, 36.37
+and 110.7 mW in release 1.0.
 
 Scan
 ----
@@ -728,6 +729,6 @@ reason, and commits 87276af and c6ce086 moved the partition's sample and
 lane record gates onto their valids, because compares with data that has
 no reset left gates unknown in four-state simulation (run I1). The
 coverage checks of both levels pass on it: the partition reaches 100% of
-its lines and 98.4% of its branches (run C2). Release 1.0's RTL was frozen at commit e2df04d. After a
+its lines and 98.4% of its branches (run C3). Release 1.0's RTL was frozen at commit e2df04d. After a
 freeze an RTL change needs a reason from a report, a review or a failing
 test, and the change and its reason are recorded in runs/.
