@@ -730,5 +730,6 @@ lane record gates onto their valids, because compares with data that has
 no reset left gates unknown in four-state simulation (run I1). The
 coverage checks of both levels pass on it: the partition reaches 100% of
 its lines and 98.4% of its branches (run C3). Release 1.0's RTL was
-frozen at commit e2df04d. After a freeze an RTL change needs a reason from a report, a review or a failing
-test, and the change and its reason are recorded in runs/.
+frozen at commit e2df04d. After a freeze an RTL change needs a reason
+from a report, a review or a failing test, and the change and its reason
+are recorded in runs/.
