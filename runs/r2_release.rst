@@ -29,5 +29,13 @@ opens only when needed. A mutation bar that the locked bench can meet needs
 either a bench that counts for the partition at a release or a proof that
 decides the enable mutants, and neither was available.
 
-``make handoff`` then built and read back the views of both levels from the
-same build (see below).
+``make handoff`` then built the views of both levels from the same build
+and read each back::
+
+  [handoff] wrote build/handoff/MANIFEST.csv, 24 views of commit 7e08bf498c353258e69f8cb768eac25c62ce9343
+  [handoff] 24 views in build/handoff, every one read back
+
+``make handoff-fails`` made its 44 faulty read-backs on those views, and
+every one failed on its fault::
+
+  [handoff bad cases] every faulty view stopped the read-back
