@@ -119,3 +119,38 @@ memories without the fixed 4 mW a memory, mW over the whole run):
      - 13.234
 
 The runs/signoff.csv of the repository was renewed from C3.
+
+Correlation on the release build
+--------------------------------
+
+After run R2, ``make signoff-timing-sed_shank signoff-timing-sed_top
+correlation`` compared the flow's slack with sign-off's on the 50 worst
+endpoints of each mode and corner of C3's layouts (flow minus sign-off,
+hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - func ss
+     - func ff
+     - shift ss
+     - shift ff
+   * - partition
+     - -0.032 to +0.043
+     - -0.044 to +0.015
+     - -0.032 to +0.043
+     - -0.044 to +0.015
+   * - strip
+     - -0.507 to +0.038
+     - -0.191 to +0.016
+     - -0.468 to +0.045
+     - -0.177 to +0.016
+
+The partition's widest gap, +0.043 ns, lies inside its g of 0.08 ns. The
+strip's, +0.045 ns in shift mode at ss, is 5 ps over the 0.04 ns that its
+ECO uses; it falls on endpoints with 0.39 ns or more of hold at ss, and at
+ff, where hold binds, the strip's gap is +0.016 ns. The least hold at
+sign-off, +0.157 ns and +0.134 ns, meets the margin m = 0.05 ns at both
+levels. The strip's g should be raised to 0.045 ns at the next layout
+change.
