@@ -89,7 +89,7 @@ placement with its floorplan and scan check, equivalence of that netlist
 with the RTL and early sign-off, the antenna check's bad cases, the early
 sign-off of the placed top, and the top's floorplan and scan check with
 its bad case. `.ci/run` installs what it needs and calls it. It took
-about a quarter of an hour on this machine.
+17 minutes on this machine (run of commit 57838c1).
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the partition and then the top, and runs the
