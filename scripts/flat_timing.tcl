@@ -268,9 +268,7 @@ foreach instance $partitions {
             set stopped [expr {$mode eq "capture" && $lane >= 1
                 && (($instance eq "u_shank0" && $group in {hist_e_ evt_e_})
                     || ($instance eq "u_shank1" && $group in {hist_w_ evt_w_}))}]
-            if {$instance eq "u_shank0" && $group in {hist_w_ evt_w_}} {
-                incr tied
-            } elseif {$stopped} {
+            if {$stopped || ($instance eq "u_shank0" && $group in {hist_w_ evt_w_})} {
                 incr tied
             } else {
                 lappend failures "$instance/$port has no arrival from $clock"
@@ -317,7 +315,7 @@ if {![info exists least_late]} {
 puts [format "flat: lane budgets: least margin %.3f ns late (%s), %.3f ns early (%s), table in %s" \
     {*}$least_late {*}$least_early $name.budgets.txt]
 if {[info exists tied]} {
-    puts "flat: u_shank0 has $tied tied west lane pins and east lane copies of them, which have no budget to meet"
+    puts "flat: $tied lane pins carry u_shank0's tied west lanes or their unclocked copies, and have no budget to meet"
 }
 
 # Verdict
