@@ -176,8 +176,13 @@ $(SHANK)/abstract/sed_shank_typical.lib: $(SHANK)/abstract.sum
 $(SHANK)/abstract/sed_shank.lef: $(SHANK)/abstract/sed_shank_slow.lib
 	@touch $@
 
+# Each session also writes the mean register arrival of its corner
+$(SHANK)/abstract/sed_shank_%.arrival: $(SHANK)/abstract/sed_shank_%.lib
+	@test -s $@ || { echo "[sed_shank abstract $*] FAILED: no mean register arrival in $@"; exit 1; }
+	@touch $@
+
 sed_shank-abstract: $(SHANK)/abstract/sed_shank_slow.lib $(SHANK)/abstract/sed_shank_fast.lib $(SHANK)/abstract/sed_shank_typical.lib \
-    $(SHANK)/abstract/sed_shank.lef
+    $(SHANK)/abstract/sed_shank.lef $(foreach corner,slow fast typical,$(SHANK)/abstract/sed_shank_$(corner).arrival)
 
 # Equivalence of the placed netlist with the RTL
 $(SHANK)/equiv.sum: $(SHANK)/place.odb $(SHANK_RTL) $(EQUIV_SCRIPT) FORCE

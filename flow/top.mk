@@ -15,6 +15,8 @@ SHANK_GDS ?= $(SHANK)/final.gds
 export TOP_SHANK_LEF := $(TOP)/views/sed_shank.lef
 export TOP_SHANK_LIB_SLOW ?= $(SHANK_ABSTRACT)/sed_shank_slow.lib
 export TOP_SHANK_LIB_FAST ?= $(SHANK_ABSTRACT)/sed_shank_fast.lib
+export TOP_SHANK_ARRIVAL_SLOW ?= $(SHANK_ABSTRACT)/sed_shank_slow.arrival
+export TOP_SHANK_ARRIVAL_FAST ?= $(SHANK_ABSTRACT)/sed_shank_fast.arrival
 
 # Memory views
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -116,6 +118,9 @@ $(eval $(call top_stage,route,$(TOP)/cts.odb))
 $(eval $(call top_stage,eco,$(TOP)/route.odb))
 $(eval $(call top_stage,antenna,$(TOP)/eco.odb,$(LAYOUT_CHECK_VERSION)))
 $(eval $(call top_stage,finish,$(TOP)/antenna.odb,$(LAYOUT_CHECK_VERSION)))
+
+# The tree lines the top up with the partition's mean register arrival
+$(TOP)/cts.sum: $(TOP_SHANK_ARRIVAL_SLOW) $(TOP_SHANK_ARRIVAL_FAST)
 
 # The ECO times the shift mode as well, and runs the ECO shared with the partition
 $(TOP)/eco.sum: $(TOP_SHIFT_SDC) flow/common/eco.tcl

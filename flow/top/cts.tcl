@@ -232,12 +232,13 @@ proc clock_sinks {net} {
 
 # Add pad buffers in front of a pin until a measured arrival at the slow corner comes
 # within half a fine step of a target
-proc pad_to {pin measure target name} {
-    global pad_coarse_buffer pad_coarse_delay pad_fine_buffer pad_fine_delay pad_rounds
+proc pad_to {pin measure target name {coarse 1}} {
+    global pad_coarse_buffer pad_coarse_delay pad_fine_buffer pad_fine_delay pad_rounds pad_head_rounds
     set added {}
-    for {set round 0} {$round < $pad_rounds} {incr round} {
+    set rounds [expr {$coarse ? $pad_rounds : $pad_head_rounds}]
+    for {set round 0} {$round < $rounds} {incr round} {
         set residual [expr {$target - [{*}$measure]}]
-        if {$residual > $pad_coarse_delay - $pad_fine_delay / 2} {
+        if {$coarse && $residual > $pad_coarse_delay - $pad_fine_delay / 2} {
             set master $pad_coarse_buffer
         } elseif {$residual > $pad_fine_delay / 2} {
             set master $pad_fine_buffer
@@ -247,7 +248,7 @@ proc pad_to {pin measure target name} {
         lappend added [pad_pin $pin $master $name]
         estimate_parasitics -placement
     }
-    error "cts: $name still [format %.3f [expr {$target - [{*}$measure]}]] ns short after $pad_rounds pads"
+    error "cts: $name still [format %.3f [expr {$target - [{*}$measure]}]] ns short after $rounds pads"
 }
 
 # Measure the tree below each east tap
@@ -292,43 +293,74 @@ dict for {index tap} $east_taps {
         $index [dict get $tap_registers $index] [tap_mean $index slow] [tap_mean $index fast]]
 }
 
-# Read the partition's own insertion delay from its timing view
-# The view gives it as max_clock_tree_path on clk, a table over the input edge. The
-# first entry, for the sharpest edge, is taken.
-proc view_insertion {file} {
+# Read the partition's mean register arrival, written beside its views
+# It is tabled over the transition at the partition's clk pin and read at the
+# transition each partition sees. The view's clock tree path gives only the
+# insertion to the earliest sinks, which lies below the mean.
+proc read_arrival_table {file} {
     set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)} \
-            $text -> value]} {
-        error "cts: $file gives no max_clock_tree_path"
+    set table {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#.*)?$} $line]} continue
+        if {![regexp {^\s*([0-9.eE+-]+)\s+([0-9.eE+-]+)\s*$} $line -> transition arrival]} {
+            error "cts: cannot read '$line' in $file"
+        }
+        lappend table [list $transition $arrival]
     }
-    return $value
+    close $channel
+    if {[llength $table] < 2} { error "cts: $file gives no arrival table" }
+    return $table
 }
-foreach corner {slow fast} {
-    set insertion($corner) [view_insertion $shank_libs($corner)]
+
+proc table_value {table x} {
+    set lower [lindex $table 0]
+    foreach upper [lrange $table 1 end] {
+        if {$x <= [lindex $upper 0] || $upper eq [lindex $table end]} break
+        set lower $upper
+    }
+    lassign $lower x0 y0
+    lassign $upper x1 y1
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
 }
-flow_note [format "partition view gives %.3f ns of insertion at slow and %.3f ns at fast" $insertion(slow) $insertion(fast)]
+
+set arrival_table(slow) [read_arrival_table $::env(TOP_SHANK_ARRIVAL_SLOW)]
+set arrival_table(fast) [read_arrival_table $::env(TOP_SHANK_ARRIVAL_FAST)]
+
+# The slow corner's transition is the largest at the pin, the fast corner's the least
+proc shank_arrival {shank corner} {
+    global arrival_table
+    set pin [get_pins [$shank getName]/clk]
+    set transition [get_property $pin [dict get {slow slew_max_rise fast slew_min_rise} $corner]]
+    expr {[rise_arrival $pin clk $corner] + [table_value $arrival_table($corner) $transition]}
+}
 
 proc shank_mean {corner} {
-    global shanks insertion
+    global shanks
     set sum 0.0
-    foreach shank $shanks { set sum [expr {$sum + [rise_arrival [get_pins [$shank getName]/clk] clk $corner]}] }
-    expr {$sum / [llength $shanks] + $insertion($corner)}
+    foreach shank $shanks { set sum [expr {$sum + [shank_arrival $shank $corner]}] }
+    expr {$sum / [llength $shanks]}
 }
 
 # Line the partitions' registers up with the top's
-# The spine is padded at its feed, or the east trunk at its head, whichever is early.
+# The spine is padded at its feed, or the east trunk at its head, whichever is early,
+# with the partitions aimed the feed's lead before the top.
+# Clock buffers alone pad it, since their delay follows the trees' over the corners
+# and a delay cell's does not.
 set ::clock_tree_built 1
-set top_mean [mean_clock_arrival clk slow]
+set top_mean [expr {[mean_clock_arrival clk slow] - $shank_feed_lead}]
 set offset [expr {$top_mean - [shank_mean slow]}]
 if {$offset > 0} {
-    set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} $top_mean clk_spine_pad]
+    set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} $top_mean clk_spine_pad 0]
     flow_note "[llength $head_pads] pad buffers delay the spine by [format %.3f $offset] ns"
 } else {
-    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] {mean_clock_arrival clk slow} \
-        [shank_mean slow] clk_trunk_pad]
+    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] \
+        [list apply {{lead} { expr {[mean_clock_arrival clk slow] - $lead} }} $shank_feed_lead] \
+        [shank_mean slow] clk_trunk_pad 0]
     flow_note "[llength $head_pads] pad buffers delay the east trunk by [format %.3f [expr {-$offset}]] ns"
+}
+foreach corner {slow fast} {
+    flow_note [format "%s: top mean register arrival %.3f ns, partitions' mean register arrival %.3f ns" \
+        $corner [mean_clock_arrival clk $corner] [shank_mean $corner]]
 }
 
 # Buffer scan_clk at its port

@@ -146,6 +146,8 @@ set pad_coarse_delay 0.8
 set pad_fine_buffer sky130_fd_sc_hd__clkbuf_2
 set pad_fine_delay 0.17
 set pad_rounds 16
+# The head of the partitions' feed takes up to about 4 ns of clock buffers
+set pad_head_rounds 40
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 # Legalization
@@ -175,6 +177,10 @@ set port_skew_aim 0.3
 # The placement estimate prices the long wires of the clk trunk higher than extraction
 # does, which took 0.3 to 0.5 ns off its delay at the slow corner.
 set trunk_estimate_excess 0.3
+# The partitions' feed loses less to extraction than the top's trunk. Balanced on
+# the estimate, their registers came 0.17 ns (ss) and 0.05 ns (ff) after the top's
+# once routed, so the feed is aimed this much earlier at the slow corner.
+set shank_feed_lead 0.14
 
 # Repair after the tree
 set post_tree_setup_margin 0.05
@@ -195,12 +201,13 @@ set route_hold_margin 0.05
 # The round repairs every endpoint whose hold slack in any mode and corner is under
 # the margin m that sign-off must still find, plus the gap g. g is the most by which
 # the flow's hold slack exceeded sign-off's on the 50 worst hold endpoints of each
-# mode and corner of this level (run E1, make correlation): 0.040 ns in shift
-# mode at ff. The partition's own gap (0.080 ns at ss) is larger, but its
+# mode and corner of this level (make correlation): 0.040 ns in run E1 and
+# 0.045 ns, in shift mode at ss, on run C3's layouts. The partition's own gap
+# (0.080 ns at ss) is larger, but its
 # layout is not this one, and the strip's 0.08 ns would pad about 1,200 more
 # scan hops at ff.
 set eco_hold_margin 0.05
-set eco_hold_gap 0.04
+set eco_hold_gap 0.045
 set eco_repair_limits 0
 set eco_layer_adjustments $route_adjustments
 set eco_route_options {}
