@@ -11,7 +11,9 @@ HANDOFF_MODES := func shift
 handoff_views = $(1).gds $(1).lef $(1).v $(1).pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+# The strip also has a timing view of the shift mode at each corner
+HANDOFF_SHIFT_FILES := $(foreach corner,$(HANDOFF_CORNERS),sed_top_shift_$(corner).lib)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_SHIFT_FILES)
 
 # Hold the hand-off sessions to their own thread count
 # The setting is private, so that the layouts they need are built as they would be alone.
@@ -51,7 +53,16 @@ $(TOP)/abstract/sed_top_%.lib: $(TOP)/finish.odb flow/top/abstract.tcl $(TOP_TCL
 $(TOP)/abstract/sed_top.lef: $(TOP)/abstract/sed_top_slow.lib
 	@touch $@
 
-sed_top-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_$(corner).lib)
+# Shift-mode views of the strip, one corner a session
+# Each reads the parasitics that the functional session of its corner extracted.
+TOP_SHIFT_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_shift_$(corner).lib)
+
+$(TOP_SHIFT_VIEWS): $(TOP)/abstract/sed_top_shift_%.lib: $(TOP)/abstract/sed_top_%.lib flow/top/abstract.tcl \
+        $(TOP_TCL) $(TOP_SHIFT_SDC) $(SHANK_ABSTRACT)/sed_shank_%.lib
+	$(call logged,sed_top shift abstract $*,$(TOP)/logs/abstract_shift_$*.log,ABSTRACT_CORNER=$* ABSTRACT_MODE=shift TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) $(PNR) flow/top/abstract.tcl)
+	@$(LOG_CHECK) pnr $(TOP)/logs/abstract_shift_$*.log
+
+sed_top-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_$(corner).lib) $(TOP_SHIFT_VIEWS)
 
 # Copy the layouts and the abstracts
 define handoff_copy
@@ -67,7 +78,8 @@ $(eval $(call handoff_copy,sed_shank.lef,$(SHANK)/abstract/sed_shank.lef))
 $(eval $(call handoff_copy,sed_top.lef,$(TOP)/abstract/sed_top.lef))
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,sed_shank_$(corner).lib,$(SHANK)/abstract/sed_shank_$(corner).lib)) \
-    $(eval $(call handoff_copy,sed_top_$(corner).lib,$(TOP)/abstract/sed_top_$(corner).lib)))
+    $(eval $(call handoff_copy,sed_top_$(corner).lib,$(TOP)/abstract/sed_top_$(corner).lib)) \
+    $(eval $(call handoff_copy,sed_top_shift_$(corner).lib,$(TOP)/abstract/sed_top_shift_$(corner).lib)))
 
 # Libraries of each level at each corner, for the constraint sessions
 handoff_libs_sed_shank = $(HANDOFF_CELL_LIB_$(1))
@@ -122,9 +134,10 @@ $(HANDOFF_PASSED)/netlist_$(1)_$(2): $(HANDOFF_VIEWS) scripts/handoff_read_netli
 	@mkdir -p $$(@D) && touch $$@
 endef
 
+# Arguments: level, corner, and the mode's part of the view name (empty or shift_)
 define handoff_read_model
-$(HANDOFF_PASSED)/model_$(1)_$(2): $(HANDOFF_VIEWS) scripts/handoff_read_model.tcl scripts/handoff_common.tcl
-	$$(call handoff_session,handoff read $(1)_$(2).lib,$(HANDOFF_LOGS)/read_model_$(1)_$(2).log,$(HANDOFF_READ_ENV) READ_LEVEL=$(1) READ_CORNER=$(2) $(PNR) scripts/handoff_read_model.tcl)
+$(HANDOFF_PASSED)/model_$(1)_$(3)$(2): $(HANDOFF_VIEWS) scripts/handoff_read_model.tcl scripts/handoff_common.tcl
+	$$(call handoff_session,handoff read $(1)_$(3)$(2).lib,$(HANDOFF_LOGS)/read_model_$(1)_$(3)$(2).log,$(HANDOFF_READ_ENV) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=$(if $(3),shift,func) $(PNR) scripts/handoff_read_model.tcl)
 	@mkdir -p $$(@D) && touch $$@
 endef
 
@@ -144,6 +157,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
     $(foreach mode,$(HANDOFF_MODES), \
         $(eval $(call handoff_read_timing,$(level),$(corner),$(mode))) \
         $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/timing_$(level)_$(corner)_$(mode)))))
+$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_read_model,sed_top,$(corner),shift_)) \
+    $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/model_sed_top_shift_$(corner)))
 
 # Manifest, once every view was read back
 # It is written on every run, so that its commit is the one checked out.

@@ -13,6 +13,7 @@ import sys
 VIEWS = [
     (r"^(sed_\w+?)\.gds$", "gds"),
     (r"^(sed_\w+?)\.lef$", "lef"),
+    (r"^(sed_\w+?)_(shift)_(slow|typical|fast)\.lib$", "liberty"),
     (r"^(sed_\w+?)_(slow|typical|fast)\.lib$", "liberty"),
     (r"^(sed_\w+?)\.pg\.v$", "netlist with supplies"),
     (r"^(sed_\w+?)\.v$", "netlist"),
@@ -72,14 +73,15 @@ def main():
         else:
             fail(f"{name} is of no known view kind")
         level = match.group(1)
-        setting = match.group(2) if match.lastindex == 2 else ""
-        corner, mode = ("", setting) if setting in MODES else (setting, "")
+        settings = match.groups()[1:]
+        mode = next((setting for setting in settings if setting in MODES), "")
+        corner = next((setting for setting in settings if setting not in MODES), "")
         path = os.path.join(args.dir, name)
         size = os.path.getsize(path)
         if size == 0:
             fail(f"{name} is empty")
         rows.append([name, view, level, corner, mode, size, sha256(path), revision])
-        print(f"manifest: {name} {view} {corner or mode or '-'} {size} bytes", flush=True)
+        print(f"manifest: {name} {view} {' '.join(settings) or '-'} {size} bytes", flush=True)
 
     # Write the manifest whole
     with open(args.out + ".new", "w", newline="") as file:

@@ -8,10 +8,24 @@ set corner $::env(READ_CORNER)
 set work $::env(HANDOFF_WORK)/model
 file mkdir $work
 
+# Name the view of the mode
+# The functional view bears the level and corner alone, and the shift view adds its mode.
+set mode func
+if {[info exists ::env(READ_MODE)]} {
+    set mode $::env(READ_MODE)
+}
+if {$mode eq "func"} {
+    set view ${level}_$corner
+} elseif {$mode eq "shift"} {
+    set view ${level}_shift_$corner
+} else {
+    error "handoff: unknown mode '$mode' of the timing view read-back"
+}
+
 # Write a wrapper that holds the block as one cell
 # Its ports are the block's own, taken from the delivered netlist.
 set ports [netlist_ports $views/$level.v $level]
-set wrapper $work/${level}_$corner.v
+set wrapper $work/$view.v
 set file [open $wrapper w]
 puts $file "module ${level}_wrapper ([join [lmap port $ports {lindex $port 3}] {, }]);"
 foreach port $ports {
@@ -23,28 +37,28 @@ puts $file "endmodule"
 close $file
 
 # Check the view's corner against the kit's library of that corner
-lassign [liberty_corner $views/${level}_$corner.lib] name voltage temperature
+lassign [liberty_corner $views/$view.lib] name voltage temperature
 lassign [liberty_corner [lindex $::env(HANDOFF_LIBS_$corner) 0]] kit_name kit_voltage kit_temperature
-if {$name ne "${level}_$corner" || $voltage != $kit_voltage || $temperature != $kit_temperature} {
-    error "handoff: ${level}_$corner.lib is library $name at $voltage V and $temperature C,\
+if {$name ne $view || $voltage != $kit_voltage || $temperature != $kit_temperature} {
+    error "handoff: $view.lib is library $name at $voltage V and $temperature C,\
         and the $corner corner is $kit_voltage V and $kit_temperature C"
 }
-handoff_note "${level}_$corner.lib: library $name at $voltage V and $temperature C, as $kit_name"
+handoff_note "$view.lib: library $name at $voltage V and $temperature C, as $kit_name"
 
 # Link the wrapper against the view alone
 define_corners $corner
-read_liberty -corner $corner [handoff_file $views/${level}_$corner.lib]
+read_liberty -corner $corner [handoff_file $views/$view.lib]
 if {[get_lib_cells -quiet */$level] eq ""} {
-    error "handoff: ${level}_$corner.lib defines no cell $level"
+    error "handoff: $view.lib defines no cell $level"
 }
 read_verilog $wrapper
 if {![link_design -no_black_boxes ${level}_wrapper]} {
-    error "handoff: the wrapper of $level did not link against ${level}_$corner.lib"
+    error "handoff: the wrapper of $level did not link against $view.lib"
 }
 
 # Check the cell's pins against the netlist's ports
 set pins [lmap pin [get_pins u_block/*] { string range [get_full_name $pin] [string length u_block/] end }]
-compare_names "${level}_$corner.lib pins against the ports of $level.v" [port_bits $ports] $pins
+compare_names "$view.lib pins against the ports of $level.v" [port_bits $ports] $pins
 
 # Keep the cell's own arcs
 # The timer also returns the wire edges of the wrapper's nets, which every connected
@@ -55,15 +69,18 @@ proc cell_arcs {edges} {
 
 # Count the arcs at every pin
 # Inputs that drive nothing inside the block have no arc and are only listed. The clock
-# ports of the functional constraints must have arcs.
-set file [open [handoff_file $views/${level}_func.sdc]]
-set clocks {}
-foreach line [split [read $file] \n] {
-    if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]} $line -> port]} { lappend clocks $port }
-}
+# ports of the mode's constraints must have arcs.
+set file [open [handoff_file $views/${level}_$mode.sdc]]
+set constraints [split [read $file] \n]
 close $file
+set clocks {}
+set held {}
+foreach line $constraints {
+    if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]} $line -> port]} { lappend clocks $port }
+    if {[regexp {^set_case_analysis \S+ \[get_ports \{(\S+)\}\]} $line -> port]} { lappend held $port }
+}
 if {![llength $clocks]} {
-    error "handoff: ${level}_func.sdc creates no clock on a port"
+    error "handoff: ${level}_$mode.sdc creates no clock on a port"
 }
 set arcs 0
 set bare {}
@@ -73,15 +90,51 @@ foreach pin [get_pins u_block/*] {
     set name [string range [get_full_name $pin] [string length u_block/] end]
     if {$count == 0} {
         if {$name in $clocks} {
-            error "handoff: clock pin $name of ${level}_$corner.lib has no arc"
+            error "handoff: clock pin $name of $view.lib has no arc"
         }
         lappend bare $name
     }
     incr arcs [llength $from]
 }
 if {$arcs == 0} {
-    error "handoff: ${level}_$corner.lib has no timing arc"
+    error "handoff: $view.lib has no timing arc"
 }
 set listed [expr {[llength $bare] ? "[llength $bare] pins without an arc: $bare" : "an arc at every pin"}]
-handoff_note "${level}_$corner.lib: $arcs arcs, clocks [join $clocks {, }], $listed"
-handoff_note "PASS: ${level}_$corner.lib read and linked"
+handoff_note "$view.lib: $arcs arcs, clocks [join $clocks {, }], $listed"
+
+# Require arcs of the scan clock at every scan port of the shift view
+# Ports that the shift constraints hold (scan_en, test_mode) are not timed in the mode
+# and are left out. Every other scan input needs a setup and a hold arc from the clock,
+# and every scan output an arc from it.
+if {$mode eq "shift"} {
+    if {[llength $clocks] != 1} {
+        error "handoff: ${level}_shift.sdc creates [llength $clocks] clocks on ports, not one"
+    }
+    set clock [lindex $clocks 0]
+    set scan_ports {}
+    foreach name [port_bits $ports] {
+        if {[string match scan_* $name] && $name ne $clock && $name ni $held} { lappend scan_ports $name }
+    }
+    if {![llength $scan_ports]} {
+        error "handoff: $level.v has no scan port that ${level}_shift.sdc leaves free"
+    }
+    set faults {}
+    foreach name $scan_ports {
+        set pin [get_pins u_block/$name]
+        set roles [lmap edge [cell_arcs [get_timing_edges -from u_block/$clock -to $pin]] { $edge role }]
+        if {[get_property $pin direction] eq "input"} {
+            set needed {setup hold}
+        } else {
+            set needed {{Reg Clk to Q}}
+        }
+        foreach role $needed {
+            if {$role ni $roles} { lappend faults "$name ($role)" }
+        }
+    }
+    if {[llength $faults]} {
+        error "handoff: $view.lib misses [llength $faults] arcs of $clock at scan ports,\
+            such as [join [lrange $faults 0 4] {, }]"
+    }
+    handoff_note "$view.lib: $clock arcs at all [llength $scan_ports] scan ports, held [join $held {, }]"
+}
+handoff_note "PASS: $view.lib read and linked"

@@ -15,43 +15,64 @@ read_liberty $sram_lib
 read_db $build/finish.odb
 source $platform/setRC.tcl
 
-# Write the LEF abstract ahead of extraction
+# Pick the mode
+# The shift view takes the functional session's parasitics of the same corner, and
+# only the functional sessions write the LEF, the SPEF and the netlist.
+set mode func
+if {[info exists ::env(ABSTRACT_MODE)]} {
+    set mode $::env(ABSTRACT_MODE)
+}
+if {$mode eq "func"} {
+    set view sed_top_$corner
+    set constraints $sdc_file
+} elseif {$mode eq "shift"} {
+    set view sed_top_shift_$corner
+    set constraints $shift_sdc_file
+} else {
+    error "abstract: unknown mode '$mode'"
+}
 set output $build/abstract
 file mkdir $output
-if {$corner eq "slow"} {
+set spef $output/sed_top_$corner.spef
+
+# Write the LEF abstract ahead of extraction
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $output/sed_top.lef
     flow_note "wrote the LEF abstract"
 }
 
 # Extract with the kit's rules of the corner
 # The hand-off parasitics use the same rules, so the view and the SPEF agree.
-set rules [dict get {slow max typical nom fast min} $corner]
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-set spef $output/sed_top_$corner.spef
-write_spef $spef
+if {$mode eq "func"} {
+    set rules [dict get {slow max typical nom fast min} $corner]
+    define_process_corner -ext_model_index 0 $rules
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $spef
+} elseif {![file exists $spef]} {
+    error "abstract: $spef is missing, so the $corner shift view has no parasitics"
+}
 
-# Read the functional constraints without their driving cells
+# Read the constraints of the mode without their driving cells
 # A driving cell on a clock port would be counted into every arc of the view,
 # and the chip gives its own drivers.
-set file [open $sdc_file]
+set file [open $constraints]
 set text [read $file]
 close $file
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
-set file [open $output/sed_top_$corner.sdc w]
+set file [open $output/$view.sdc w]
 puts $file $text
 close $file
 set ::clock_tree_built 1
-read_sdc $output/sed_top_$corner.sdc
+read_sdc $output/$view.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-write_timing_model -library_name sed_top_$corner $output/sed_top_$corner.lib
-flow_note "wrote the $corner timing view"
+write_timing_model -library_name $view $output/$view.lib
+flow_note "wrote the $corner timing view of the $mode mode"
 
 # Write the netlist once
 # The corner sessions may run side by side.
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
     write_verilog $output/sed_top.v
     flow_note "wrote the netlist"
 }
