@@ -239,6 +239,29 @@ sed 's/related_pin : "clk";/related_pin : "clk_root";/' "$good/sed_shank_slow.li
     > "$bad/clock_without_arcs/sed_shank_slow.lib"
 check_changed clock_without_arcs sed_shank_slow.lib
 
+# Drop the arcs of the scan outputs from a shift view of the strip
+copy_views no_scan_out_arcs "sed_top_shift_slow.lib without the timing groups of scan_out[7:0]"
+rm "$bad/no_scan_out_arcs/sed_top_shift_slow.lib"
+awk '/^    pin\("scan_out\[[0-9]+\]"\) \{$/ {pin = 1} pin && /^      timing\(\) \{$/ {skip = 1} !skip {print}
+    skip && /^      \}$/ {skip = 0} /^    \}$/ {pin = 0}' \
+    "$good/sed_top_shift_slow.lib" > "$bad/no_scan_out_arcs/sed_top_shift_slow.lib"
+check_changed no_scan_out_arcs sed_top_shift_slow.lib
+
+# Drop the hold arc of scan_apb_in from a shift view of the strip
+copy_views no_scan_hold "sed_top_shift_fast.lib without the hold arc of scan_apb_in"
+rm "$bad/no_scan_hold/sed_top_shift_fast.lib"
+awk '/^    pin\("scan_apb_in"\) \{$/ {pin = 1}
+    pin && /^      timing\(\) \{$/ {held = $0 "\n"; inside = 1; next}
+    inside {held = held $0 "\n"; if ($0 ~ /^      \}$/) {inside = 0; if (held !~ /timing_type : hold_rising;/) printf "%s", held}; next}
+    {print} /^    \}$/ {pin = 0}' \
+    "$good/sed_top_shift_fast.lib" > "$bad/no_scan_hold/sed_top_shift_fast.lib"
+check_changed no_scan_hold sed_top_shift_fast.lib
+
+# Deliver the strip's functional typical view as its shift view
+copy_views func_as_shift "sed_top_shift_typical.lib replaced by sed_top_typical.lib"
+rm "$bad/func_as_shift/sed_top_shift_typical.lib"
+cp "$good/sed_top_typical.lib" "$bad/func_as_shift/sed_top_shift_typical.lib"
+
 # Cut the partition's typical SPEF in half
 copy_views truncated_spef "sed_shank_typical.spef cut after half of its lines"
 lines=$(wc -l < "$good/sed_shank_typical.spef")
