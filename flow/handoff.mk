@@ -267,7 +267,7 @@ DOC_INPUTS = $(SHANK)/final.odb $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK)/a
     $(TOP)/finish.odb $(TOP_SRAM_LIB) \
     $(SHANK_ABSTRACT)/sed_shank.lef $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK_ABSTRACT)/sed_shank_$(corner).lib) \
     $(DOC_TOP_ABSTRACT)/sed_top.lef $(foreach corner,$(DOC_TOP_CORNERS),$(DOC_TOP_ABSTRACT)/sed_top_$(corner).lib \
-        $(DOC_TOP_ABSTRACT)/sed_top_$(corner).spef)
+        $(DOC_TOP_ABSTRACT)/sed_top_shift_$(corner).lib $(DOC_TOP_ABSTRACT)/sed_top_$(corner).spef)
 DOC_REPORT_ENV = REPORT_OUTPUT=$(DOC_FIGURES) REPORT_SHANK_VIEWS=$(SHANK_ABSTRACT) SRAM_LIB=$(TOP_SRAM_LIB) \
     LIB_TYPICAL=$(LIB_TYPICAL)
 
@@ -289,7 +289,9 @@ doc-figures:
 	        > $(DOC_FIGURES)/liberty_sed_shank_$$corner.txt; done; \
 	for corner in $(DOC_TOP_CORNERS); do \
 	    python3 scripts/view_report.py liberty $(DOC_TOP_ABSTRACT)/sed_top_$$corner.lib --level sed_top \
-	        > $(DOC_FIGURES)/liberty_sed_top_$$corner.txt; done; \
+	        > $(DOC_FIGURES)/liberty_sed_top_$$corner.txt; \
+	    python3 scripts/view_report.py liberty $(DOC_TOP_ABSTRACT)/sed_top_shift_$$corner.lib --level sed_top \
+	        > $(DOC_FIGURES)/liberty_sed_top_shift_$$corner.txt; done; \
 	python3 scripts/view_report.py lef $(SHANK_ABSTRACT)/sed_shank.lef --level sed_shank > $(DOC_FIGURES)/lef_sed_shank.txt; \
 	python3 scripts/view_report.py lef $(DOC_TOP_ABSTRACT)/sed_top.lef --level sed_top > $(DOC_FIGURES)/lef_sed_top.txt
 	@for file in $(DOC_FIGURES)/*.txt; do echo; echo "== $$file"; cat $$file; done
