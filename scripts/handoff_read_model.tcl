@@ -82,6 +82,9 @@ foreach line $constraints {
 if {![llength $clocks]} {
     error "handoff: ${level}_$mode.sdc creates no clock on a port"
 }
+if {$mode eq "shift" && [llength $clocks] != 1} {
+    error "handoff: ${level}_shift.sdc creates [llength $clocks] clocks on ports ([join $clocks {, }]), not one"
+}
 set arcs 0
 set bare {}
 foreach pin [get_pins u_block/*] {
@@ -103,20 +106,19 @@ set listed [expr {[llength $bare] ? "[llength $bare] pins without an arc: $bare"
 handoff_note "$view.lib: $arcs arcs, clocks [join $clocks {, }], $listed"
 
 # Require arcs of the scan clock at every scan port of the shift view
-# Ports that the shift constraints hold (scan_en, test_mode) are not timed in the mode
-# and are left out. Every other scan input needs a setup and a hold arc from the clock,
-# and every scan output an arc from it.
+# Every scan input needs a setup and a hold arc from the clock, and every scan output
+# an arc from it. scan_en is left out only while the shift constraints hold it, because
+# a held port is not timed.
 if {$mode eq "shift"} {
-    if {[llength $clocks] != 1} {
-        error "handoff: ${level}_shift.sdc creates [llength $clocks] clocks on ports, not one"
-    }
     set clock [lindex $clocks 0]
     set scan_ports {}
     foreach name [port_bits $ports] {
-        if {[string match scan_* $name] && $name ne $clock && $name ni $held} { lappend scan_ports $name }
+        if {![string match scan_* $name] || $name eq $clock} continue
+        if {$name eq "scan_en" && $name in $held} continue
+        lappend scan_ports $name
     }
     if {![llength $scan_ports]} {
-        error "handoff: $level.v has no scan port that ${level}_shift.sdc leaves free"
+        error "handoff: $level.v has no scan port to check in $view.lib"
     }
     set faults {}
     foreach name $scan_ports {
