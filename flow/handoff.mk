@@ -189,11 +189,11 @@ endef
 
 # Read-back commands of one faulty case
 # The case's folder comes in HANDOFF_DIR, as handoff_must_fail sets it.
-# Arguments: level, then the corner and mode or the netlist kind
+# Arguments: level, then the corner and mode or the netlist kind; a Liberty view read
+# back without a mode is the functional one
 bad_layout = $(PNR) scripts/handoff_read_layout.tcl
 bad_netlist = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_NETLIST=$(2) $(PNR) scripts/handoff_read_netlist.tcl
-bad_model = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) $(PNR) scripts/handoff_read_model.tcl
-bad_shift_model = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=shift $(PNR) scripts/handoff_read_model.tcl
+bad_model = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) $(if $(3),READ_MODE=$(3)) $(PNR) scripts/handoff_read_model.tcl
 bad_timing = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=$(3) $(PNR) scripts/handoff_read_timing.tcl
 bad_manifest = python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/$(1) --out $(HANDOFF_BAD)/work/MANIFEST.csv \
     $(HANDOFF_FILES)
@@ -242,9 +242,12 @@ handoff-fails: handoff
 	$(call handoff_must_fail,handoff extra Liberty pin,extra_lib_pin,$(call bad_model,sed_shank,fast),sed_shank_fast\.lib pins .* 1 not expected. such as spare_in)
 	$(call handoff_must_fail,handoff no clock,no_clock,$(call bad_model,sed_shank,slow),sed_shank_func\.sdc creates no clock on a port)
 	$(call handoff_must_fail,handoff clock without arcs,clock_without_arcs,$(call bad_model,sed_shank,slow),clock pin clk of sed_shank_slow\.lib has no arc)
-	$(call handoff_must_fail,handoff shift view without scan_out arcs,no_scan_out_arcs,$(call bad_shift_model,sed_top,slow),sed_top_shift_slow\.lib misses 8 arcs of scan_clk at scan ports. such as scan_out\[0\])
-	$(call handoff_must_fail,handoff shift view without a hold arc,no_scan_hold,$(call bad_shift_model,sed_top,fast),sed_top_shift_fast\.lib misses 1 arcs of scan_clk at scan ports. such as scan_apb_in .hold.)
-	$(call handoff_must_fail,handoff functional view as shift,func_as_shift,$(call bad_shift_model,sed_top,typical),sed_top_shift_typical\.lib is library sed_top_typical at)
+	$(call handoff_must_fail,handoff shift view without scan_out arcs,no_scan_out_arcs,$(call bad_model,sed_top,slow,shift),sed_top_shift_slow\.lib misses 8 arcs of scan_clk at scan ports. such as scan_out\[0\])
+	$(call handoff_must_fail,handoff shift view without a hold arc,no_scan_hold,$(call bad_model,sed_top,fast,shift),sed_top_shift_fast\.lib misses 1 arcs of scan_clk at scan ports. such as scan_apb_in .hold.)
+	$(call handoff_must_fail,handoff functional view as shift,func_as_shift,$(call bad_model,sed_top,typical,shift),sed_top_shift_typical\.lib is library sed_top_typical at)
+	$(call handoff_must_fail,handoff functional constraints as shift,func_sdc_as_shift,$(call bad_model,sed_top,slow,shift),sed_top_shift\.sdc creates 2 clocks on ports .clk. pclk.. not one)
+	$(call handoff_must_fail,handoff renamed scan ports,renamed_scan_ports,$(call bad_model,sed_top,slow,shift),sed_top\.v has no scan port to check in sed_top_shift_slow\.lib)
+	$(call handoff_must_fail,handoff unknown mode,unknown_mode,$(call bad_model,sed_top,slow,capture),unknown mode .capture. of the timing view read-back)
 	$(call handoff_must_fail,handoff truncated SPEF,truncated_spef,$(call bad_timing,sed_shank,typical,func),sed_shank_typical\.spef line [0-9]+)
 	$(call handoff_must_fail,handoff partial net,partial_net,$(call bad_timing,sed_shank,slow,func),sed_shank_slow\.spef leaves .* and 1 in part)
 	$(call handoff_must_fail,handoff no constraints,no_constraints,$(call bad_timing,sed_shank,typical,shift),sed_shank typical shift times no path)

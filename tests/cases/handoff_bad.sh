@@ -262,6 +262,22 @@ copy_views func_as_shift "sed_top_shift_typical.lib replaced by sed_top_typical.
 rm "$bad/func_as_shift/sed_top_shift_typical.lib"
 cp "$good/sed_top_typical.lib" "$bad/func_as_shift/sed_top_shift_typical.lib"
 
+# Deliver the strip's functional constraints as its shift constraints
+copy_views func_sdc_as_shift "sed_top_shift.sdc replaced by sed_top_func.sdc"
+rm "$bad/func_sdc_as_shift/sed_top_shift.sdc"
+cp "$good/sed_top_func.sdc" "$bad/func_sdc_as_shift/sed_top_shift.sdc"
+
+# Rename every scan port in the strip's netlist and slow shift view alike
+copy_views renamed_scan_ports "sed_top.v and sed_top_shift_slow.lib with every scan_* port named test_scan_*"
+for file in sed_top.v sed_top_shift_slow.lib; do
+    rm "$bad/renamed_scan_ports/$file"
+    sed -E 's/\bscan_(clk|en|in|out|apb_in|apb_out)\b/test_scan_\1/g' "$good/$file" > "$bad/renamed_scan_ports/$file"
+    check_changed renamed_scan_ports $file
+done
+
+# Copy the good views for a read-back in a mode that has no Liberty view
+copy_views unknown_mode "the good views, read back in the capture mode"
+
 # Cut the partition's typical SPEF in half
 copy_views truncated_spef "sed_shank_typical.spef cut after half of its lines"
 lines=$(wc -l < "$good/sed_shank_typical.spef")
