@@ -270,7 +270,9 @@ estimate.
      - 1.875
 
 The APB inputs are the 30 inputs that reach a register. The 17 write data
-bits that no register field takes have no arcs. The resets carry setup
+bits that no register field takes, ``apb_pwdata[31:28]``, ``[23:21]``,
+``[15:9]`` and ``[3:1]`` (the register map in Interface, APB registers),
+have no arc in any view of the strip, the shift views included. The resets carry setup
 arcs alone, because the constraints bound them to one core period and do
 not check their hold.
 
@@ -369,6 +371,66 @@ In functional use tie ``test_mode`` and ``scan_en`` low. ``scan_clk``,
 ``scan_in`` and ``scan_apb_in`` may be tied low as well, which is how
 sign-off times the functional mode.
 
+Shift timing
+------------
+
+The functional views hold ``scan_clk`` at 0 and have no arc on it, so you
+time scan shift with the shift views instead: ``sed_top_shift_slow.lib``,
+``sed_top_shift_typical.lib`` and ``sed_top_shift_fast.lib``, whose
+libraries are named ``sed_top_shift_CORNER``, together with the shift
+constraints (``constraints/sed_top_shift.sdc``, delivered resolved as
+``sed_top_shift.sdc``). The shift views are written like the functional
+ones, one corner a session, from the shift constraints without their
+driving cells, on the parasitics of the functional view of the same
+corner.
+
+The shift constraints hold ``test_mode`` and ``scan_en`` at 1 by case
+analysis, so ``scan_clk`` passes both root muxes and every scan flip-flop
+takes its scan input. Neither port has an arc in the shift views, and you
+must hold both high for the whole shift. Every arc of these views is
+related to the ``scan_clk`` pin, the APB arcs too, because ``scan_pclk`` is
+``scan_clk`` itself behind the ``pclk`` root mux. ``clk`` and ``pclk`` have
+no arc, and neither does ``apb_pready``, which stays 1 while ``test_mode``
+holds the APB logic out of reset.
+
+.. list-table:: Scan port arcs of the strip's shift views, run V4 (estimate)
+   :header-rows: 1
+
+   * - Port
+     - Arc from ``scan_clk``
+     - ss
+     - ff
+   * - ``scan_in``
+     - setup, rising edge
+     - -3.083
+     - -1.332
+   * - ``scan_in``
+     - hold, rising edge
+     - 4.960
+     - 1.957
+   * - ``scan_apb_in``
+     - setup, rising edge
+     - -4.220
+     - -1.604
+   * - ``scan_apb_in``
+     - hold, rising edge
+     - 5.239
+     - 1.957
+   * - ``scan_out``
+     - clock to output, falling edge, latest at ss and earliest at ff
+     - 8.802
+     - 2.833
+   * - ``scan_apb_out``
+     - clock to output, falling edge, latest at ss and earliest at ff
+     - 7.805
+     - 2.718
+
+The values are taken at the same transitions and load as the functional
+tables, and the worst over each group is given. The outputs change on the
+falling edge of ``scan_clk``, because every chain ends in a lock-up latch.
+The large hold values come from the clock insertion, about 6.9 ns from the
+``scan_clk`` pin at ss, as in the functional views.
+
 Power
 -----
 
@@ -452,6 +514,10 @@ memory views are the kit's own and are not repeated.
      - ``sed_top_CORNER.lib``, ``sed_shank_CORNER.lib``
      - one session per corner with that corner's libraries alone and the
        functional constraints without their driving cells
+   * - shift timing
+     - ``sed_top_shift_CORNER.lib``
+     - as the strip's timing view, from the shift constraints, on the
+       parasitics of the timing view of the same corner
    * - netlist
      - ``sed_top.v``, ``sed_shank.v``
      - the routed netlist without supplies, taps, fill or decaps
@@ -485,17 +551,24 @@ abstracts in a small floorplan, compares the GDS outlines with the LEF,
 reads every Liberty view as a wrapper cell and times each level, corner
 and mode with its SPEF and constraints. Its slacks show that the views
 time together and are not sign-off figures. The Liberty read-back lists
-the inputs that have no arc of the cell. In the strip's views these are
-``scan_clk``, ``test_mode`` and the 17 bits of ``apb_pwdata`` that no
-register field takes.
+the pins that have no arc of the cell. In the strip's functional views
+these are ``scan_clk``, ``test_mode`` and the 17 bits of ``apb_pwdata``
+that no register field takes. In its shift views they are ``clk``,
+``pclk``, ``test_mode``, ``scan_en``, ``apb_pready`` and the same 17 bits.
+The read-back of a shift view also requires arcs from ``scan_clk`` at every
+scan port: a setup and a hold arc at each of ``scan_in[7:0]`` and
+``scan_apb_in``, and an arc to each of ``scan_out[7:0]`` and
+``scan_apb_out``. ``scan_en`` is left out only while the shift constraints
+hold it.
 
-``make handoff-fails`` writes 40 faulty copies of the views into
+``make handoff-fails`` writes 46 faulty copies of the views into
 ``build/handoff_bad/``, each with one fault, and reads each copy back with
 the check that the fault targets. Every case must fail and name its fault.
 The faults go into one level, mostly the partition, and the other level is
-read by the same code. The messages below are those of run HF1.
+read by the same code. The messages below are those of run HF1, and of run
+V4 for the shift views.
 
-.. list-table:: Read-back checks and their faulty cases, run HF1
+.. list-table:: Read-back checks and their faulty cases, runs HF1 and V4
    :header-rows: 1
 
    * - View
@@ -634,6 +707,32 @@ read by the same code. The messages below are those of run HF1.
      - every clock pin has an arc
      - ``clock_without_arcs``: arcs related to ``clk_root``
      - ``clock pin clk ... has no arc``
+   * - shift Liberty
+     - the read-back names a mode that has views
+     - ``unknown_mode``: the good views read back as ``capture``
+     - ``unknown mode 'capture'``
+   * - shift Liberty
+     - the library is the shift view of the corner
+     - ``func_as_shift``: ``sed_top_typical.lib`` as
+       ``sed_top_shift_typical.lib``
+     - ``is library sed_top_typical``
+   * - shift Liberty
+     - the shift constraints create one clock on a port
+     - ``func_sdc_as_shift``: ``sed_top_func.sdc`` as ``sed_top_shift.sdc``
+     - ``creates 2 clocks on ports (clk, pclk), not one``
+   * - shift Liberty
+     - the netlist has scan ports to check
+     - ``renamed_scan_ports``: every ``scan_*`` port renamed in
+       ``sed_top.v`` and ``sed_top_shift_slow.lib``
+     - ``has no scan port to check``
+   * - shift Liberty
+     - every scan output has an arc from ``scan_clk``
+     - ``no_scan_out_arcs``: no timing groups at ``scan_out[7:0]``
+     - ``misses 8 arcs of scan_clk at scan ports``
+   * - shift Liberty
+     - every scan input has a setup and a hold arc from ``scan_clk``
+     - ``no_scan_hold``: no hold arc at ``scan_apb_in``
+     - ``misses 1 arcs ... such as scan_apb_in (hold)``
    * - timing
      - the netlist links from Liberty alone
      - ``unknown_cell``: one ``sky130_fd_sc_hs__buf_2``
