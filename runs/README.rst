@@ -395,3 +395,16 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r2_release.rst``
+   * - V4
+     - 52b2e6e
+     - top
+     - shift-mode Liberty views of the strip in ``make handoff``, read back
+       with ``scan_clk`` arcs at all 18 scan ports, and 50 faulty read-backs
+       fail on their faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v4_shift_views.rst``
