@@ -138,10 +138,11 @@ Open and not run
 * Every figure of the shift views rests on the memories' typical view and
   is an estimate, as in the functional views.
 * The abstract sessions of both modes read the constraints before the
-  parasitics, so the register nearest the mean clock arrival, from which
-  the port budgets count, is chosen without the routed wires. The
-  delivered constraints choose it with them, so a view and its constraints
-  can count from different registers. The difference was not measured.
+  parasitics, while the delivered constraints are resolved with them, and
+  the port budgets count from the register nearest the mean clock arrival.
+  A scratch pass that read the parasitics first wrote the slow and fast
+  shift views byte for byte as these, so the order does not move them. The
+  typical view and the functional views were not tried.
 * The read-back requires the kind of each scan port arc, not its value. A
   shift view written from wrong budgets would pass. No chip-level timing
   of a tester path was run with the views.
