@@ -151,9 +151,11 @@ Open and not run
 * ``apb_pready`` has no arc in the shift views. It is taken to be constant
   while ``test_mode`` holds the APB logic out of reset, which was not
   checked beyond the timer's report that no path passes it.
-* ``make doc-figures`` was not run in full. Only its new Liberty report was
-  run on the shift views. ``make signoff`` was not run, because nothing in
-  its path changed. The partition has no shift view.
+* ``make doc-figures`` ran in full on the same build at commit 6e7bed1 and
+  printed the shift tables above. It now needs the shift views, so on a
+  build of release 1.1, which has none, it stops and names them.
+* ``make signoff`` was not run, because nothing in its path changed. The
+  partition has no shift view.
 
 Design review row
 -----------------
