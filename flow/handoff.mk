@@ -11,7 +11,9 @@ HANDOFF_MODES := func shift
 handoff_views = $(1).gds $(1).lef $(1).v $(1).pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+# The strip also has a timing view of the shift mode at each corner
+HANDOFF_SHIFT_FILES := $(foreach corner,$(HANDOFF_CORNERS),sed_top_shift_$(corner).lib)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_SHIFT_FILES)
 
 # Hold the hand-off sessions to their own thread count
 # The setting is private, so that the layouts they need are built as they would be alone.
@@ -51,7 +53,16 @@ $(TOP)/abstract/sed_top_%.lib: $(TOP)/finish.odb flow/top/abstract.tcl $(TOP_TCL
 $(TOP)/abstract/sed_top.lef: $(TOP)/abstract/sed_top_slow.lib
 	@touch $@
 
-sed_top-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_$(corner).lib)
+# Shift-mode views of the strip, one corner a session
+# Each reads the parasitics that the functional session of its corner extracted.
+TOP_SHIFT_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_shift_$(corner).lib)
+
+$(TOP_SHIFT_VIEWS): $(TOP)/abstract/sed_top_shift_%.lib: $(TOP)/abstract/sed_top_%.lib flow/top/abstract.tcl \
+        $(TOP_TCL) $(TOP_SHIFT_SDC) $(SHANK_ABSTRACT)/sed_shank_%.lib
+	$(call logged,sed_top shift abstract $*,$(TOP)/logs/abstract_shift_$*.log,ABSTRACT_CORNER=$* ABSTRACT_MODE=shift TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) $(PNR) flow/top/abstract.tcl)
+	@$(LOG_CHECK) pnr $(TOP)/logs/abstract_shift_$*.log
+
+sed_top-abstract: $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/sed_top_$(corner).lib) $(TOP_SHIFT_VIEWS)
 
 # Copy the layouts and the abstracts
 define handoff_copy
@@ -67,7 +78,8 @@ $(eval $(call handoff_copy,sed_shank.lef,$(SHANK)/abstract/sed_shank.lef))
 $(eval $(call handoff_copy,sed_top.lef,$(TOP)/abstract/sed_top.lef))
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,sed_shank_$(corner).lib,$(SHANK)/abstract/sed_shank_$(corner).lib)) \
-    $(eval $(call handoff_copy,sed_top_$(corner).lib,$(TOP)/abstract/sed_top_$(corner).lib)))
+    $(eval $(call handoff_copy,sed_top_$(corner).lib,$(TOP)/abstract/sed_top_$(corner).lib)) \
+    $(eval $(call handoff_copy,sed_top_shift_$(corner).lib,$(TOP)/abstract/sed_top_shift_$(corner).lib)))
 
 # Libraries of each level at each corner, for the constraint sessions
 handoff_libs_sed_shank = $(HANDOFF_CELL_LIB_$(1))
@@ -122,9 +134,10 @@ $(HANDOFF_PASSED)/netlist_$(1)_$(2): $(HANDOFF_VIEWS) scripts/handoff_read_netli
 	@mkdir -p $$(@D) && touch $$@
 endef
 
+# Arguments: level, corner, and the mode's part of the view name (empty or shift_)
 define handoff_read_model
-$(HANDOFF_PASSED)/model_$(1)_$(2): $(HANDOFF_VIEWS) scripts/handoff_read_model.tcl scripts/handoff_common.tcl
-	$$(call handoff_session,handoff read $(1)_$(2).lib,$(HANDOFF_LOGS)/read_model_$(1)_$(2).log,$(HANDOFF_READ_ENV) READ_LEVEL=$(1) READ_CORNER=$(2) $(PNR) scripts/handoff_read_model.tcl)
+$(HANDOFF_PASSED)/model_$(1)_$(3)$(2): $(HANDOFF_VIEWS) scripts/handoff_read_model.tcl scripts/handoff_common.tcl
+	$$(call handoff_session,handoff read $(1)_$(3)$(2).lib,$(HANDOFF_LOGS)/read_model_$(1)_$(3)$(2).log,$(HANDOFF_READ_ENV) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=$(if $(3),shift,func) $(PNR) scripts/handoff_read_model.tcl)
 	@mkdir -p $$(@D) && touch $$@
 endef
 
@@ -144,6 +157,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
     $(foreach mode,$(HANDOFF_MODES), \
         $(eval $(call handoff_read_timing,$(level),$(corner),$(mode))) \
         $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/timing_$(level)_$(corner)_$(mode)))))
+$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_read_model,sed_top,$(corner),shift_)) \
+    $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/model_sed_top_shift_$(corner)))
 
 # Manifest, once every view was read back
 # It is written on every run, so that its commit is the one checked out.
@@ -173,10 +189,11 @@ endef
 
 # Read-back commands of one faulty case
 # The case's folder comes in HANDOFF_DIR, as handoff_must_fail sets it.
-# Arguments: level, then the corner and mode or the netlist kind
+# Arguments: level, then the corner and mode or the netlist kind; a Liberty view read
+# back without a mode is the functional one
 bad_layout = $(PNR) scripts/handoff_read_layout.tcl
 bad_netlist = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_NETLIST=$(2) $(PNR) scripts/handoff_read_netlist.tcl
-bad_model = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) $(PNR) scripts/handoff_read_model.tcl
+bad_model = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) $(if $(3),READ_MODE=$(3)) $(PNR) scripts/handoff_read_model.tcl
 bad_timing = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=$(3) $(PNR) scripts/handoff_read_timing.tcl
 bad_manifest = python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/$(1) --out $(HANDOFF_BAD)/work/MANIFEST.csv \
     $(HANDOFF_FILES)
@@ -225,6 +242,12 @@ handoff-fails: handoff
 	$(call handoff_must_fail,handoff extra Liberty pin,extra_lib_pin,$(call bad_model,sed_shank,fast),sed_shank_fast\.lib pins .* 1 not expected. such as spare_in)
 	$(call handoff_must_fail,handoff no clock,no_clock,$(call bad_model,sed_shank,slow),sed_shank_func\.sdc creates no clock on a port)
 	$(call handoff_must_fail,handoff clock without arcs,clock_without_arcs,$(call bad_model,sed_shank,slow),clock pin clk of sed_shank_slow\.lib has no arc)
+	$(call handoff_must_fail,handoff shift view without scan_out arcs,no_scan_out_arcs,$(call bad_model,sed_top,slow,shift),sed_top_shift_slow\.lib misses 8 arcs of scan_clk at scan ports. such as scan_out\[0\])
+	$(call handoff_must_fail,handoff shift view without a hold arc,no_scan_hold,$(call bad_model,sed_top,fast,shift),sed_top_shift_fast\.lib misses 1 arcs of scan_clk at scan ports. such as scan_apb_in .hold.)
+	$(call handoff_must_fail,handoff functional view as shift,func_as_shift,$(call bad_model,sed_top,typical,shift),sed_top_shift_typical\.lib is library sed_top_typical at)
+	$(call handoff_must_fail,handoff functional constraints as shift,func_sdc_as_shift,$(call bad_model,sed_top,slow,shift),sed_top_shift\.sdc creates 2 clocks on ports .clk. pclk.. not one)
+	$(call handoff_must_fail,handoff renamed scan ports,renamed_scan_ports,$(call bad_model,sed_top,slow,shift),sed_top\.v has no scan port to check in sed_top_shift_slow\.lib)
+	$(call handoff_must_fail,handoff unknown mode,unknown_mode,$(call bad_model,sed_top,slow,capture),unknown mode .capture. of the timing view read-back)
 	$(call handoff_must_fail,handoff truncated SPEF,truncated_spef,$(call bad_timing,sed_shank,typical,func),sed_shank_typical\.spef line [0-9]+)
 	$(call handoff_must_fail,handoff partial net,partial_net,$(call bad_timing,sed_shank,slow,func),sed_shank_slow\.spef leaves .* and 1 in part)
 	$(call handoff_must_fail,handoff no constraints,no_constraints,$(call bad_timing,sed_shank,typical,shift),sed_shank typical shift times no path)
@@ -247,7 +270,7 @@ DOC_INPUTS = $(SHANK)/final.odb $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK)/a
     $(TOP)/finish.odb $(TOP_SRAM_LIB) \
     $(SHANK_ABSTRACT)/sed_shank.lef $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK_ABSTRACT)/sed_shank_$(corner).lib) \
     $(DOC_TOP_ABSTRACT)/sed_top.lef $(foreach corner,$(DOC_TOP_CORNERS),$(DOC_TOP_ABSTRACT)/sed_top_$(corner).lib \
-        $(DOC_TOP_ABSTRACT)/sed_top_$(corner).spef)
+        $(DOC_TOP_ABSTRACT)/sed_top_shift_$(corner).lib $(DOC_TOP_ABSTRACT)/sed_top_$(corner).spef)
 DOC_REPORT_ENV = REPORT_OUTPUT=$(DOC_FIGURES) REPORT_SHANK_VIEWS=$(SHANK_ABSTRACT) SRAM_LIB=$(TOP_SRAM_LIB) \
     LIB_TYPICAL=$(LIB_TYPICAL)
 
@@ -269,7 +292,9 @@ doc-figures:
 	        > $(DOC_FIGURES)/liberty_sed_shank_$$corner.txt; done; \
 	for corner in $(DOC_TOP_CORNERS); do \
 	    python3 scripts/view_report.py liberty $(DOC_TOP_ABSTRACT)/sed_top_$$corner.lib --level sed_top \
-	        > $(DOC_FIGURES)/liberty_sed_top_$$corner.txt; done; \
+	        > $(DOC_FIGURES)/liberty_sed_top_$$corner.txt; \
+	    python3 scripts/view_report.py liberty $(DOC_TOP_ABSTRACT)/sed_top_shift_$$corner.lib --level sed_top \
+	        > $(DOC_FIGURES)/liberty_sed_top_shift_$$corner.txt; done; \
 	python3 scripts/view_report.py lef $(SHANK_ABSTRACT)/sed_shank.lef --level sed_shank > $(DOC_FIGURES)/lef_sed_shank.txt; \
 	python3 scripts/view_report.py lef $(DOC_TOP_ABSTRACT)/sed_top.lef --level sed_top > $(DOC_FIGURES)/lef_sed_top.txt
 	@for file in $(DOC_FIGURES)/*.txt; do echo; echo "== $$file"; cat $$file; done
