@@ -368,6 +368,55 @@ sed_shank-clock-check``) reads 1.856 ns at
 Release 1.0 read 2.033 ns with the platform's single rule file and 2.102 ns
 with the max rules.
 
+Each view session also writes the partition's mean register arrival
+beside its view, as ``sed_shank_CORNER.arrival``: the mean rising arrival
+of ``clk`` at the registers, midway between early and late, against the
+transition at the ``clk`` pin. Balance your own registers against this
+mean, not against the view's clock tree path, which gives the insertion to
+the earliest sinks only. The mean sits up to 0.15 ns below the view's
+``max_clock_tree_path`` at ss.
+
+.. list-table:: Mean register arrival after the ``clk`` pin
+   :header-rows: 1
+
+   * - Transition at ``clk``
+     - ss
+     - tt
+     - ff
+   * - 0.000
+     - 1.489
+     - 0.820
+     - 0.555
+   * - 0.050
+     - 1.511
+     - 0.838
+     - 0.569
+   * - 0.100
+     - 1.534
+     - 0.853
+     - 0.575
+   * - 0.200
+     - 1.581
+     - 0.873
+     - 0.578
+   * - 0.400
+     - 1.647
+     - 0.896
+     - 0.573
+   * - 0.800
+     - 1.751
+     - 0.918
+     - 0.546
+
+The strip's tree reads the ss and ff tables at the transition each
+instance sees (about 0.07 ns at ss) and pads the partitions' feed with
+clock buffers until their mean meets the top's own registers' mean. Clock
+buffers track the top's tree over the corners, where delay cells do not.
+Routed, the partitions' registers sit within 10 ps of the top's at ss and
+ff (flat timing). Release 1.1 balanced to the view's clock tree path and
+padded with delay cells, which left them 0.06 ns (ss) and 0.14 ns (ff)
+after the top's, and the flat hold at ``snip_valid`` missed by 9 ps.
+
 The top must bring ``clk`` to the pins of the four instances within 100 ps
 of each other at every corner (Specification, Timing budgets). The station,
 configuration and scan hops between neighbours have almost no logic, and

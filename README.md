@@ -46,8 +46,8 @@ the sign-off figure at the testbench's workload at tt.
 | Signal layers | met1 to met4, met5 power only | as required | C3 |
 | Bus-plan segments | non-negative routed slack | least +2.765 setup, +0.344 hold | C3 |
 | Mutation bars of the locked testbench | 26 of 30, 14 of 20 | partition 22 and 12, strip 25 and 13 (listed) | C3 |
-| Partition size | 18,000 cells (estimate) | 9,784 cells | C3 |
-| Top size, own cells | 14,000 cells (estimate) | 13,247 cells | C3 |
+| Partition size | 18,000 cells estimated by the requirements; 10,000 planned, because trial synthesis gave 9,709 to 11,998 cells for windows of 32 to 48 entries (Specification, Size) | 9,784 cells | C3 |
+| Top size, own cells | 14,000 cells estimated by the requirements, kept as planned, since trial synthesis gave 13,918 (Specification, Size) | 13,247 cells | C3 |
 
 Figures marked as estimates rest on the memories' typical-only timing and
 power model.
