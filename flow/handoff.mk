@@ -13,7 +13,10 @@ handoff_views = $(1).gds $(1).lef $(1).v $(1).pg.v \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 # The strip also has a timing view of the shift mode at each corner
 HANDOFF_SHIFT_FILES := $(foreach corner,$(HANDOFF_CORNERS),sed_top_shift_$(corner).lib)
-HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_SHIFT_FILES)
+# The partition also has its mean register arrival table at each corner
+HANDOFF_ARRIVAL_FILES := $(foreach corner,$(HANDOFF_CORNERS),sed_shank_$(corner).arrival)
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_SHIFT_FILES) \
+    $(HANDOFF_ARRIVAL_FILES)
 
 # Hold the hand-off sessions to their own thread count
 # The setting is private, so that the layouts they need are built as they would be alone.
@@ -79,7 +82,8 @@ $(eval $(call handoff_copy,sed_top.lef,$(TOP)/abstract/sed_top.lef))
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,sed_shank_$(corner).lib,$(SHANK)/abstract/sed_shank_$(corner).lib)) \
     $(eval $(call handoff_copy,sed_top_$(corner).lib,$(TOP)/abstract/sed_top_$(corner).lib)) \
-    $(eval $(call handoff_copy,sed_top_shift_$(corner).lib,$(TOP)/abstract/sed_top_shift_$(corner).lib)))
+    $(eval $(call handoff_copy,sed_top_shift_$(corner).lib,$(TOP)/abstract/sed_top_shift_$(corner).lib)) \
+    $(eval $(call handoff_copy,sed_shank_$(corner).arrival,$(SHANK)/abstract/sed_shank_$(corner).arrival)))
 
 # Libraries of each level at each corner, for the constraint sessions
 handoff_libs_sed_shank = $(HANDOFF_CELL_LIB_$(1))
@@ -110,7 +114,10 @@ $(eval $(call handoff_level,sed_top,$(TOP)/finish.odb,constraints/sed_top_%.sdc)
 # leaves a stamp when it passes.
 HANDOFF_READ_LIBS = $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_CELL_LIB_$(corner)) $(HANDOFF_SRAM_LIB)")
 HANDOFF_READ_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(HANDOFF_READ_LIBS)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+HANDOFF_ARRIVAL_VIEWS = $(addprefix $(HANDOFF)/,$(HANDOFF_ARRIVAL_FILES))
+
+# The other read-backs do not read the arrival tables, so they do not wait on them.
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(filter-out $(HANDOFF_ARRIVAL_FILES),$(HANDOFF_FILES)))
 
 $(HANDOFF_PASSED)/layout: $(HANDOFF_VIEWS) scripts/handoff_read_layout.tcl scripts/handoff_common.tcl
 	$(call handoff_session,handoff read LEF,$(HANDOFF_LOGS)/read_layout.log,$(HANDOFF_READ_ENV) $(PNR) scripts/handoff_read_layout.tcl)
@@ -147,7 +154,16 @@ $(HANDOFF_PASSED)/timing_$(1)_$(2)_$(3): $(HANDOFF_VIEWS) scripts/handoff_read_t
 	@mkdir -p $$(@D) && touch $$@
 endef
 
-HANDOFF_STAMPS := $(HANDOFF_PASSED)/layout $(HANDOFF_PASSED)/gds
+# Arrival read-back of the partition's three tables together, from a folder of views
+# The insertion ceiling comes from the partition's flow settings, unless other settings are given.
+handoff_read_arrival = python3 scripts/handoff_read_arrival.py --dir $(1) --level sed_shank \
+    --settings $(or $(2),flow/shank/settings.tcl)
+
+$(HANDOFF_PASSED)/arrival: $(HANDOFF_ARRIVAL_VIEWS) scripts/handoff_read_arrival.py flow/shank/settings.tcl
+	$(call handoff_session,handoff read sed_shank arrival,$(HANDOFF_LOGS)/read_arrival.log,$(call handoff_read_arrival,$(HANDOFF)),none)
+	@mkdir -p $(@D) && touch $@
+
+HANDOFF_STAMPS := $(HANDOFF_PASSED)/layout $(HANDOFF_PASSED)/gds $(HANDOFF_PASSED)/arrival
 $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,plain powered, \
     $(eval $(call handoff_read_netlist,$(level),$(kind))) \
     $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/netlist_$(level)_$(kind))))
@@ -163,7 +179,7 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 
 # Manifest, once every view was read back
 # It is written on every run, so that its commit is the one checked out.
-$(HANDOFF)/MANIFEST.csv: $(HANDOFF_VIEWS) $(HANDOFF_STAMPS) scripts/handoff_manifest.py FORCE
+$(HANDOFF)/MANIFEST.csv: $(HANDOFF_VIEWS) $(HANDOFF_ARRIVAL_VIEWS) $(HANDOFF_STAMPS) scripts/handoff_manifest.py FORCE
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ $(HANDOFF_FILES) > $(HANDOFF_LOGS)/manifest.log \
 	    || { cat $(HANDOFF_LOGS)/manifest.log; exit 1; }
 	@tail -n 1 $(HANDOFF_LOGS)/manifest.log | sed 's/^manifest:/[handoff]/'

@@ -19,8 +19,13 @@ VIEWS = [
     (r"^(sed_\w+?)\.v$", "netlist"),
     (r"^(sed_\w+?)_(slow|typical|fast)\.spef$", "spef"),
     (r"^(sed_\w+?)_(func|shift)\.sdc$", "sdc"),
+    (r"^(sed_\w+?)_(slow|typical|fast)\.arrival$", "arrival"),
 ]
 MODES = {"func", "shift"}
+
+# Mode of a view kind whose file name gives none
+# The mean register arrival is measured with the functional constraints alone.
+KIND_MODES = {"arrival": "func"}
 
 
 def fail(message):
@@ -74,7 +79,7 @@ def main():
             fail(f"{name} is of no known view kind")
         level = match.group(1)
         settings = match.groups()[1:]
-        mode = next((setting for setting in settings if setting in MODES), "")
+        mode = next((setting for setting in settings if setting in MODES), KIND_MODES.get(view, ""))
         corner = next((setting for setting in settings if setting not in MODES), "")
         path = os.path.join(args.dir, name)
         size = os.path.getsize(path)
