@@ -278,6 +278,83 @@ done
 # Copy the good views for a read-back in a mode that has no Liberty view
 copy_views unknown_mode "the good views, read back in the capture mode"
 
+# Give one row of the partition's slow arrival table a unit
+copy_views unparsed_arrival "sed_shank_slow.arrival with its 0.200 ns row ending in ns"
+rm "$bad/unparsed_arrival/sed_shank_slow.arrival"
+sed 's/^\(0\.200 [0-9.]*\)$/\1 ns/' "$good/sed_shank_slow.arrival" > "$bad/unparsed_arrival/sed_shank_slow.arrival"
+check_changed unparsed_arrival sed_shank_slow.arrival
+
+# Exchange the partition's slow and fast arrival tables
+copy_views swapped_arrival "sed_shank_slow.arrival and sed_shank_fast.arrival exchanged"
+rm "$bad/swapped_arrival/sed_shank_slow.arrival" "$bad/swapped_arrival/sed_shank_fast.arrival"
+cp "$good/sed_shank_fast.arrival" "$bad/swapped_arrival/sed_shank_slow.arrival"
+cp "$good/sed_shank_slow.arrival" "$bad/swapped_arrival/sed_shank_fast.arrival"
+
+# Exchange the slow and fast arrivals beneath their own titles
+copy_views crossed_arrival "the rows of sed_shank_slow.arrival and sed_shank_fast.arrival exchanged, titles kept"
+for pair in slow:fast fast:slow; do
+    rm "$bad/crossed_arrival/sed_shank_${pair%:*}.arrival"
+    { head -n 1 "$good/sed_shank_${pair%:*}.arrival"; tail -n +2 "$good/sed_shank_${pair#*:}.arrival"; } \
+        > "$bad/crossed_arrival/sed_shank_${pair%:*}.arrival"
+    check_changed crossed_arrival sed_shank_${pair%:*}.arrival
+done
+
+# Cut the partition's typical arrival table to four rows
+copy_views short_arrival "sed_shank_typical.arrival with its title and first four rows alone"
+rm "$bad/short_arrival/sed_shank_typical.arrival"
+head -n 5 "$good/sed_shank_typical.arrival" > "$bad/short_arrival/sed_shank_typical.arrival"
+check_changed short_arrival sed_shank_typical.arrival
+
+# Exchange two rows of the partition's fast arrival table
+copy_views unsorted_arrival "sed_shank_fast.arrival with its 0.100 and 0.200 ns rows exchanged"
+rm "$bad/unsorted_arrival/sed_shank_fast.arrival"
+awk '$1 == "0.100" {held = $0; next} {print} $1 == "0.200" {print held}' \
+    "$good/sed_shank_fast.arrival" > "$bad/unsorted_arrival/sed_shank_fast.arrival"
+check_changed unsorted_arrival sed_shank_fast.arrival
+
+# Drop the zero-transition row of the partition's slow arrival table
+copy_views late_start_arrival "sed_shank_slow.arrival without its 0.000 ns row"
+rm "$bad/late_start_arrival/sed_shank_slow.arrival"
+sed '/^0\.000 /d' "$good/sed_shank_slow.arrival" > "$bad/late_start_arrival/sed_shank_slow.arrival"
+check_changed late_start_arrival sed_shank_slow.arrival
+
+# Raise the partition's slow arrivals by 0.3 ns, above the insertion ceiling at 0.8 ns
+copy_views over_ceiling_arrival "sed_shank_slow.arrival with every arrival 0.3 ns later"
+rm "$bad/over_ceiling_arrival/sed_shank_slow.arrival"
+awk '/^#/ {print; next} {printf "%s %.4f\n", $1, $2 + 0.3}' \
+    "$good/sed_shank_slow.arrival" > "$bad/over_ceiling_arrival/sed_shank_slow.arrival"
+check_changed over_ceiling_arrival sed_shank_slow.arrival
+
+# Zero the first arrival of the partition's fast table
+copy_views zero_arrival "sed_shank_fast.arrival with 0.0000 ns at the 0.000 ns transition"
+rm "$bad/zero_arrival/sed_shank_fast.arrival"
+sed 's/^0\.000 [0-9.]*$/0.000 0.0000/' "$good/sed_shank_fast.arrival" > "$bad/zero_arrival/sed_shank_fast.arrival"
+check_changed zero_arrival sed_shank_fast.arrival
+
+# Move one transition of the partition's typical table off the others
+copy_views regridded_arrival "sed_shank_typical.arrival with its 0.050 ns row at 0.060 ns"
+rm "$bad/regridded_arrival/sed_shank_typical.arrival"
+sed 's/^0\.050 /0.060 /' "$good/sed_shank_typical.arrival" > "$bad/regridded_arrival/sed_shank_typical.arrival"
+check_changed regridded_arrival sed_shank_typical.arrival
+
+# Drop the title of the partition's fast arrival table
+copy_views untitled_arrival "sed_shank_fast.arrival without its title line"
+rm "$bad/untitled_arrival/sed_shank_fast.arrival"
+tail -n +2 "$good/sed_shank_fast.arrival" > "$bad/untitled_arrival/sed_shank_fast.arrival"
+
+# Empty the partition's typical arrival table
+copy_views empty_arrival "sed_shank_typical.arrival left empty"
+rm "$bad/empty_arrival/sed_shank_typical.arrival"
+: > "$bad/empty_arrival/sed_shank_typical.arrival"
+
+# Leave out the partition's typical arrival table
+copy_views missing_arrival "sed_shank_typical.arrival left out"
+rm "$bad/missing_arrival/sed_shank_typical.arrival"
+
+# Copy the good views for a read-back with settings that lack the insertion ceiling
+copy_views no_ceiling "the good views, read back with flow settings without clock_max_insertion"
+sed '/clock_max_insertion/d' flow/shank/settings.tcl > "$bad/work/settings_no_ceiling.tcl"
+
 # Cut the partition's typical SPEF in half
 copy_views truncated_spef "sed_shank_typical.spef cut after half of its lines"
 lines=$(wc -l < "$good/sed_shank_typical.spef")
