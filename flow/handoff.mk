@@ -278,6 +278,7 @@ handoff-fails: handoff
 	$(call handoff_must_fail,handoff missing arrival,missing_arrival,$(call handoff_read_arrival,$(HANDOFF_BAD)/missing_arrival),sed_shank_typical\.arrival is missing)
 	$(call handoff_must_fail,handoff missing arrival manifest,missing_arrival,$(call bad_manifest,missing_arrival),views are missing .*sed_shank_typical\.arrival)
 	$(call handoff_must_fail,handoff no insertion ceiling,no_ceiling,$(call handoff_read_arrival,$(HANDOFF_BAD)/no_ceiling,$(HANDOFF_BAD)/work/settings_no_ceiling.tcl),sets clock_max_insertion 0 times)
+	$(call handoff_must_fail,handoff no flow settings,no_settings,$(call handoff_read_arrival,$(HANDOFF_BAD)/no_settings,$(HANDOFF_BAD)/work/no_such_settings.tcl),no_such_settings\.tcl is missing. so the clock insertion ceiling is unknown)
 	$(call handoff_must_fail,handoff truncated SPEF,truncated_spef,$(call bad_timing,sed_shank,typical,func),sed_shank_typical\.spef line [0-9]+)
 	$(call handoff_must_fail,handoff partial net,partial_net,$(call bad_timing,sed_shank,slow,func),sed_shank_slow\.spef leaves .* and 1 in part)
 	$(call handoff_must_fail,handoff no constraints,no_constraints,$(call bad_timing,sed_shank,typical,shift),sed_shank typical shift times no path)

@@ -355,6 +355,9 @@ rm "$bad/missing_arrival/sed_shank_typical.arrival"
 copy_views no_ceiling "the good views, read back with flow settings without clock_max_insertion"
 sed '/clock_max_insertion/d' flow/shank/settings.tcl > "$bad/work/settings_no_ceiling.tcl"
 
+# Copy the good views for a read-back whose flow settings are not there
+copy_views no_settings "the good views, read back with flow settings that do not exist"
+
 # Cut the partition's typical SPEF in half
 copy_views truncated_spef "sed_shank_typical.spef cut after half of its lines"
 lines=$(wc -l < "$good/sed_shank_typical.spef")
