@@ -518,6 +518,11 @@ memory views are the kit's own and are not repeated.
      - ``sed_top_shift_CORNER.lib``
      - as the strip's timing view, from the shift constraints, on the
        parasitics of the timing view of the same corner
+   * - mean register arrival
+     - ``sed_shank_CORNER.arrival``
+     - the partition's timing view session of the corner, which tables the
+       mean rising ``clk`` arrival at the partition's registers against the
+       transition at its ``clk`` pin (Partition abstract, Clock)
    * - netlist
      - ``sed_top.v``, ``sed_shank.v``
      - the routed netlist without supplies, taps, fill or decaps
@@ -561,14 +566,25 @@ scan port: a setup and a hold arc at each of ``scan_in[7:0]`` and
 ``scan_apb_out``. ``scan_en`` is left out only while the shift constraints
 hold it.
 
-``make handoff-fails`` writes 46 faulty copies of the views into
+The three arrival tables are read back together. Each must begin with a
+title that names ``sed_shank`` and its corner, and every other line that is
+not a comment must hold two numbers. A table needs at least five rows, its
+transitions must rise strictly from 0 and its arrivals must be positive.
+The slow table must stay below the partition's clock insertion ceiling
+(Specification, Clocking), which the read-back takes from the partition's
+flow settings. All three tables must share their transitions, and at every
+one the slow arrival must lie above the typical and the typical above the
+fast. The manifest lists the tables with the mode ``func``, because the
+view sessions measure them with the functional constraints.
+
+``make handoff-fails`` writes 60 faulty copies of the views into
 ``build/handoff_bad/``, each with one fault, and reads each copy back with
 the check that the fault targets. Every case must fail and name its fault.
 The faults go into one level, mostly the partition, and the other level is
-read by the same code. The messages below are those of run HF1, and of run
-V4 for the shift views.
+read by the same code. The messages below are those of run HF1, of run V4
+for the shift views and of run V2 for the arrival tables.
 
-.. list-table:: Read-back checks and their faulty cases, runs HF1 and V4
+.. list-table:: Read-back checks and their faulty cases, runs HF1, V4 and V2
    :header-rows: 1
 
    * - View
@@ -733,6 +749,64 @@ V4 for the shift views.
      - every scan input has a setup and a hold arc from ``scan_clk``
      - ``no_scan_hold``: no hold arc at ``scan_apb_in``
      - ``misses 1 arcs ... such as scan_apb_in (hold)``
+   * - arrival
+     - the table exists
+     - ``missing_arrival``: ``sed_shank_typical.arrival`` left out
+     - ``sed_shank_typical.arrival is missing``
+   * - arrival
+     - the table is not empty
+     - ``empty_arrival``: ``sed_shank_typical.arrival`` empty
+     - ``sed_shank_typical.arrival is empty``
+   * - arrival
+     - the first line is a title
+     - ``untitled_arrival``: the fast table without its title
+     - ``line 1 is no title naming the level and corner``
+   * - arrival
+     - the title names the level and corner of the file
+     - ``swapped_arrival``: slow and fast tables exchanged
+     - ``sed_shank_slow.arrival is titled for sed_shank fast``
+   * - arrival
+     - every other line is a comment or two numbers
+     - ``unparsed_arrival``: ``ns`` after the slow 0.200 ns row
+     - ``line 6 is not two numbers``
+   * - arrival
+     - at least five rows
+     - ``short_arrival``: the typical table cut to four rows
+     - ``has 4 rows, fewer than 5``
+   * - arrival
+     - the first transition is 0
+     - ``late_start_arrival``: the slow 0.000 ns row left out
+     - ``starts at a 0.025 ns transition, not at 0``
+   * - arrival
+     - transitions rise strictly
+     - ``unsorted_arrival``: two fast rows exchanged
+     - ``transitions do not rise strictly``
+   * - arrival
+     - every arrival is positive
+     - ``zero_arrival``: the first fast arrival 0
+     - ``not a positive arrival``
+   * - arrival
+     - the slow table stays below the insertion ceiling
+     - ``over_ceiling_arrival``: every slow arrival 0.3 ns later
+     - ``not below the 2.04 ns insertion ceiling``
+   * - arrival
+     - the flow settings are there
+     - ``no_settings``: settings that do not exist
+     - ``is missing, so the clock insertion ceiling is unknown``
+   * - arrival
+     - the flow settings give the ceiling once
+     - ``no_ceiling``: settings without ``clock_max_insertion``
+     - ``sets clock_max_insertion 0 times, not once``
+   * - arrival
+     - the three tables share their transitions
+     - ``regridded_arrival``: the typical 0.050 ns row at 0.060 ns
+     - ``has other transitions than sed_shank_slow.arrival``
+   * - arrival
+     - slow above typical above fast at every transition
+     - ``crossed_arrival``: slow and fast rows exchanged beneath their
+       titles
+     - ``sed_shank_slow.arrival gives 0.5553 ns ... not above the 0.8197 ns
+       of sed_shank_typical.arrival``
    * - timing
      - the netlist links from Liberty alone
      - ``unknown_cell``: one ``sky130_fd_sc_hs__buf_2``
@@ -759,7 +833,7 @@ V4 for the shift views.
      - ``times no path``
    * - manifest
      - every view is there
-     - ``missing_spef``
+     - ``missing_spef``, ``missing_arrival``
      - ``1 views are missing``
    * - manifest
      - no other file is there

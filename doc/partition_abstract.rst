@@ -481,6 +481,10 @@ Views
    * - constraints
      - ``abstract/sed_shank_CORNER.sdc``
      - ``constraints/sed_shank.sdc`` without its driving cells
+   * - mean register arrival
+     - ``abstract/sed_shank_CORNER.arrival``
+     - mean rising ``clk`` arrival at the registers against the transition
+       at the ``clk`` pin (Clock)
 
 ``make sed_shank-abstract`` writes the timing views in one session for each
 corner, with only that corner's cell library loaded, because with both
@@ -494,7 +498,9 @@ session extracts with the kit's rules for its corner (maximum RC for
 ``slow``, nominal for ``typical``, minimum for ``fast``) and the kit's via
 resistance, as sign-off does, so the three SPEF files differ.
 
-``make handoff`` copies the GDS, the LEF and the three Liberty views into
-``build/handoff/``, writes the netlists and each corner's parasitics from
-the routed layout and reads every view back (Integration notes, Hand-off
-views).
+``make handoff`` copies the GDS, the LEF, the three Liberty views and the
+three mean register arrival tables into ``build/handoff/``, writes the
+netlists and each corner's parasitics from the routed layout and reads
+every view back (Integration notes, Hand-off views). You need the arrival
+tables when you place the partition in another top, to balance your own
+registers against it.
