@@ -408,3 +408,16 @@ files named in the last column.
      -
      -
      - ``v4_shift_views.rst``
+   * - V2
+     - 39de466
+     - partition
+     - mean register arrival tables in ``make handoff``, read back with
+       the slow table under the 2.04 ns ceiling and slow above typical
+       above fast, and 65 faulty read-backs fail on their faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v2_arrival_views.rst``

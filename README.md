@@ -113,10 +113,10 @@ it is spent in (frame beats, snippet backlog, idle), and judges the power
 targets; `make power-breakdown-fails` shows it failing on faulty inputs.
 `make correlation` tables the flow's and sign-off's slack on the 50 worst
 endpoints of each mode and corner at both levels. `make handoff` builds the
-GDS, LEF, Liberty, netlists, SPEF and constraints of both levels and the
-strip's shift-mode Liberty in `build/handoff/`, reads every view back and
-writes a manifest, and `make handoff-fails` shows the read-back failing on
-46 faulty views, one or more for every check that a faulty view can reach. `make doc-figures` prints the
+GDS, LEF, Liberty, netlists, SPEF and constraints of both levels, the
+strip's shift-mode Liberty and the partition's mean register arrival tables
+in `build/handoff/`, reads every view back and writes a manifest, and `make
+handoff-fails` shows the read-back failing on 60 faulty views, one or more for every check that a faulty view can reach. `make doc-figures` prints the
 tables of the integration documents from a built release. Other targets:
 `make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`, `make
 check-capture-timing`, `make antenna-check-fails`.
