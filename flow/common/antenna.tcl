@@ -196,12 +196,7 @@ proc antenna_stage {rounds} {
     # Check the wires after a repair
     if {$repaired} {
         set drc_report $antenna_folder/drc.rpt
-        file delete $drc_report
-        drt::check_drc -output_file $drc_report
-        if {![file exists $drc_report]} { error "antenna: the router's check wrote no $drc_report" }
-        set file [open $drc_report]
-        set markers [regexp -all -line {^\s*violation type:} [read $file]]
-        close $file
+        set markers [router_violations antenna $drc_report]
         if {$markers} { error "antenna: $markers router violations after the repair, see $drc_report" }
         flow_note "router violations after the antenna repair: 0"
     }

@@ -101,15 +101,8 @@ if {$repair} {
 }
 
 # Check the wires
-# The checker writes one violation type line for each marker, and an empty report when
-# the layout is clean.
 set drc_report $reports/eco_drc.rpt
-file delete $drc_report
-drt::check_drc -output_file $drc_report
-if {![file exists $drc_report]} { error "eco: the router's check wrote no $drc_report" }
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set violations [router_violations eco $drc_report]
 flow_note "router violations after the ECO: $violations"
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 flow_note "antenna violations after the ECO: $antennas"

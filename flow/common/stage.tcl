@@ -44,6 +44,19 @@ proc report_stage_timing {name} {
         [worst_slack -max] [worst_slack -min] $name]
 }
 
+# Run the router's check on the routed wires and count its markers
+# The checker writes one violation type line for each marker, and an empty
+# report when the layout is clean. A missing report fails the stage.
+proc router_violations {stage report} {
+    file delete $report
+    drt::check_drc -output_file $report
+    if {![file exists $report]} { error "$stage: the router's check wrote no $report" }
+    set file [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $markers
+}
+
 proc block_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {

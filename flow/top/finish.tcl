@@ -18,15 +18,8 @@ check_supply_pins
 write_stage finish
 
 # Check the wires
-# The checker writes one violation type line for each marker, and an empty report when
-# the layout is clean.
 set drc_report $build/reports/finish_drc.rpt
-file delete $drc_report
-drt::check_drc -output_file $drc_report
-if {![file exists $drc_report]} { error "finish: the router's check wrote no $drc_report" }
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set violations [router_violations finish $drc_report]
 flow_note "router violations in the final layout: $violations"
 set antennas [check_antennas -report_file $build/reports/finish_antennas.rpt]
 flow_note "antenna violations in the final layout: $antennas"
