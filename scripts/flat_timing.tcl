@@ -1,27 +1,14 @@
 # Flat timing across both levels
 
 source scripts/flat_design.tcl
+source scripts/timing_common.tcl
 set output $::env(FLAT_OUTPUT)
 file mkdir $output
 set name ${mode}_$corner
 set failures {}
 
 # Report the worst paths
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $output/$name.paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $output/$name.paths.rpt
-foreach {side slack} [list setup $setup hold $hold] {
-    # The timer gives a huge slack where no path is timed at all
-    if {abs($slack) > 1e6} {
-        lappend failures "no $side path was timed"
-        continue
-    }
-    puts [format "flat: worst %s slack %.3f ns (%s)" $side $slack $name]
-    if {$slack < 0} {
-        lappend failures [format "%s slack %.3f ns" $side $slack]
-    }
-}
+lassign [check_worst_slacks flat $output $name failures] setup hold
 
 # Check hold on the hops between neighbouring partitions
 # The station, configuration and scan hops have almost no logic, and the
@@ -319,14 +306,4 @@ if {[info exists tied]} {
 }
 
 # Verdict
-set summary [open $output/$name.txt w]
-puts $summary [format "setup %.4f\nhold %.4f\nfailures %d" $setup $hold [llength $failures]]
-close $summary
-foreach failure [lrange $failures 0 19] {
-    puts "flat: FAIL $failure"
-}
-if {[llength $failures]} {
-    puts "flat: FAIL $name, [llength $failures] misses"
-    exit 1
-}
-puts "flat: PASS $name"
+timing_verdict flat $output $name $setup $hold $failures

@@ -1,6 +1,7 @@
 # Timing of one level
 
 source scripts/annotation.tcl
+source scripts/timing_common.tcl
 
 set level $::env(LEVEL_DESIGN)
 set mode $::env(LEVEL_MODE)
@@ -84,23 +85,7 @@ if {[info exists unloaded]} {
 }
 
 # Report the worst paths
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $output/$name.paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $output/$name.paths.rpt
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-foreach {side slack} [list setup $setup hold $hold] {
-    # The timer gives a huge slack where no path is timed at all
-    if {abs($slack) > 1e6} {
-        lappend failures "no $side path was timed"
-        continue
-    }
-    puts [format "level: worst %s slack %.3f ns (%s)" $side $slack $name]
-    if {$slack < 0} {
-        set path [lindex [find_timing_paths -path_delay [dict get {setup max hold min} $side] -sort_by_slack -group_path_count 1] 0]
-        lappend failures [format "%s slack %.3f ns at %s from %s" $side $slack \
-            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
-    }
-}
+lassign [check_worst_slacks level $output $name failures] setup hold
 
 # Worst slack between each pair of clocks
 # In the test modes the pairs between scan_clk and scan_pclk are the clk to
@@ -127,14 +112,4 @@ foreach from [all_clocks] {
 close $pair_report
 
 # Verdict
-set summary [open $output/$name.txt w]
-puts $summary [format "setup %.4f\nhold %.4f\nfailures %d" $setup $hold [llength $failures]]
-close $summary
-foreach failure [lrange $failures 0 19] {
-    puts "level: FAIL $failure"
-}
-if {[llength $failures]} {
-    puts "level: FAIL $name, [llength $failures] misses"
-    exit 1
-}
-puts "level: PASS $name"
+timing_verdict level $output $name $setup $hold $failures
