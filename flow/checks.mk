@@ -38,13 +38,13 @@ check-%: THREADS := $(CHECK_THREADS)
     check-capture-sed_top check-clock-arrival check-bus-plan \
     check-scan-shift check-scan-shift-partitions check-event-latency check-event-latency-synth \
     check-flat-timing-fails check-flat-hops-fails check-capture-timing-fails check-clock-arrival-fails \
-    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails
+    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths worst-paths-fails
 
 checks: check-flat-timing check-capture-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency
 	@echo "[checks] passed on $(CHECK_SHANK_DB) and $(CHECK_TOP_DB)"
 
 checks-fail: check-flat-timing-fails check-flat-hops-fails check-capture-timing-fails check-clock-arrival-fails \
-    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails
+    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths-fails
 	@echo "[checks bad cases] every check failed on its faulty input"
 
 # One export session: database, corner, output folder, Liberty files, parasitics
@@ -159,6 +159,59 @@ check-event-latency: check-inputs
 check-event-latency-synth:
 	$(call logged,event latency synth,$(CHECKS)/synth/logs/event_latency.log,python3 scripts/event_latency.py --netlist $(SHANK)/synth/sed_shank.v --netlist $(TOP)/synth/sed_top.v --work $(CHECKS)/synth/latency)
 	@grep -h -E '^event latency: (shank|PASS)' $(CHECKS)/synth/logs/event_latency.log | sed 's/^event latency:/[event latency synth]/'
+
+# Worst paths of each level and of the flat design
+# Each level is timed alone in the modes that the limits name and the flat
+# design in the flat check's modes. The tables take setup at the slow corner
+# and hold at the fast one.
+WORST := $(CHECK_DIR)/worst_paths
+worst-paths: THREADS := $(CHECK_THREADS)
+WORST_LEVEL_MODES := func shift
+WORST_FLAT_MODES := func shift capture
+worst_sessions = $(foreach mode,$(2),$(foreach corner,slow fast,--session $(1)$(mode)_$(corner)))
+WORST_SOURCE = $(CHECK_SHANK_DB) and $(CHECK_TOP_DB), $(CHECK_CLOCKS) clocks
+
+# Run a timing script once for each mode and corner for its reports
+# Arguments as for sessions, and the prefix of the session names. A session
+# that ends on a timing miss has still written its reports, which is seen
+# from its summary. One that stops before the summary, or whose log shows a
+# constraint that matches nothing, fails the step after the last session.
+define report_sessions
+	@mkdir -p $(4)
+	@failed=0; \
+	for mode in $(2); do for corner in $(3); do \
+	    log=$(4)/$${mode}_$${corner}.log; \
+	    summary=$(4)/$(9)$${mode}_$${corner}.txt; \
+	    rm -f $$summary; \
+	    echo "[$(1) $$mode $$corner] started"; \
+	    env $(5) $(7)_MODE=$$mode $(7)_CORNER=$$corner $(PNR) $(6) > $$log 2>&1 || true; \
+	    grep -h -E '^$(8): (worst|FAIL [^ ]+, [0-9]+ misses)' $$log | sed "s/^$(8):/[$(1) $$mode $$corner]/" || true; \
+	    if [[ -f $$summary ]] && $(LOG_CHECK) pnr $$log; then \
+	        echo "[$(1) $$mode $$corner] reported, see $$log"; \
+	    else \
+	        grep -h '^Error' $$log | sed "s/^/[$(1) $$mode $$corner] /" || true; \
+	        echo "[$(1) $$mode $$corner] FAILED: no summary or a faulty log, see $$log"; failed=1; \
+	    fi; \
+	done; done; \
+	if [[ $$failed == 1 ]]; then echo "[$(1)] FAILED"; exit 1; fi
+endef
+
+worst-paths: check-inputs
+	$(call report_sessions,worst paths sed_shank,$(WORST_LEVEL_MODES),slow fast,$(WORST)/sed_shank,$(LEVEL_ENV) LEVEL_DESIGN=sed_shank LEVEL_OUTPUT=$(WORST)/sed_shank,scripts/level_timing.tcl,LEVEL,level,sed_shank_)
+	$(call report_sessions,worst paths sed_top,$(WORST_LEVEL_MODES),slow fast,$(WORST)/sed_top,$(LEVEL_ENV) LEVEL_DESIGN=sed_top LEVEL_OUTPUT=$(WORST)/sed_top,scripts/level_timing.tcl,LEVEL,level,sed_top_)
+	$(call report_sessions,worst paths flat,$(WORST_FLAT_MODES),slow fast,$(WORST)/flat,$(FLAT_ENV) FLAT_OUTPUT=$(WORST)/flat,scripts/flat_timing.tcl,FLAT,flat,)
+	python3 scripts/worst_paths.py --level sed_shank $(call worst_sessions,$(WORST)/sed_shank/sed_shank_,$(WORST_LEVEL_MODES)) \
+	    --text $(WORST)/sed_shank.txt --rst $(WORST)/sed_shank.rst --source "$(WORST_SOURCE)"
+	python3 scripts/worst_paths.py --level sed_top $(call worst_sessions,$(WORST)/sed_top/sed_top_,$(WORST_LEVEL_MODES)) \
+	    --text $(WORST)/sed_top.txt --rst $(WORST)/sed_top.rst --source "$(WORST_SOURCE)"
+	python3 scripts/worst_paths.py --level flat $(call worst_sessions,$(WORST)/flat/,$(WORST_FLAT_MODES)) \
+	    --text $(WORST)/flat.txt --rst $(WORST)/flat.rst --source "$(WORST_SOURCE)"
+	@cat $(WORST)/sed_shank.txt $(WORST)/sed_top.txt $(WORST)/flat.txt
+
+# The table must fail on a report that does not parse and on a missing one
+worst-paths-fails:
+	$(call expect_failure,worst paths bad report,python3 scripts/worst_paths.py --level bad --session tests/cases/worst_paths_bad --text $(BAD)/worst_paths/bad.txt --rst $(BAD)/worst_paths/bad.rst,$(BAD)/logs/worst_paths_bad.log,FAIL line [0-9]+ of tests/cases/worst_paths_bad.worst.tsv)
+	$(call expect_failure,worst paths missing report,python3 scripts/worst_paths.py --level bad --session $(BAD)/worst_paths/missing --text $(BAD)/worst_paths/missing.txt --rst $(BAD)/worst_paths/missing.rst,$(BAD)/logs/worst_paths_missing.log,FAIL .*missing)
 
 # Faulty inputs
 # Each is made from the current layouts into the build folder. The faulty

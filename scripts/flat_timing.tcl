@@ -8,7 +8,7 @@ set name ${mode}_$corner
 set failures {}
 
 # Report the worst paths
-lassign [check_worst_slacks flat $output $name failures] setup hold
+lassign [check_worst_slacks flat $output $name sed_top $mode $corner failures] setup hold
 
 # Check hold on the hops between neighbouring partitions
 # The station, configuration and scan hops have almost no logic, and the

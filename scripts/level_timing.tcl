@@ -85,7 +85,7 @@ if {[info exists unloaded]} {
 }
 
 # Report the worst paths
-lassign [check_worst_slacks level $output $name failures] setup hold
+lassign [check_worst_slacks level $output $name $level $mode $corner failures] setup hold
 
 # Worst slack between each pair of clocks
 # In the test modes the pairs between scan_clk and scan_pclk are the clk to

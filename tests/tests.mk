@@ -78,4 +78,4 @@ ir-split-fails:
 
 signoff: signoff-sed_top
 	$(MAKE) --no-print-directory -k checks unit four-state sed_shank-check sed_top-check sed_top-finish-check \
-	    sed_shank-clock-check ir-split power-breakdown
+	    sed_shank-clock-check ir-split power-breakdown worst-paths
