@@ -170,11 +170,13 @@ proc write_worst_paths {file design mode corner count} {
 # list in FAILURES_VAR. Returns the worst setup and hold slack.
 proc check_worst_slacks {prefix output name design mode corner failures_var} {
     upvar 1 $failures_var failures
+
+    # Update the timing first, so that its messages go to the log and not to a report
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $output/$name.paths.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $output/$name.paths.rpt
     write_worst_paths $output/$name.worst.tsv $design $mode $corner 5
-    set setup [worst_slack -max]
-    set hold [worst_slack -min]
     foreach {side slack} [list setup $setup hold $hold] {
         # The timer gives a huge slack where no path is timed at all
         if {abs($slack) > 1e6} {
