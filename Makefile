@@ -70,7 +70,7 @@ SHANK_TCL := flow/shank/settings.tcl \
 .PHONY: sed_shank sed_shank-synth sed_shank-abstract sed_shank-equiv sed_shank-early \
     sed_shank-check check-floorplan-fails equiv-fails flow-checks-fail ci-flow clean-sed_shank \
     sed_shank-finish sed_shank-gds sed_shank-clock-check sed_shank-clock-breakdown check-clock-insertion-fails \
-    antenna-check-fails
+    antenna-check-fails router-check-fails
 
 sed_shank: sed_shank-gds sed_shank-abstract
 
@@ -90,7 +90,8 @@ $(SHANK)/synth/sed_shank.v: $(SHANK)/synth.sum
 sed_shank-synth: $(SHANK)/synth/sed_shank.v
 
 # Layout stages, each from the one before
-SHANK_JOBS := $(SHANK)/% flow-checks-fail check-floorplan-fails equiv-fails antenna-check-fails
+SHANK_JOBS := $(SHANK)/% flow-checks-fail check-floorplan-fails equiv-fails antenna-check-fails \
+    router-check-fails
 $(SHANK_JOBS): export FLOW_RESULTS = $(SHANK)
 $(SHANK_JOBS): export FLOW_SDC = $(SHANK_SDC)
 $(SHANK_JOBS): export FLOW_NETLIST = $(SHANK)/synth/sed_shank.v
@@ -249,6 +250,11 @@ antenna-check-fails: $(SHANK)/antenna.odb
 	@grep -h '^expected failure' $(SHANK)/logs/antenna_bad.log | cut -c1-160 | sed 's/^/[antenna bad case] /'
 	@grep -h '^antenna bad case: [0-9]* passed' $(SHANK)/logs/antenna_bad.log
 
+# The router's check count must see a short drawn into the final layout
+router-check-fails: $(SHANK)/final.odb
+	$(call logged,router check bad case,$(SHANK)/logs/router_check_bad.log,$(PNR) tests/cases/router_check_bad.tcl)
+	@grep -h '^router check bad case: ' $(SHANK)/logs/router_check_bad.log | sed 's/^router check bad case:/[router check bad case]/'
+
 # Clock insertion check on the final layout
 CHECK_CLOCK = CHECK_SETTINGS=flow/shank/settings.tcl CHECK_SDC=$(SHANK_SDC)
 
@@ -283,7 +289,7 @@ check-clock-insertion-fails: $(SHANK)/cts.odb
 # Continuous integration
 ci-flow: sed_shank-place flow-checks-fail sed_shank-check check-floorplan-fails \
     sed_shank-equiv equiv-fails sed_shank-early sed_shank-gds sed_shank-abstract \
-    check-clock-insertion-fails antenna-check-fails
+    check-clock-insertion-fails antenna-check-fails router-check-fails
 	@echo "[ci-flow] passed"
 
 clean-sed_shank:
