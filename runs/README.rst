@@ -395,3 +395,16 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r2_release.rst``
+   * - W1
+     - e5063f7
+     - both
+     - one router count and common timing procedures, flow and checks
+       repeated on C3's build, worst-path tables (slacks from
+       ``make worst-paths``)
+     - +0.310, +1.431 (flat +0.587)
+     - 0
+     - +0.160, +0.140 (flat -0.009)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``w1_worst_paths.rst``

@@ -112,14 +112,18 @@ clock tree ahead of the gates, each memory's clock pins) and by the cycles
 it is spent in (frame beats, snippet backlog, idle), and judges the power
 targets; `make power-breakdown-fails` shows it failing on faulty inputs.
 `make correlation` tables the flow's and sign-off's slack on the 50 worst
-endpoints of each mode and corner at both levels. `make handoff` builds the
+endpoints of each mode and corner at both levels. `make worst-paths` lists
+the five worst setup and hold paths of each level and of the flat strip
+with the unit, clock tree or port budget that limits each, as text and as
+tables for the run records, and `make worst-paths-fails` shows the tables
+failing on a faulty and on a missing report. `make handoff` builds the
 GDS, LEF, Liberty, netlists, SPEF and constraints of both levels in
 `build/handoff/`, reads every view back and writes a manifest, and `make
 handoff-fails` shows the read-back failing on 40 faulty views, one or more
 for every check that a faulty view can reach. `make doc-figures` prints the
 tables of the integration documents from a built release. Other targets:
 `make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`, `make
-check-capture-timing`, `make antenna-check-fails`.
+check-capture-timing`, `make antenna-check-fails`, `make router-check-fails`.
 
 You need the sign-off command `signoff`, the four tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps,
