@@ -182,7 +182,7 @@ define report_sessions
 	for mode in $(2); do for corner in $(3); do \
 	    log=$(4)/$${mode}_$${corner}.log; \
 	    summary=$(4)/$(9)$${mode}_$${corner}.txt; \
-	    rm -f $$summary; \
+	    rm -f $$summary $(4)/$(9)$${mode}_$${corner}.worst.tsv; \
 	    echo "[$(1) $$mode $$corner] started"; \
 	    env $(5) $(7)_MODE=$$mode $(7)_CORNER=$$corner $(PNR) $(6) > $$log 2>&1 || true; \
 	    grep -h -E '^$(8): (worst|FAIL [^ ]+, [0-9]+ misses)' $$log | sed "s/^$(8):/[$(1) $$mode $$corner]/" || true; \
