@@ -112,7 +112,8 @@ modes at ss and ff, one corner a session. The flat strip is timed in the
 flat check's six sessions (func, shift and capture). Setup is taken at ss
 and hold at ff. A path that two modes time alike is listed once, with both
 modes. The target took 56 s, and it is in ``make signoff``'s list of
-checks.
+checks. It gave the same tables again at commit 9611940, which only clears
+old lists before each session.
 
 The limit of a path is what takes the most of its time. The data delay,
 from the launching register's output or the input port to the endpoint, is
