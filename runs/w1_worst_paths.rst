@@ -54,7 +54,8 @@ stamp, so both levels ran again from the floorplan to the abstracts. All
 57 databases, DEFs, abstracts, views and GDS files of the two levels are
 byte for byte the same as C3's (``final.def`` of the partition
 9c23dd3f..., ``finish.def`` of the top 70f29f12...). The GDS merges did
-not even run again, because their stamps read only those files. The ``flow:`` lines of every stage log match C3's, among them:
+not even run again, because their stamps read only those files. The
+``flow:`` lines of every stage log match C3's, among them:
 
 .. list-table::
    :header-rows: 1
