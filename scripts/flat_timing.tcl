@@ -204,12 +204,19 @@ proc pin_arrival {instance port clock direction {transitions {r f}}} {
 # Every tenth register clock pin of the instance is read, which is close
 # to the mean of all of them at a tenth of the run time.
 proc register_arrival {instance clock} {
+    global partitions
     set early {}
     set late {}
     set index 0
     foreach pin [all_registers -clock_pins] {
         set pin_name [get_full_name $pin]
-        if {[string first "$instance/" $pin_name] != 0} continue
+        if {$instance eq "top"} {
+            # The top's own registers, without the macros
+            if {[lsearch -exact $partitions [lindex [split $pin_name /] 0]] >= 0} continue
+            if {[get_property [$pin instance] is_macro]} continue
+        } elseif {[string first "$instance/" $pin_name] != 0} {
+            continue
+        }
         if {[incr index] % 10} continue
         with_output_to_variable text {report_arrival -digits 4 $pin}
         set arrival [rising_arrival $text $clock $pin_name r]
@@ -221,6 +228,25 @@ proc register_arrival {instance clock} {
         return {}
     }
     list [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+}
+
+# Compare the partitions' mean register arrival with the top's
+# Every path between the levels carries their difference, and the strip's
+# tree lines them up.
+set clock [dict get {func clk shift scan_clk capture scan_clk} $mode]
+set top_edge [register_arrival top $clock]
+if {$top_edge eq ""} {
+    error "flat: no $clock edge reaches the top's registers"
+}
+set top_mean [expr {([lindex $top_edge 0] + [lindex $top_edge 1]) / 2}]
+foreach instance $partitions {
+    set edge [register_arrival $instance $clock]
+    if {$edge eq ""} {
+        error "flat: no $clock edge reaches the registers of $instance"
+    }
+    set mean [expr {([lindex $edge 0] + [lindex $edge 1]) / 2}]
+    puts [format "flat: %s mean register arrival %.3f ns, %+.3f ns from the top's %.3f ns" \
+        $instance $mean [expr {$mean - $top_mean}] $top_mean]
 }
 
 # Check the lane ports of every partition against their budgets
