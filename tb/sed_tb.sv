@@ -1416,6 +1416,348 @@ module sed_tb;
     snapshot_check("apb end");
   endtask
 
+  // Test lists
+
+  string test_list[$];
+
+  // Split a comma-separated +test= value into test_list
+  // The value comes back when it names several tests, and never matches a
+  // single test name otherwise.
+  function automatic string tests_listed(string text);
+    string name;
+    test_list.delete();
+    name = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
+        test_list.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(text[i])};
+      end
+    end
+    test_list.push_back(name);
+    return (test_list.size() > 1) ? text : {text, ","};
+  endfunction
+
+  function automatic real test_limit(string name);
+    case (name)
+      "workload", "wrap", "resets": return 3.0e6;
+      default: return 1.5e6;
+    endcase
+  endfunction
+
+  // Watchdog of a whole list
+  function automatic real list_limit();
+    real total;
+    total = 0.0;
+    foreach (test_list[i]) total += test_limit(test_list[i]);
+    return total;
+  endfunction
+
+  task automatic run_one(input string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "retire": run_retire();
+      "bursts": run_bursts();
+      "config": run_config();
+      "resets": run_resets();
+      "stall": run_stall();
+      "edges": run_edges();
+      "window": run_window();
+      "wrap": run_wrap();
+      "apb": run_apb();
+      "sites": run_sites();
+      "random_resets": run_random_resets();
+      default: report($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Close one test of a list as finish_run does, without ending the simulation
+  task automatic close_test();
+    finished = 1;
+    model.drain_check(cycle);
+    drain_model_errors();
+    note($sformatf("records %0d, snippets %0d, stale words %0d, samples checked %0d, requests left waiting %0d",
+                   records_seen, model.sent_log.total(), model.stale_words_seen, model.specified_samples_checked,
+                   model.left_waiting));
+    note($sformatf("test %s done, %0d failures so far", test_name, error_count));
+  endtask
+
+  // Put the bench back to its time-zero state, with both resets low
+  // Everything the set-up block assigns is assigned again, and the cycle count
+  // restarts, so the next test sees the state and stimulus of a run of its own.
+  // Only the phase of pclk against clk differs from time zero.
+  task automatic restart_bench(input string name);
+    @(negedge clk);
+    checks_on = 0;
+    finished = 0;
+    model_ready = 0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    snip_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    adc0_sample = 0;
+    adc1_sample = 0;
+    adc2_sample = 0;
+    adc3_sample = 0;
+    adc0_valid = 0;
+    adc1_valid = 0;
+    adc2_valid = 0;
+    adc3_valid = 0;
+    adc0_frame = 0;
+    adc1_frame = 0;
+    adc2_frame = 0;
+    adc3_frame = 0;
+    cycle = 0;
+    core_in_reset = 1;
+    reset_edges = 0;
+    release_guard = 0;
+    frame_hold_until = 0;
+    hold_for_retire = 1;
+    rst_n_changed = $realtime;
+    presetn_changed = $realtime;
+    adc_queue.delete();
+    foreach (idle_run[s]) idle_run[s] = 100;
+    noise_max = 10;
+    noise_signed = 0;
+    last_frame_edge = 0;
+    frames_sent = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    records_seen = 0;
+    latency_worst = 0;
+    foreach (latency_from[s]) begin
+      latency_from[s] = -1;
+      latency_min[s] = 1000;
+      latency_max[s] = -1;
+    end
+    apb_queue.delete();
+    apb_rsp_data.delete();
+    apb_rsp_err.delete();
+    apb_rsp_edge.delete();
+    apb_phase = 0;
+    apb_complete = 0;
+    apb_sampled_data = 0;
+    apb_sampled_err = 0;
+    apb_complete_edge = 0;
+    apb_in_reset = 0;
+    apb_since_release = 1000;
+    apb_checks_on = 0;
+    reg_config = CONFIG_DEFAULT;
+    foreach (counter_reg[i]) counter_reg[i] = 0;
+    counter_known = 1;
+    config_phase = 0;
+    foreach (spike[s, i]) spike[s][i] = 0;
+
+    test_name = name;
+    rng = new(longint'(seed) * 1000003 + test_name.len());
+    #(0.5);
+    model = new(handshake_cycles);
+    model_ready = 1;
+    $display("sed_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    #(0.5);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    rst_n_changed = $realtime;
+    presetn_changed = $realtime;
+  endtask
+
+  // Run the tests of a list one after another in one simulation
+  task automatic run_list();
+    string names[$];
+    names = test_list;
+    foreach (names[i]) begin
+      if (i == 0) begin
+        test_name = names[i];
+        rng = new(longint'(seed) * 1000003 + test_name.len());
+      end else begin
+        restart_bench(names[i]);
+      end
+      note($sformatf("list: test %s, %0d of %0d", names[i], i + 1, names.size()));
+      run_one(names[i]);
+      if (i < names.size() - 1) close_test();
+    end
+  endtask
+
+  // Resets at the minimum length
+
+  // Release exactly RESET_MIN after the aligned assertion
+  // RESET_MIN is three pclk periods, so the release keeps the assertion's
+  // distance from the APB sampling instants.
+  task automatic pulse_reset(input int kind);
+    apply_reset(kind, 1'b0);
+    #(RESET_MIN);
+    if (kind != 1) begin
+      rst_n = 1'b1;
+      rst_n_changed = $realtime;
+    end
+    if (kind != 0) begin
+      presetn = 1'b1;
+      presetn_changed = $realtime;
+    end
+  endtask
+
+  // Troughs at every site of every shank, five frames apart
+  task automatic every_site_troughs(input int amp_low, input int amp_high);
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < SHANKS; s++)
+        for (int row = k % 3; row < ROWS; row += 3) spike_at(s, row, k / 3, rng.range(amp_low, amp_high));
+      for (int f = 0; f < 5; f++) push_short_frame(20);
+    end
+  endtask
+
+  // Read back every register after a reset
+  task automatic read_back(input string where);
+    bit [31:0] d;
+    longint t;
+    wait_status_clear(where);
+    expect_read(ADDR_ID, ID_VALUE, where);
+    expect_read(ADDR_CONFIG, reg_config, where);
+    expect_read(ADDR_CONTROL, 32'h0, where);
+    read_status(d, t, where);
+    if (d != 0) report($sformatf("%s: STATUS reads %h when idle", where, d));
+    check_counters_held(where);
+  endtask
+
+  // Access in the first cycles after a reset ends
+  task automatic first_access(input int which, input string where);
+    bit [31:0] d;
+    bit err;
+    bit accepted;
+    longint t;
+    case (which)
+      0: begin
+        apb_read(ADDR_STATUS, d, err, t);
+        check_status(d, err, where);
+      end
+      1: write_config(make_config(1, rng.range(0, 31), rng.range(0, 12), 6), 0, accepted);
+      2: begin
+        apb_read(ADDR_CONFIG, d, err, t);
+        if (err || d != reg_config) report($sformatf("%s: CONFIG reads %h, expected %h", where, d, reg_config));
+      end
+      default: begin
+        apb_read(ADDR_ID, d, err, t);
+        if (err || d != ID_VALUE) report($sformatf("%s: ID reads %h", where, d));
+      end
+    endcase
+  endtask
+
+  // Frames that show the configuration and counters the core holds
+  task automatic traffic_check(input string where);
+    while (cycle <= frame_hold_until) @(posedge clk);
+    push_short_frame(12);
+    for (int s = 0; s < SHANKS; s++) spike_at(s, rng.range(0, 47), rng.below(2), rng.range(100, 511));
+    push_short_frame(12);
+    for (int f = 0; f < 7; f++) push_short_frame(12);
+    wait_adc(0);
+    wait_cycles(40);
+    snapshot_check(where);
+  endtask
+
+  // Each reset alone and both together at the minimum length, from a random start
+  // The run that starts from random register values and memories has its first
+  // reset here: both resets low from 1 ns, released together after RESET_MIN.
+  task automatic run_random_resets();
+    string kinds[3] = '{"rst_n", "presetn", "both"};
+    bit [31:0] d;
+    bit err;
+    longint t;
+    note($sformatf("random_resets: evt_data %h snip_data %h apb_prdata %h ahead of reset", evt_data, snip_data,
+                   apb_prdata));
+    #(RESET_MIN);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    rst_n_changed = $realtime;
+    presetn_changed = $realtime;
+    apb_post(1'b0, ADDR_ID, 32'h0);
+    apb_post(1'b0, ADDR_STATUS, 32'h0);
+    apb_collect(d, err, t);
+    if (err || d != ID_VALUE) report($sformatf("ID reads %h in the first access after reset", d));
+    apb_collect(d, err, t);
+    check_status(d, err, "STATUS in the first access after reset");
+    read_back("after the first reset");
+    while (cycle <= frame_hold_until) @(posedge clk);
+    note("random_resets: troughs at every site after the first reset");
+    noise_max = 0;
+    ready_mode = 0;
+    for (int f = 0; f < 3; f++) void'(push_frame(1, 1, 1, 1, 0));
+    every_site_troughs(20, 40);
+    for (int f = 0; f < 26; f++) push_short_frame(20);
+    wait_adc(0);
+    wait_quiet(5000);
+    snapshot_check("after the first reset");
+    noise_max = 10;
+    ready_mode = 1;
+    ready_percent = 85;
+
+    // resets in every pclk cycle of a transfer, with an access in each of the
+    // first cycles after the reset ends
+    for (int transfer = 0; transfer < 2; transfer++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        note($sformatf("random_resets: %s resets of %0.0f ns in %s transfers", kinds[kind], RESET_MIN,
+                       transfer ? "snapshot" : "configuration"));
+        for (int step = 0; step < 8; step++) begin
+          if (transfer == 0) begin
+            apb_write(ADDR_CONFIG, make_config(rng.below(2), rng.range(0, 31), rng.range(0, 12), 6), err, t);
+            if (err) report("CONFIG write failed before a reset");
+          end else begin
+            apb_write(ADDR_CONTROL, 32'h1, err, t);
+            if (err) report("CONTROL write failed before a reset");
+          end
+          #(100.0 * step);
+          push_loose_beats(40);
+          pulse_reset(kind);
+          if (transfer == 1 && kind == 0) counter_known = 0;
+          #(100.0 * (step % 4));
+          first_access((step + kind) % 4, $sformatf("first access after a %s reset", kinds[kind]));
+          read_back($sformatf("after a %s reset in a transfer", kinds[kind]));
+          wait_adc(0);
+        end
+        if (transfer == 0) begin
+          traffic_check($sformatf("after %s resets in configuration transfers", kinds[kind]));
+        end else begin
+          wait_cycles(40);
+          snapshot_check($sformatf("after %s resets in snapshot transfers", kinds[kind]));
+        end
+      end
+    end
+
+    // resets in traffic with a snippet on the port
+    ready_mode = 1;
+    ready_percent = 60;
+    for (int kind = 0; kind < 3; kind++) begin
+      int f;
+      f = 0;
+      while (!(model.in_service() && model.words_taken > 10)) begin
+        if (adc_queue.size() < 300) begin
+          if (f == 2) for (int s = 0; s < SHANKS; s++) spike_rows(s, rng.below(3), 100, 511);
+          push_short_frame(60);
+          f++;
+        end
+        @(posedge clk);
+      end
+      note($sformatf("random_resets: %s reset with word %0d of a snippet on the port", kinds[kind],
+                     model.words_taken));
+      pulse_reset(kind);
+      first_access(kind, $sformatf("first access after a %s reset in traffic", kinds[kind]));
+      read_back($sformatf("after a %s reset in traffic", kinds[kind]));
+      wait_adc(0);
+      while (cycle <= frame_hold_until) @(posedge clk);
+      push_short_frame(20);
+      for (int s = 0; s < SHANKS; s++) spike_rows(s, rng.below(3), 100, 511);
+      for (int f = 0; f < 26; f++) push_short_frame(20);
+      wait_adc(0);
+      wait_quiet(5000);
+      snapshot_check($sformatf("after a %s reset in traffic", kinds[kind]));
+    end
+  endtask
+
   // Run selection, set-up and watchdog
 
   initial begin
@@ -1507,6 +1849,7 @@ module sed_tb;
     presetn_changed = $realtime;
 
     case (test_name)
+      tests_listed(test_name): limit = list_limit();
       "workload": limit = 3.0e6;
       "wrap": limit = 3.0e6;
       "resets": limit = 3.0e6;
@@ -1521,6 +1864,8 @@ module sed_tb;
     join_none
 
     case (test_name)
+      tests_listed(test_name): run_list();
+      "random_resets": run_random_resets();
       "workload": run_workload();
       "latency": run_latency();
       "retire": run_retire();
