@@ -64,17 +64,15 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=latency",
-   "+test=retire",
-   "+test=bursts",
+   "+test=latency,sites,bursts",
+   "+test=retire,edges",
    "+test=config",
    "+test=resets",
    "+test=stall",
-   "+test=edges",
    "+test=window",
    "+test=wrap",
    "+test=apb",
-   "+test=sites"
+   "+test=random_resets +verilator+rand+reset+2 +verilator+seed+51"
   ]
  },
  "spec": "doc/interface.rst",
