@@ -31,3 +31,6 @@ TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
 
 # Testbench in four states
 FOUR_STATE = tools/bench_poppy.sh
+
+# Testbench on planted faults
+BENCH_FAILS = tools/bench_fails.sh
