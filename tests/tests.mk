@@ -61,6 +61,8 @@ signoff-sed_top: sed_top-gds signoff-sed_shank
 four-state:
 	$(FOUR_STATE)
 
+include tests/bench_fails.mk
+
 # Static IR drop of both levels on each rail, against the total
 IR_SPLIT = python3 scripts/ir_split.py --level sed_top $(BUILD)/signoff/sed_top/report.json signoff/sed_top.limits.toml
 
