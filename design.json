@@ -72,7 +72,7 @@
    "+test=window",
    "+test=wrap",
    "+test=apb",
-   "+test=random_resets +verilator+rand+reset+2 +verilator+seed+51"
+   "+test=random_resets +verilator+rand+reset+2 +verilator+seed+178"
   ]
  },
  "spec": "doc/interface.rst",
