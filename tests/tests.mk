@@ -38,7 +38,7 @@ ci-top-check: sed_top-check check-top-floorplan-fails
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in unit ci-function-sed_shank ci-function-sed_top ci-flow ci-early-top ci-top-check; do \
+	for step in unit ci-function-sed_shank ci-function-sed_top bench-fails ci-flow ci-early-top ci-top-check; do \
 	    echo "[ci] $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "[ci] $$step passed"; \
 	    else failed=$$((failed + 1)); echo "[ci] $$step FAILED"; fi; \

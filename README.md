@@ -84,7 +84,8 @@ The test command is
     make ci
 
 It runs the partition's unit tests, the testbench, coverage and mutants of
-both levels through the sign-off command, the partition's flow through
+both levels through the sign-off command, the testbench on its planted
+faults, which each must fail, the partition's flow through
 placement with its floorplan and scan check, equivalence of that netlist
 with the RTL and early sign-off, the antenna check's bad cases, the early
 sign-off of the placed top, and the top's floorplan and scan check with
