@@ -72,7 +72,9 @@
    "+test=window",
    "+test=wrap",
    "+test=apb",
-   "+test=random_resets +verilator+rand+reset+2 +verilator+seed+178"
+   "+test=random_resets +verilator+rand+reset+2 +verilator+seed+178",
+   "+test=limits",
+   "+test=queue"
   ]
  },
  "spec": "doc/interface.rst",
