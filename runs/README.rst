@@ -395,3 +395,14 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r2_release.rst``
+   * - V1
+     - 077218e
+     - both
+     - bench, coverage, mutants on RTL, with a run from a random start
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v1_random_start_resets.rst``
