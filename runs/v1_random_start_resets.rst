@@ -316,11 +316,10 @@ time than their tests had taken one by one in run C3.
 Four-state runs
 ---------------
 
-``tools/bench_poppy.sh`` (``make four-state``) ran the ten entries of
-commit cdcfc61 in four states, then its own reset run from a random
-two-state start, in 1 min 32 s: "bench_poppy: all runs passed". In four
-states ``random_resets`` prints ``xxxxxxxx`` on every port at 1 ns and
-passes. On the final lists it will also run ``limits`` and ``queue``.
+``make four-state`` ran the ten entries of commit cdcfc61 in the
+simulator's four-state mode, then its own reset run from a random
+two-state start, in 1 min 32 s, and every run passed. In four states
+``random_resets`` prints ``xxxxxxxx`` on every port at 1 ns and passes. On the final lists it will also run ``limits`` and ``queue``.
 
 Open items
 ----------
