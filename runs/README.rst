@@ -434,3 +434,14 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``w1_worst_paths.rst``
+   * - V1
+     - 077218e
+     - both
+     - bench, coverage, mutants on RTL, with a run from a random start
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v1_random_start_resets.rst``

@@ -38,7 +38,7 @@ ci-top-check: sed_top-check check-top-floorplan-fails
 ci:
 	@mkdir -p $(CI_OUT)
 	@passed=0; failed=0; \
-	for step in unit ci-function-sed_shank ci-function-sed_top ci-flow ci-early-top ci-top-check; do \
+	for step in unit ci-function-sed_shank ci-function-sed_top bench-fails ci-flow ci-early-top ci-top-check; do \
 	    echo "[ci] $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "[ci] $$step passed"; \
 	    else failed=$$((failed + 1)); echo "[ci] $$step FAILED"; fi; \
@@ -60,6 +60,8 @@ signoff-sed_top: sed_top-gds signoff-sed_shank
 # Every testbench run in four states, and a reset from a random start
 four-state:
 	$(FOUR_STATE)
+
+include tests/bench_fails.mk
 
 # Static IR drop of both levels on each rail, against the total
 IR_SPLIT = python3 scripts/ir_split.py --level sed_top $(BUILD)/signoff/sed_top/report.json signoff/sed_top.limits.toml
