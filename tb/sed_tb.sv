@@ -1416,6 +1416,239 @@ module sed_tb;
     snapshot_check("apb end");
   endtask
 
+  // Window occupancy seen by the model
+
+  // Per reading of the free-entry timing, the most entries that are written
+  // and not yet retired, and the highest entry written
+  int window_peak[FREE_OFFSET_COUNT];
+  int window_highest[FREE_OFFSET_COUNT];
+
+  // Sample the model's window until the ADC queue is down to ahead beats
+  task automatic watch_window(input int ahead);
+    do begin
+      @(posedge clk);
+      foreach (model.branches[b]) begin
+        for (int s = 0; s < SHANKS; s++) begin
+          int live;
+          int highest;
+          live = 0;
+          highest = -1;
+          for (int e = 0; e < WINDOW_ENTRIES; e++) begin
+            if (model.branches[b].shank[s].valid[e]) begin
+              highest = e;
+              if (model.branches[b].shank[s].retire_at[e] < 0 || model.branches[b].shank[s].retire_at[e] >= cycle)
+                live++;
+            end
+          end
+          for (int k = 0; k < FREE_OFFSET_COUNT; k++) begin
+            if (!model.branches[b].offsets[k]) continue;
+            if (live > window_peak[k]) window_peak[k] = live;
+            if (highest > window_highest[k]) begin
+              window_highest[k] = highest;
+              if (highest >= 16)
+                note($sformatf("limits: entry %0d of shank %0d written with free-entry offset %0d", highest, s,
+                               k + FREE_OFFSET_MIN));
+            end
+          end
+        end
+      end
+    end while (adc_queue.size() > ahead);
+  endtask
+
+  // Troughs on rows row0, row0+3, ... that lie in the given group of five
+  function automatic void spike_group(int s, int row0, int group, int amp_low, int amp_high);
+    for (int k = 0; k < 16; k++)
+      if (group < 0 || k % 5 == group) spike_at(s, row0 + 3 * k, rng.below(2), rng.range(amp_low, amp_high));
+  endfunction
+
+  // The densest window the frame rules allow
+  // Sixteen unconfirmed entries, rows three apart, with frames down to one beat
+  // and frame starts while entries retire. No input can hold more than 16
+  // entries, so OVERFLOWS stays 0 and no entry above 15 is written.
+  task automatic run_limits();
+    bit accepted;
+    int peak_limit;
+    int beats;
+    int peak;
+    int highest;
+    start_up();
+    noise_max = 10;
+    ready_mode = 1;
+    ready_percent = 95;
+    hold_for_retire = 0;
+    foreach (window_peak[k]) begin
+      window_peak[k] = 0;
+      window_highest[k] = -1;
+    end
+    peak_limit = 17;
+
+    // Take every trough, with no refractory frames
+    write_config(make_config(1, 0, 0, 6), 1, accepted);
+    for (int f = 0; f < 3; f++) push_short_frame(20);
+    watch_window(0);
+
+    note("limits: sixteen entries, confirmed during frames of one beat");
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SHANKS; s++) spike_group(s, (round + s) % 3, -1, 100, 511);
+      void'(push_frame(SITES, SITES, SITES, SITES, 0));
+      void'(push_frame(SITES, SITES, SITES, SITES, 0));
+      for (int f = 0; f < 12; f++) void'(push_frame(1, 1, 1, 1, 0));
+      watch_window(0);
+    end
+
+    note("limits: sixteen entries retire while sixteen new ones are written");
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SHANKS; s++) spike_group(s, round, -1, 100, 300);
+      void'(push_frame(SITES, SITES, SITES, SITES, 0));
+      void'(push_frame(SITES, SITES, SITES, SITES, 0));
+      for (int f = 0; f < 3; f++) void'(push_frame(1, 1, 1, 1, 0));
+      for (int s = 0; s < SHANKS; s++) spike_group(s, round, -1, 100, 511);
+      void'(push_frame(SITES, SITES, SITES, SITES, 10 * round));
+      void'(push_frame(SITES, SITES, SITES, SITES, 10 * round));
+      for (int f = 0; f < 10; f++) void'(push_frame(1, 1, 1, 1, 0));
+      watch_window(0);
+    end
+
+    // Each frame confirms one group of the sixteen rows and writes it again,
+    // so the window stays full while every frame start retires three or four.
+    note("limits: one group of rows confirmed and written again in every frame");
+    for (int f = 0; f < 30; f++) begin
+      for (int s = 0; s < SHANKS; s++) spike_group(s, 0, (f + s) % 5, 100, 511);
+      void'(push_frame(SITES, SITES, SITES, SITES, (f % 3) * 15));
+      watch_window(40);
+    end
+    for (int f = 0; f < 8; f++) void'(push_frame(1, 1, 1, 1, 0));
+    watch_window(0);
+
+    // Frames of eight beats reach rows 0 to 3 only. Each frame leaves a trough
+    // at row 0 and row 3 in alternate columns, so every candidate meets the
+    // entry of the frame before as a neighbour, larger or smaller.
+    note("limits: frames of eight beats over a full window");
+    for (int s = 0; s < SHANKS; s++) spike_group(s, 1, -1, 100, 511);
+    void'(push_frame(SITES, SITES, SITES, SITES, 0));
+    for (int f = 0; f < 40; f++) begin
+      for (int s = 0; s < SHANKS; s++) begin
+        spike_at(s, 0, f % 2, rng.range(50, 511));
+        spike_at(s, 3, (f + 1) % 2, rng.range(50, 511));
+      end
+      beats = (f == 0) ? SITES : 8;
+      void'(push_frame(beats, beats, beats, beats, 0));
+      watch_window(20);
+    end
+    for (int f = 0; f < 8; f++) void'(push_frame(1, 1, 1, 1, 0));
+    watch_window(0);
+
+    // An odd noise_shift with a threshold near the troughs, so that every
+    // shank's noise level decides which troughs are taken.
+    note("limits: odd noise_shift with troughs near the threshold");
+    write_config(make_config(1, 12, 0, 1), 1, accepted);
+    noise_signed = 1;
+    noise_max = 40;
+    for (int f = 0; f < 16; f++) begin
+      for (int s = 0; s < SHANKS; s++)
+        for (int k = 0; k < 8; k++) spike_at(s, rng.below(ROWS), rng.below(2), rng.range(10, 140));
+      push_short_frame(20);
+      watch_window(20);
+    end
+    noise_signed = 0;
+    noise_max = 10;
+    write_config(CONFIG_DEFAULT, 1, accepted);
+    for (int f = 0; f < 26; f++) push_short_frame(24);
+    watch_window(0);
+    wait_quiet(30000);
+    snapshot_check("limits end");
+
+    // Figures over the readings that the ports left open
+    peak = 0;
+    highest = -1;
+    for (int k = 0; k < FREE_OFFSET_COUNT; k++) begin
+      bit open;
+      string state;
+      open = 0;
+      foreach (model.branches[b]) if (model.branches[b].offsets[k]) open = 1;
+      state = open ? "open" : "ruled out";
+      note($sformatf("limits: free-entry offset %0d (%s): peak %0d entries, highest entry %0d", k + FREE_OFFSET_MIN,
+                     state, window_peak[k], window_highest[k]));
+      if (!open) continue;
+      if (window_peak[k] > peak) peak = window_peak[k];
+      if (window_highest[k] > highest) highest = window_highest[k];
+    end
+    $display("FIGURE window_peak_entries %0d", peak);
+    $display("FIGURE window_highest_entry %0d", highest);
+    if (peak > peak_limit)
+      report($sformatf("model window held %0d entries, above the bound of %0d", peak, peak_limit));
+    if (peak < peak_limit - 1)
+      report($sformatf("model window peaked at %0d entries, the pattern does not fill the window", peak));
+    if (highest >= peak_limit)
+      report($sformatf("model wrote entry %0d, above the lowest-first bound of %0d", highest, peak_limit - 1));
+    if (counter_reg[1] != 0) report($sformatf("OVERFLOWS reads %0d, expected 0", counter_reg[1]));
+  endtask
+
+  // A full snippet queue, then late heads, both while snip_ready is low
+  task automatic run_queue();
+    int requests;
+    int served;
+    int expected;
+    start_up();
+    noise_max = 10;
+    ready_mode = 0;
+    hold_for_retire = 0;
+
+    // Four groups of 64 troughs, five frames apart so that none is a neighbour
+    // of another. The first snippet starts 16 frames after the first group.
+    note("queue: 256 requests against a queue of 192");
+    for (int f = 0; f < 22; f++) begin
+      if (f % 5 == 0 && f < 20)
+        for (int s = 0; s < SHANKS; s++) spike_group(s, (f / 5) % 3, -1, 150, 511);
+      push_short_frame(20);
+    end
+
+    // stall a third of the way through the first snippet
+    while (!(model.in_service() && model.words_taken >= 27)) @(posedge clk);
+    ready_mode = 2;
+    note($sformatf("queue: snip_ready held low at frame %0d", core_frames()));
+    wait_adc(0);
+    wait_cycles(200);
+
+    requests = model.requests_log.total();
+    served = model.served_log.total();
+    note($sformatf("queue: %0d requests, %0d in service, %0d dropped as full (%0d undecided), %0d waiting",
+                   requests, served, model.full_drops, model.maybe_full_count, model.waiting.size()));
+    if (model.full_drops == 0) report("queue: the queue never filled");
+    if (model.waiting.size() != QUEUE_DEPTH)
+      report($sformatf("queue: model holds %0d requests, expected a full queue of %0d",
+                       model.waiting.size(), QUEUE_DEPTH));
+    snapshot_check("queue full");
+    expected = requests - served - QUEUE_DEPTH;
+    if (counter_reg[3] != expected[15:0])
+      report($sformatf("queue: SNIPPETS_DROPPED reads %0d with a full queue, expected %0d", counter_reg[3], expected));
+
+    // Frames of one beat take F past every request's frame plus 24, so each
+    // head is late in turn while the port stays stalled.
+    note("queue: late heads while snip_ready is low");
+    for (int f = 0; f < 30; f++) void'(push_frame(1, 1, 1, 1, 0));
+    wait_adc(0);
+    for (int n = 0; n < 4000 && model.waiting.size() > 0; n++) @(posedge clk);
+    if (model.waiting.size() != 0)
+      report($sformatf("queue: %0d requests still waiting after every one was late", model.waiting.size()));
+    if (!model.in_service()) report("queue: the snippet in service ended during the stall");
+    snapshot_check("queue after late heads");
+    expected = model.requests_log.total() - model.served_log.total();
+    if (counter_reg[3] != expected[15:0])
+      report($sformatf("queue: SNIPPETS_DROPPED reads %0d after the late heads, expected %0d", counter_reg[3],
+                       expected));
+
+    note($sformatf("queue: snip_ready released at frame %0d", core_frames()));
+    ready_mode = 1;
+    ready_percent = 60;
+    for (int f = 0; f < 4; f++) push_short_frame(20);
+    for (int s = 0; s < SHANKS; s++) spike_at(s, 10 + 12 * s, s % 2, 300);
+    for (int f = 0; f < 26; f++) push_short_frame(30);
+    wait_adc(0);
+    wait_quiet(30000);
+    snapshot_check("queue end");
+  endtask
+
   // Run selection, set-up and watchdog
 
   initial begin
@@ -1533,6 +1766,8 @@ module sed_tb;
       "wrap": run_wrap();
       "apb": run_apb();
       "sites": run_sites();
+      "limits": run_limits();
+      "queue": run_queue();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
