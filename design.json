@@ -64,13 +64,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=latency",
+   "+test=limits",
    "+test=retire",
    "+test=bursts",
    "+test=config",
    "+test=resets",
    "+test=stall",
-   "+test=edges",
+   "+test=queue",
    "+test=window",
    "+test=wrap",
    "+test=apb",

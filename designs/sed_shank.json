@@ -49,13 +49,13 @@
   "instance": "dut.u_shank0",
   "plusargs": [
    "+test=workload",
-   "+test=latency",
+   "+test=limits",
    "+test=retire",
    "+test=bursts",
    "+test=config",
    "+test=resets",
    "+test=stall",
-   "+test=edges",
+   "+test=queue",
    "+test=window",
    "+test=wrap",
    "+test=apb",
