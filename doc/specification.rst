@@ -89,6 +89,75 @@ frames old or older, and retires the confirmed entries lowest first. The
 first record is registered onto east lane 0 in the cycle after the
 frame-start beat is registered.
 
+Suppression window
+------------------
+
+Each shank's window has 32 entries (``WINDOW_ENTRIES``). This section
+derives how many of them the frame rules can fill, from the rules of the
+Interface document (sections Detection, ADC input and Partition ports), so
+that you can tell which entries and which window paths an input can reach.
+
+An entry is unconfirmed from its write until the frame start that confirms
+it. After the frame start of frame ``f`` the unconfirmed entries hold
+frames ``f-5`` to ``f-1``, because the frame start confirms frame ``f-6``
+and older, and every candidate of frame ``f`` carries frame ``f-1``. Any
+two unconfirmed entries are therefore at most 4 frames apart. When the
+later one was a candidate, the earlier one was already an unconfirmed
+entry, so if their rows differ by at most 2 the later one was either
+dropped or removed the earlier one (Detection, rules 1 and 2). The rows of
+the unconfirmed entries thus lie at least 3 apart in either column, and
+48 rows hold at most 48 / 3 = 16 such rows (0, 3, ..., 45). At most 16
+entries are unconfirmed at any time.
+
+Confirmed entries leave one every 4 cycles. The first record of a frame
+start leaves the partition one cycle after the edge that samples the
+frame-start beat, unless the record before it left less than 4 cycles
+earlier (Partition ports). A candidate adds an entry only when it removes
+no neighbour, so its row lies at least 3 rows from every unconfirmed row.
+Within a frame, beat ``b`` carries row ``b/2``, so two such candidates are
+at least 6 beats apart, and across a frame start the 8 idle cycles and the
+frame-start beat put at least 9 cycles between them (ADC input). The
+refractory count never adds a candidate, and ``refractory`` 0 is the
+densest setting: a site can then give a trough in every second frame of
+its own, because ``D`` needs a falling sample in between (Detection, steps
+3 to 5). Short frames do not help either. A frame of ``k`` beats reaches
+rows 0 to ``(k-1)/2`` and adds at most ``(k-1)/6 + 1`` entries in its
+``k + 8`` or more cycles, against ``(k + 8)/4`` retirements.
+
+The Interface does not give the delay ``d`` from the edge that samples a
+beat to the edge at which its candidate is placed in the window. This
+section reads "the next candidate of the shank sees the result" as a
+candidate that sees every retirement up to the edge after its beat, that
+is ``d >= 1``. The testbench's model keeps every ``d`` from -1 to 6 open
+until the ports decide it, and run V3 rules out -1 and 0 at the strip's
+ports.
+
+Take a frame start at edge ``E`` that confirms entries while no confirmed
+entry waits, and follow it until none waits again, through any later frame
+starts. The window holds ``V <= 16`` entries at ``E``. If the last record
+before ``E`` left at ``E - 3`` or earlier, retirement ``n`` comes at
+``E + 1 + 4(n-1)`` and added entry ``n`` no earlier than
+``E + d + 6(n-1)``. With ``d >= 1`` every added entry comes at or after a
+retirement, so the window never holds more than ``V``. If the last record
+left at ``E - 2``, ``E - 1`` or ``E``, the window already lost that entry,
+so ``V <= 15``. Retirement ``n`` then comes by ``E + 4 + 4(n-1)``, and the
+added entries run at most one ahead of the retirements, so the window holds
+at most ``V + 1``. Either way a shank's window holds at most 16 entries. With ``d <= 0`` the candidate of
+the frame-start beat can be placed before the first retirement, and the
+bound is 17.
+
+The window writes the lowest free entry (the priority encoder of Partition
+units). A candidate that adds an entry finds at most 15 other entries held
+when the bound is 16, so it writes one of entries 0 to 15. With the bound of 17 it
+can write entry 16. A window of 32 entries therefore never overflows from
+the ports (``OVERFLOWS`` stays 0), and entries 16 to 31, their age tests,
+the free and retire pickers' prefixes above entry 15 and the overflow path
+cannot be reached from the ports. The testbench run ``limits`` drives the
+densest pattern: sixteen troughs three rows apart, frames of one beat
+while they confirm, sixteen new entries written while sixteen retire, and
+one group of rows confirmed and written again in every frame. Its model
+peaks at 16 entries with entry 15 the highest written (run V3).
+
 Top units
 ---------
 

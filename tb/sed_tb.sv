@@ -1538,10 +1538,11 @@ module sed_tb;
     for (int f = 0; f < 8; f++) void'(push_frame(1, 1, 1, 1, 0));
     watch_window(0);
 
-    // An odd noise_shift with a threshold near the troughs, so that every
-    // shank's noise level decides which troughs are taken.
-    note("limits: odd noise_shift with troughs near the threshold");
-    write_config(make_config(1, 12, 0, 1), 1, accepted);
+    // A trough's own beat updates N before its candidate is tested. With a
+    // threshold of 1.0 a noise_shift of 1 keeps troughs above the noise level,
+    // and a noise_shift of 0 would drop every one.
+    note("limits: noise_shift 1 with a threshold of 1.0");
+    write_config(make_config(1, 4, 0, 1), 1, accepted);
     noise_signed = 1;
     noise_max = 40;
     for (int f = 0; f < 16; f++) begin
@@ -1604,7 +1605,8 @@ module sed_tb;
     end
 
     // stall a third of the way through the first snippet
-    while (!(model.in_service() && model.words_taken >= 27)) @(posedge clk);
+    for (int n = 0; n < 8000 && !(model.in_service() && model.words_taken >= 27); n++) @(posedge clk);
+    if (!model.in_service()) report("queue: no snippet in service 8,000 cycles after the first one was due");
     ready_mode = 2;
     note($sformatf("queue: snip_ready held low at frame %0d", core_frames()));
     wait_adc(0);
