@@ -1480,7 +1480,7 @@ module sed_tb;
       window_peak[k] = 0;
       window_highest[k] = -1;
     end
-    peak_limit = 17;
+    peak_limit = 16;
 
     // Take every trough, with no refractory frames
     write_config(make_config(1, 0, 0, 6), 1, accepted);
@@ -1578,7 +1578,7 @@ module sed_tb;
     $display("FIGURE window_highest_entry %0d", highest);
     if (peak > peak_limit)
       report($sformatf("model window held %0d entries, above the bound of %0d", peak, peak_limit));
-    if (peak < peak_limit - 1)
+    if (peak < peak_limit)
       report($sformatf("model window peaked at %0d entries, the pattern does not fill the window", peak));
     if (highest >= peak_limit)
       report($sformatf("model wrote entry %0d, above the lowest-first bound of %0d", highest, peak_limit - 1));
