@@ -142,21 +142,22 @@ retirement, so the window never holds more than ``V``. If the last record
 left at ``E - 2``, ``E - 1`` or ``E``, the window already lost that entry,
 so ``V <= 15``. Retirement ``n`` then comes by ``E + 4 + 4(n-1)``, and the
 added entries run at most one ahead of the retirements, so the window holds
-at most ``V + 1``. Either way a shank's window holds at most 16 entries. With ``d <= 0`` the candidate of
-the frame-start beat can be placed before the first retirement, and the
-bound is 17.
+at most ``V + 1``. Either way a shank's window holds at most 16 entries.
+With ``d <= 0`` the candidate of the frame-start beat can be placed before
+the first retirement, and the bound is 17.
 
 The window writes the lowest free entry (the priority encoder of Partition
 units). A candidate that adds an entry finds at most 15 other entries held
-when the bound is 16, so it writes one of entries 0 to 15. With the bound of 17 it
-can write entry 16. A window of 32 entries therefore never overflows from
-the ports (``OVERFLOWS`` stays 0), and entries 16 to 31, their age tests,
-the free and retire pickers' prefixes above entry 15 and the overflow path
-cannot be reached from the ports. The testbench run ``limits`` drives the
-densest pattern: sixteen troughs three rows apart, frames of one beat
-while they confirm, sixteen new entries written while sixteen retire, and
-one group of rows confirmed and written again in every frame. Its model
-peaks at 16 entries with entry 15 the highest written (run V3).
+when the bound is 16, so it writes one of entries 0 to 15. With the bound
+of 17 it can write entry 16. A window of 32 entries therefore never
+overflows from the ports (``OVERFLOWS`` stays 0), and entries 16 to 31 (17
+to 31 with ``d <= 0``), their age tests, the free and retire pickers'
+prefixes above entry 15 and the overflow path cannot be reached from the
+ports. The testbench run ``limits`` drives the densest pattern: sixteen
+troughs three rows apart, frames of one beat while they confirm, sixteen
+new entries written while sixteen retire, and one group of rows confirmed
+and written again in every frame. Its model peaks at 16 entries with entry
+15 the highest written (run V3).
 
 Top units
 ---------

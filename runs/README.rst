@@ -395,3 +395,16 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r2_release.rst``
+   * - V3
+     - 606293e
+     - both
+     - bench, coverage, mutants with the runs ``limits`` and ``queue`` in
+       place of ``latency`` and ``edges``; window peak 16 entries, strip
+       26 of 30 and 13 of 20, partition 22 of 30 and 12 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v3_window_limits.rst``
