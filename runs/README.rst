@@ -438,6 +438,12 @@ files named in the last column.
      - 077218e
      - both
      - bench, coverage, mutants on RTL, with a run from a random start
+   * - V3
+     - 606293e
+     - both
+     - bench, coverage, mutants with the runs ``limits`` and ``queue`` in
+       place of ``latency`` and ``edges``; window peak 16 entries, strip
+       26 of 30 and 13 of 20, partition 22 of 30 and 12 of 20
      -
      -
      -
@@ -445,3 +451,4 @@ files named in the last column.
      -
      -
      - ``v1_random_start_resets.rst``
+     - ``v3_window_limits.rst``
