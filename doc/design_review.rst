@@ -206,18 +206,22 @@ Findings of this implementation
      - bench run ``framing``
    * - N4
      - Unconfirmed entries are never neighbours of each other, so a shank
-       holds at most 16 of them (one per three rows), and confirmed entries
-       drain at one per four cycles while new ones arrive at most one per
-       six beats. Peak occupancy in every run was 16, so no window
-       of 32 to 48 entries ever overflows, and its upper entries are never
-       written from the ports.
+       holds at most 16 of them (rows three apart). Confirmed entries
+       retire one every four cycles, while an entry that removes no
+       neighbour comes at least six cycles after the one before, so a
+       shank's window holds at most 16 entries and writes only entries 0
+       to 15 (Specification, Suppression window). No window of 32 to 48
+       entries overflows, and its entries above 15 are never written from
+       the ports.
      - medium
      - ``WINDOW_ENTRIES`` is 32, the smallest size the requirements accept,
        rather than 48, which would have come nearer the 18,000-cell estimate
        only by adding entries that no input reaches. The unit test fills the
        window directly to cover the full-window and overflow logic.
-     - unit test ``window32`` and the mutants of the
-       window entries, which stay listed
+     - bench run ``limits``, which drives the densest pattern the frame
+       rules allow and peaks at 16 entries with entry 15 the highest
+       written (run V3); unit test ``window32``; the mutants of the upper
+       entries, which stay listed
    * - N5
      - With the top's core reset wired into its new gate enables, timing
        repair treated the reset tree as a data path and rebuilt it, and the
@@ -323,6 +327,77 @@ every clock edge whether selected or not, so only their clocks remain
 to be stopped. The idle share of 96% holds for the sample stream, not
 for the snippet path.
 
+Release 1.1 as landed
+---------------------
+
+Release 1.1 (commit 7e08bf4, runs C3 and R2) was read against the
+requirements, the interface, the pending list and the run records. Both
+levels ended SIGNOFF FAIL under the release bars. Release 1.1.1 answers
+each of these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Every RTL run of the sign-off bench started from zeros, where a
+       register that a reset misses already holds its reset value. A clock
+       gate whose reset term is stuck low therefore went unseen on the
+       RTL.
+     - medium
+     - The ``random_resets`` run starts from random register values and
+       pulses each reset alone and both together at the minimum length,
+       in every ``pclk`` cycle of both transfers and in traffic, with an
+       access right after each release and every register read back.
+     - bench run ``random_resets``; ``make bench-fails`` shows it failing
+       on two planted gate faults (run V1)
+   * - V2
+     - The flat hold at ``snip_valid`` was -0.009 ns at ff in every mode.
+       The top balanced the partitions' ``clk`` pins to the insertion that
+       their view gives for the sharpest edge, not to their mean register
+       arrival, and padded their feed with delay cells, so their registers
+       sat after the top's and every path between the levels carried the
+       difference.
+     - medium
+     - The partition writes its mean register arrival beside each view,
+       the top balances to it and pads the feed with clock buffers, which
+       follow the trees over the corners, aimed by the measured share of
+       the top trunk's estimate that extraction takes back.
+     - flat timing in all three modes at both corners, the partitions'
+       mean against the top's, hops, budgets at four positions, bus
+       segments, ``clk`` pin spread and latency (release run)
+   * - V3
+     - The pending list said that entries 16 to 31 cannot be reached from
+       the ports, and the partition's gating record said that a bench
+       reaches them with short frames. The listed survivors rested on one
+       of the two.
+     - medium
+     - The Specification derives the bound (Suppression window): at most
+       16 entries, entries 0 to 15 written. The gating record's statement
+       was wrong. The ``queue`` run fills the snippet queue under a stall.
+     - bench runs ``limits`` and ``queue`` (run V3), finding N4
+   * - V4
+     - The strip's Liberty views have no arc on ``scan_clk`` or
+       ``test_mode``, so an integrator cannot time scan shift at its
+       boundary.
+     - medium
+     - Shift-mode Liberty views of the strip at three corners, written from
+       the shift constraints, and the integration notes name them.
+     - ``make handoff`` and ``make handoff-fails`` (run V4)
+   * - V5
+     - The release records gave each level's worst slack but no path, so a
+       reader could not tell which unit limits it.
+     - low
+     - ``make worst-paths`` lists the five worst setup and hold paths of
+       each level and of the flat strip with the unit, clock tree or port
+       budget that limits each.
+     - the release 1.1.1 record (runs W1 and C4)
+
 Status
 ------
 
@@ -359,9 +434,9 @@ Status
      - closed by the rules stated
    * - N4
      - open as a limit of verification: entries 16 to 31 and the overflow
-       path cannot be reached from the ports, so only the unit test covers
-       them; the mutants drawn there survive, and the mutation bars are met
-       without them (runs M1)
+       path cannot be reached from the ports (Specification, Suppression
+       window; run V3), so only the unit test covers them; the mutants
+       drawn there survive
    * - P1
      - closed: no gate stands behind another at either level, and the
        partition's latest register reaches 1.856 ns against the 2.04 ns
@@ -384,3 +459,21 @@ Status
        correlation table gives g = 0.08 ns in the partition and 0.04 ns in
        the strip, and each level's ECO repairs every endpoint under m + g
        (runs E1, I1, C3)
+   * - V1
+     - closed: ``random_resets`` passes and fails on both planted gate
+       faults; it changed no mutant verdict, since none of the survivors
+       it aimed at changes a port (run V1)
+   * - V2
+     - closed: the partitions' mean register arrival is within 11 ps of
+       the top's at ss and ff, and flat timing passes in every mode and
+       corner (release run)
+   * - V3
+     - closed: the bound is derived and driven (16 entries, entries 0 to
+       15); the queue run checks a full queue and late heads under a
+       stall; the strip's survivor ``u_shank3.noise_shift[0]`` is caught
+       and no other survivor is reachable from the ports (run V3)
+   * - V4
+     - closed: three shift views read back with ``scan_clk`` arcs at all
+       18 scan ports, and their faulty cases fail (run V4)
+   * - V5
+     - closed: the worst paths stand in the release record (run C4)
