@@ -582,9 +582,9 @@ view sessions measure them with the functional constraints.
 the check that the fault targets. Every case must fail and name its fault.
 The faults go into one level, mostly the partition, and the other level is
 read by the same code. The messages below are those of run HF1, of run V4
-for the shift views and of run V2 for the arrival tables.
+for the shift views and of run HF2 for the arrival tables.
 
-.. list-table:: Read-back checks and their faulty cases, runs HF1, V4 and V2
+.. list-table:: Read-back checks and their faulty cases, runs HF1, V4 and HF2
    :header-rows: 1
 
    * - View

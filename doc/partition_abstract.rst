@@ -372,9 +372,9 @@ Each view session also writes the partition's mean register arrival
 beside its view, as ``sed_shank_CORNER.arrival``: the mean rising arrival
 of ``clk`` at the registers, midway between early and late, against the
 transition at the ``clk`` pin. Balance your own registers against this
-mean, not against the view's clock tree path, which gives the insertion to
-the earliest sinks only. The mean sits up to 0.15 ns below the view's
-``max_clock_tree_path`` at ss.
+mean, not against the view's clock tree path, which is a derated figure
+and not the mean. At ss the mean sits about 0.15 ns below the view's
+``max_clock_tree_path``.
 
 .. list-table:: Mean register arrival after the ``clk`` pin
    :header-rows: 1

@@ -408,7 +408,7 @@ files named in the last column.
      -
      -
      - ``v4_shift_views.rst``
-   * - V2
+   * - HF2
      - 39de466
      - partition
      - mean register arrival tables in ``make handoff``, read back with
@@ -420,7 +420,7 @@ files named in the last column.
      -
      -
      -
-     - ``v2_arrival_views.rst``
+     - ``hf2_arrival_views.rst``
    * - W1
      - e5063f7
      - both

@@ -44,8 +44,8 @@ flow_note "wrote the $corner timing view"
 
 # Write the mean register arrival beside the view
 # The top lines its own registers up with the partition's mean register arrival.
-# The view's clock tree path gives the insertion to the earliest sinks, below that
-# mean, so the mean is tabled here over the transition at the clk pin.
+# The view's clock tree path is a derated figure and not that mean, so the mean
+# is tabled here over the transition at the clk pin.
 set file [open $output/sed_shank_$corner.arrival w]
 puts $file "# sed_shank $corner: mean rising arrival of clk at the registers, ns, against the clk pin's transition, ns"
 foreach transition {0.0 0.025 0.05 0.1 0.2 0.4 0.8} {

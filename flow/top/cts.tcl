@@ -295,8 +295,8 @@ dict for {index tap} $east_taps {
 
 # Read the partition's mean register arrival, written beside its views
 # It is tabled over the transition at the partition's clk pin and read at the
-# transition each partition sees. The view's clock tree path gives only the
-# insertion to the earliest sinks, which lies below the mean.
+# transition each partition sees. The view's clock tree path is a derated
+# figure, about 0.15 ns above the mean at ss.
 proc read_arrival_table {file} {
     set channel [open $file]
     set table {}

@@ -1,5 +1,5 @@
-V2: the partition's mean register arrival tables in the hand-off
-================================================================
+HF2: the partition's mean register arrival tables in the hand-off
+===================================================================
 
 ``make handoff`` and then ``make handoff-fails`` at commit 39de466, on a
 copy of run C3's build (release 1.1) with the strip's shift views of run
@@ -51,7 +51,7 @@ Results
 
    * - Figure
      - V4, 52b2e6e
-     - V2, 39de466
+     - HF2, 39de466
    * - hand-off views
      - 27
      - 30
