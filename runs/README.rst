@@ -438,6 +438,13 @@ files named in the last column.
      - 077218e
      - both
      - bench, coverage, mutants on RTL, with a run from a random start
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v1_random_start_resets.rst``
    * - V3
      - 606293e
      - both
@@ -450,5 +457,17 @@ files named in the last column.
      -
      -
      -
-     - ``v1_random_start_resets.rst``
      - ``v3_window_limits.rst``
+   * - V2
+     - 2e1a2e5
+     - top
+     - routed, flat timing, checks and top sign-off timing with the
+       partitions balanced to their mean register arrival; flat hold +0.061
+       (func), +0.115 (shift, capture) at ff
+     - +1.584 (flat +0.587)
+     - 0
+     - +0.142 (flat +0.061)
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``v2_partition_balance.rst``
