@@ -9,9 +9,9 @@ Ports, registers and behaviour are in the Interface document, and the
 partition's own views are described in the Partition abstract document.
 
 The placement, pins and power grid are those of release 1.0 (run C1,
-commit 02ad677), which release 1.1 kept. The clocks, arcs, power and test
-figures come from run C3, the clean build and sign-off of release 1.1 at
-commit eaefe31. Other figures name their run. Times are in ns and lengths in
+commit 02ad677), which releases 1.1 and 1.1.1 kept. The clocks, arcs, power
+and test figures come from run C4, the clean build and sign-off of release
+1.1.1 at commit 56dbc79. Other figures name their run. Times are in ns and lengths in
 um. The memories have only a typical view, which stands in at every corner,
 so every figure that rests on it is marked as an estimate.
 
@@ -65,7 +65,7 @@ of the strip's timing views, which the kit's RC rules of each corner give
 partition's own insertion (Partition abstract, Clock) to the arrival at its
 ``clk`` pin. The memory rows are estimates.
 
-.. list-table:: Clock insertion of run C3
+.. list-table:: Clock insertion of run C4
    :header-rows: 1
 
    * - Mode
@@ -76,62 +76,64 @@ partition's own insertion (Partition abstract, Clock) to the arrival at its
    * - ``func``
      - ``clk``
      - ``clk`` pins of the four partitions
-     - 5.020, 5.021, 5.023
-     - 1.927, 1.927, 1.928
+     - 4.997, 4.998, 4.999
+     - 1.784, 1.785, 1.786
    * - ``func``
      - ``clk``
      - partition flip-flops, 4 x 4,105
-     - 6.460, 6.716, 6.879
-     - 2.462, 2.558, 2.625
+     - 6.437, 6.693, 6.855
+     - 2.319, 2.416, 2.483
    * - ``func``
      - ``clk``
      - top flip-flops, 6,266
-     - 6.252, 6.555, 6.899
-     - 2.282, 2.373, 2.582
+     - 6.312, 6.595, 6.932
+     - 2.313, 2.387, 2.586
    * - ``func``
      - ``clk``
      - memory clock pins, 16 (estimate)
-     - 6.354, 6.466, 6.626
-     - 2.284, 2.348, 2.419
+     - 6.349, 6.497, 6.651
+     - 2.283, 2.359, 2.427
    * - ``func``
      - ``pclk``
      - APB flip-flops, 172
-     - 4.544, 4.579, 4.602
-     - 1.664, 1.682, 1.702
+     - 4.564, 4.602, 4.624
+     - 1.670, 1.689, 1.709
    * - ``shift``
      - ``scan_clk``
      - ``clk`` pins of the four partitions
-     - 5.421, 5.423, 5.424
-     - 2.076, 2.077, 2.077
+     - 5.404, 5.406, 5.407
+     - 1.937, 1.937, 1.938
    * - ``shift``
      - ``scan_clk``
      - partition flip-flops, 4 x 4,105
-     - 6.861, 7.118, 7.280
-     - 2.611, 2.708, 2.774
+     - 6.844, 7.101, 7.263
+     - 2.472, 2.568, 2.635
    * - ``shift``
      - ``scan_clk``
      - top flip-flops of the core tree, 6,266
-     - 6.653, 6.956, 7.300
-     - 2.432, 2.522, 2.731
+     - 6.719, 7.003, 7.340
+     - 2.465, 2.540, 2.738
    * - ``shift``
      - ``scan_clk``
      - memory clock pins, 16 (estimate)
-     - 6.755, 6.867, 7.028
-     - 2.433, 2.497, 2.568
+     - 6.756, 6.905, 7.059
+     - 2.435, 2.511, 2.579
    * - ``shift``
      - ``scan_clk``
      - APB flip-flops, 172
-     - 6.797, 6.833, 6.856
-     - 2.510, 2.528, 2.549
+     - 6.884, 6.923, 6.944
+     - 2.541, 2.560, 2.580
 
 The four partition ``clk`` pins lie within 100 ps of each other at every
 corner, as the Specification (Timing budgets) requires. The clock arrival
-check measured 2.6 ps at ss and 1.3 ps at ff in the ``func`` mode, and
-2.7 ps and 1.4 ps in the ``shift`` mode (run C3). At both corners the
-partitions' flip-flops arrive on average about 0.16 ns (ss) and 0.19 ns
-(ff) after the top's, because the top balances the partitions' ``clk``
-pins to the insertion that the partition's view gives, which lies under
-its mean. The ``pclk`` tree carries delay
+check measured 2.9 ps at ss and 1.4 ps at ff in the ``func`` mode, and
+2.8 ps and 1.4 ps in the ``shift`` mode (run C4). The top balances the
+partitions to their mean register arrival, which the partition writes
+beside each view (Partition abstract, Clock), and the flat check reads
+each partition's mean within 11 ps of the top's own at ss and ff in every
+mode. The partition rows of the table read higher, because the
+partition's own insertion there is taken with the drive of its
+constraints on ``clk``, a slower edge than the strip's tree gives. The ``pclk`` tree carries delay
 pads, so that it stays close to the core tree in the ``shift`` mode, where
 both carry ``scan_clk``.
 
@@ -146,7 +148,7 @@ outputs and ``snip_ready``, and 50 ns for APB, each with a minimum of 0.
 falling edge. In the ``shift`` mode every input and output gets 10 ns
 outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
 
-.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C3
+.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C4
    :header-rows: 1
 
    * - Clock
@@ -155,12 +157,12 @@ outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
      - ff
    * - ``clk``
      - 73
-     - 6.244
-     - 2.261
+     - 6.283
+     - 2.275
    * - ``pclk``
      - 51
-     - 4.362
-     - 1.602
+     - 4.383
+     - 1.609
 
 The flow's notes time the strip with the same rules of each corner as the
 table in Clocks, and with the kit's via resistance.
@@ -168,14 +170,14 @@ table in Clocks, and with the kit's via resistance.
 The Liberty views of the strip state the same budgets as arcs from the
 clock pins, with the insertion included. The tables give the worst value
 over each group at 0.1 ns transition on the clock and data pins and 0.020
-pF of load. The views were written from run C3's routed strip by
+pF of load. The views were written from run C4's routed strip by
 ``flow/top/abstract.tcl`` (``make sed_top-abstract``), which ``make
 signoff`` does not run, from the functional constraints as the layout flow
 reads them, which also time ``scan_en``, ``scan_in`` and ``scan_apb_in``.
 Every figure of the views rests on the memories' typical view and is an
 estimate.
 
-.. list-table:: Input arcs of the strip's Liberty views, run C3 (estimate)
+.. list-table:: Input arcs of the strip's Liberty views, run C4 (estimate)
    :header-rows: 1
 
    * - Inputs
@@ -186,66 +188,66 @@ estimate.
      - Hold, ff
    * - ``adc*_sample``, ``adc*_valid``, ``adc*_frame``
      - ``clk``
-     - -2.330
-     - -1.090
-     - 4.613
-     - 1.812
+     - -2.454
+     - -1.009
+     - 4.997
+     - 1.858
    * - ``snip_ready``
      - ``clk``
-     - -1.634
-     - -0.711
-     - 5.118
-     - 1.855
+     - -1.760
+     - -0.763
+     - 5.170
+     - 1.870
    * - APB inputs
      - ``pclk``
-     - 3.082
-     - 0.552
-     - 3.166
-     - 1.201
+     - 3.488
+     - 0.628
+     - 3.193
+     - 1.196
    * - ``scan_en``
      - ``clk``
-     - 1.368
-     - 0.536
-     - 4.649
-     - 1.730
+     - 3.315
+     - 1.216
+     - 4.745
+     - 1.767
    * - ``scan_en``
      - ``pclk``
-     - 0.348
-     - 0.131
-     - 2.396
-     - 0.881
+     - 0.723
+     - 0.294
+     - 2.511
+     - 0.913
    * - ``scan_in``
      - ``clk``
-     - -2.725
-     - -1.198
-     - 4.565
-     - 1.810
+     - -3.366
+     - -1.334
+     - 4.889
+     - 1.824
    * - ``scan_apb_in``
      - ``pclk``
-     - -2.070
-     - -0.801
-     - 2.863
-     - 1.069
+     - -2.172
+     - -0.830
+     - 2.959
+     - 1.105
    * - ``rst_n``
      - ``clk``
-     - -6.336
-     - -2.345
+     - -6.124
+     - -2.268
      - none
      - none
    * - ``rst_n``
      - ``pclk``
-     - 6.446
-     - 2.352
+     - -0.949
+     - -0.337
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - -3.560
-     - -1.301
+     - -3.622
+     - -1.320
      - none
      - none
 
-.. list-table:: Output arcs of the strip's Liberty views, run C3 (estimate)
+.. list-table:: Output arcs of the strip's Liberty views, run C4 (estimate)
    :header-rows: 1
 
    * - Outputs
@@ -254,20 +256,20 @@ estimate.
      - Clock to output, earliest at ff
    * - ``evt_data``, ``evt_valid``, ``snip_data``, ``snip_valid``
      - ``clk`` rising
-     - 8.082
-     - 2.640
+     - 8.007
+     - 2.666
    * - APB outputs
      - ``pclk`` rising
-     - 7.445
-     - 1.858
+     - 7.494
+     - 1.866
    * - ``scan_out``
      - ``clk`` falling
-     - 8.458
-     - 2.698
+     - 8.450
+     - 2.712
    * - ``scan_apb_out``
      - ``pclk`` falling
-     - 5.607
-     - 1.875
+     - 5.682
+     - 1.897
 
 The APB inputs are the 30 inputs that reach a register. The 17 write data
 bits that no register field takes, ``apb_pwdata[31:28]``, ``[23:21]``,
@@ -285,9 +287,9 @@ serializer's capture registers at about the strip's mean register arrival
 above, because the budgets' minimum of 0 leaves no room for skew on the
 hold side. A chip tree that reaches the strip's ``clk`` pin at the same
 time as the ADC bank's registers would have to hold the ADC data for up to
-4.33 ns after that edge at ss (1.72 ns at ff), far longer than a register's
+5.0 ns after that edge at ss (1.86 ns at ff), far longer than a register's
 clock-to-output. The same holds for ``pclk`` and the APB master, with about
-3.5 ns at ss and 1.3 ns at ff.
+3.2 ns at ss and 1.2 ns at ff.
 
 You do not need to balance ``clk`` against ``pclk``, because every path
 between them is a handshake or synchronized reset bounded to one core
@@ -463,18 +465,18 @@ about 25 um of met5 strap width in total (Specification, Power), and the
 grid gives it 80 um. The static drop budget is 3% per rail, shared as 2.0%
 for the top and 1.0% inside each partition, counting 4 mW per memory.
 
-.. list-table:: Power of run C3
+.. list-table:: Power of run C4
    :header-rows: 1
 
    * - Figure
      - Value
    * - power of the strip at the sign-off workload, tt
-     - 45.2 mW, of which 32 mW are the limits' fixed 4 mW a memory
+     - 45.3 mW, of which 32 mW are the limits' fixed 4 mW a memory
        (estimate; 110.7 mW in release 1.0)
    * - power of one partition at its workload, tt
      - 1.57 mW (7.24 mW in release 1.0)
    * - power of the top's own cells, tt
-     - 6.16 mW (13.39 mW in release 1.0)
+     - 6.20 mW (13.39 mW in release 1.0)
    * - power of the eight memories from their Liberty view, tt
      - 0.80 mW (estimate; 36.37 mW in release 1.0)
    * - static IR drop of the top

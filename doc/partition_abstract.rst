@@ -9,9 +9,10 @@ document tells you how to place, connect, clock and power the partition from
 its views alone.
 
 The outline, the pins and the grid are those of release 1.0 (run C1, commit
-02ad677), which release 1.1 kept. The arcs, the clock insertion and the
-power come from run C3, the clean build and sign-off of release 1.1 at
-commit eaefe31. Other figures name their run. Times are in ns and lengths in
+02ad677), which releases 1.1 and 1.1.1 kept. The arcs, the clock insertion
+and the power come from run C3, the clean build and sign-off of release 1.1
+at commit eaefe31. Run C4 of release 1.1.1 rebuilt the same layout of the
+partition, byte for byte, and repeated these figures. Other figures name their run. Times are in ns and lengths in
 um.
 
 Outline
@@ -420,9 +421,9 @@ after the top's, and the flat hold at ``snip_valid`` missed by 9 ps.
 The top must bring ``clk`` to the pins of the four instances within 100 ps
 of each other at every corner (Specification, Timing budgets). The station,
 configuration and scan hops between neighbours have almost no logic, and
-their hold depends on that balance. The strip meets it with 2.7 ps at ss
-and 1.4 ps at ff (clock arrival check, run C3), and the least hold slack of
-a hop between neighbours is +0.530 ns at ff (flat timing, run C3). If you place the partition
+their hold depends on that balance. The strip meets it with 2.9 ps at ss
+and 1.4 ps at ff (clock arrival check, run C4), and the least hold slack of
+a hop between neighbours is +0.530 ns at ff (flat timing, run C4). If you place the partition
 in another top, balance the ``clk`` pins in the same way and time every hop
 between neighbours, because each instance's views alone cannot see the skew
 between them.

@@ -1,6 +1,115 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 of GARGZDAI-SED keeps the function, the layouts of the
+partition and the power of release 1.1, and closes the faults that the
+review of release 1.1 found (design review, V1 to V5). It is not signed
+off: the partition's mutation bars and the strip's control bar are still
+missed after a third attempt, because the survivors lie in logic that no
+port input reaches. Every other sign-off check passes at both levels, and
+so does every project check, the flat timing included.
+
+Run C4, one clean ``make signoff SIGNOFF_FLAGS=--record`` of commit
+56dbc79 (runs/c4_clean_signoff.rst), gave::
+
+  SIGNOFF OPEN sed_shank (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF OPEN sed_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
+
+Run R3 applies the release bars to C4's build at the release commit
+(runs/r3_release.rst).
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The strip balances the partitions to their mean register arrival, which
+  each view session of the partition now writes beside its view, and pads
+  their feed with clock buffers. The partitions' registers sit within
+  11 ps of the top's at ss and ff, and the flat check passes in every mode
+  and corner (hold +0.061 ns at ff, from -0.009). Release 1.1's notes gave
+  the partitions' lag as 0.16 and 0.19 ns, from a table that takes the
+  partition's insertion with the drive of its own constraints; the flat
+  check reads 0.06 and 0.14 ns on release 1.1's layouts (run V2).
+* The strip's ECO repairs hold under a gap g of 0.045 ns, as run C3's
+  correlation measured.
+* The testbench gains three runs, and two lists of old tests share runs so
+  that the bench keeps to twelve: ``random_resets`` from a random start
+  state (run V1), ``limits``, the densest window the frame rules allow,
+  and ``queue``, a snippet queue filled under a stall (run V3). ``make
+  bench-fails`` shows ``random_resets`` failing on two planted clock gate
+  faults. No check of the release 1.0 bench changed, and the model did not
+  change.
+* The Specification derives the window's bound (Suppression window): at
+  most 16 entries, entries 0 to 15 written.
+* The hand-off adds shift-mode Liberty views of the strip at three corners
+  (run V4) and the partition's mean register arrival tables (run HF2), each
+  read back with faulty cases.
+* ``make worst-paths`` lists the five worst setup and hold paths of each
+  level and of the flat strip with what limits them (run W1). The router's
+  markers are counted by one procedure, and the level and flat timing
+  scripts share theirs.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (run C3), mW
+     - Release 1.1.1 (run C4), mW
+     - Target, mW
+   * - each partition
+     - 1.565
+     - 1.565
+     - 3.0
+   * - the top's own cells
+     - 6.163
+     - 6.204
+     - 6.7
+   * - the eight memories, from their Liberty view
+     - 0.800
+     - 0.800
+     - 9
+   * - the strip, with 4 mW a memory
+     - 45.23
+     - 45.27
+     - 60
+
+Mutation bars
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, C3 / C4 (bar 26)
+     - Control logic, C3 / C4 (bar 14)
+   * - partition
+     - 22 / 22 of 30
+     - 12 / 12 of 20
+   * - strip
+     - 25 / 26 of 30
+     - 13 / 13 of 20
+
+Open points and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutation bars, listed in tb/pending with the three attempts. A shank's
+  window never holds more than 16 entries, so the survivors in entries 16
+  to 31 and the overflow path cannot be caught from the ports, and the
+  partition's bar over all modules cannot be reached with the strip's
+  bench.
+* The bus plan's least setup fell from +2.765 to +1.883 ns, behind a hold
+  delay cell in the landing, and the ``clk`` pin spread at ss rose from 2.7
+  to 2.9 ps. Both stay far inside their limits.
+* The memories have a typical-only timing and power model, so their paths,
+  the memory and strip power and the IR drop are estimates.
+* The locked cell limit of the partition (36,000) differs from the
+  requirements' estimate of 18,000; it is an upper bound.
+
 Release 1.1
 -----------
 

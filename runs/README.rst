@@ -471,3 +471,16 @@ files named in the last column.
      - 0
      - 5,580 x 1,015 um
      - ``v2_partition_balance.rst``
+   * - C4
+     - 56dbc79
+     - both
+     - clean ``make signoff --record`` of release 1.1.1: every sign-off
+       check but the mutation bars, every project check (flat timing in
+       all modes), power targets met
+     - +0.443, +1.584 (flat +0.587)
+     - 0
+     - +0.157, +0.142 (flat +0.061)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``c4_clean_signoff.rst``

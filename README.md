@@ -8,74 +8,74 @@ controller and as a 24-frame snippet of the ten sites around it to
 telemetry. One partition (`sed_shank`) is placed four times in a long
 strip, and the top (`sed_top`) holds eight 512x32 SRAMs with the last 32
 frames of every site, the snippet extractor, the output framer and the
-APB registers. Release 1.1 stops the clocks of every register and memory
-port that has no work in a cycle, which takes the strip from 110.7 mW to
-45.2 mW at the workload.
+APB registers. Since release 1.1 the clocks of every register and memory
+port that has no work in a cycle are stopped, which takes the strip from
+110.7 mW to 45.3 mW at the workload.
 
 ![The strip: four partitions at the west end, the landing region, the SRAM block and the top logic at the east end](doc/images/strip.png)
 
-The picture shows metal 1 to 5 of the routed strip of run C3, 5,580 um
+The picture shows metal 1 to 5 of the routed strip of run C4, 5,580 um
 long and 1,015 um tall.
 
-## Targets and results of release 1.1
+## Targets and results of release 1.1.1
 
-Every figure below comes from run C3, one clean `make signoff` of commit
-eaefe31 ([runs/c3_clean_signoff.rst](runs/c3_clean_signoff.rst)), unless
-the last column names another run. Release 1.0's figures are in
+Every figure below comes from run C4, one clean `make signoff` of commit
+56dbc79 ([runs/c4_clean_signoff.rst](runs/c4_clean_signoff.rst)), unless
+the last column names another run. Release 1.1's figures (run C3) stand in
+brackets where they differ, and release 1.0's are in
 [doc/release_notes.rst](doc/release_notes.rst). Slacks are in ns. Power is
 the sign-off figure at the testbench's workload at tt.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Power of a partition | at most 3.0 mW (7.24 mW in release 1.0) | 1.565 mW | C3 |
-| Power of the top's own cells | at most 6.7 mW (13.39 mW) | 6.163 mW | C3 |
-| Power of the eight memories, from their Liberty view | at most 9 mW (36.37 mW) | 0.800 mW (estimate) | C3 |
-| Power of the strip, with 4 mW a memory | at most 60 mW (110.73 mW) | 45.23 mW (estimate) | C3 |
-| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.443 (partition), +1.457 (top), +0.587 (flat strip) | C3 |
-| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.157 (partition), +0.134 (top), -0.009 at `snip_valid` (flat strip, listed) | C3 |
-| Capture cycle, the project's own check | no negative slack | setup +0.310 (partition), +1.731 (top and flat); hold +0.160, +0.139, -0.009 (flat, the same `snip_valid`) | C3 |
-| Hops between neighbouring partitions | no negative hold slack | +0.530 at ff | C3 |
-| Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | C3 |
-| Snippets per frame | at least 16 | 31.24 | C3 |
-| Partition outline | at most 310,000 um2, 48% start utilization | 337.18 x 919.36 um (309,990 um2), 48.4% | C3 |
-| Strip outline | at most 5,662,000 um2, aspect about 5.5 | 5,579.80 x 1,014.56 um (5,661,042 um2), 5.50 | C3 |
-| Channels between partitions | at most 30 um | 29.90 um | C3 |
-| `clk` pins of the four partitions | within 100 ps | 2.7 ps (ss), 1.4 ps (ff) | C3 |
-| Partition clock insertion | at most 2.04 ns at ss (a ceiling) | 1.856 ns | C3 |
-| Static IR drop, 3% per rail over both levels | 1.0% partition, 2.0% top | 0.008%, 0.30% (estimate, 4 mW per memory) | C3 |
-| Signal layers | met1 to met4, met5 power only | as required | C3 |
-| Bus-plan segments | non-negative routed slack | least +2.765 setup, +0.344 hold | C3 |
-| Mutation bars of the locked testbench | 26 of 30, 14 of 20 | partition 22 and 12, strip 25 and 13 (listed) | C3 |
-| Partition size | 18,000 cells estimated by the requirements; 10,000 planned, because trial synthesis gave 9,709 to 11,998 cells for windows of 32 to 48 entries (Specification, Size) | 9,784 cells | C3 |
-| Top size, own cells | 14,000 cells estimated by the requirements, kept as planned, since trial synthesis gave 13,918 (Specification, Size) | 13,247 cells | C3 |
+| Power of a partition | at most 3.0 mW (7.24 mW in release 1.0) | 1.565 mW | C4 |
+| Power of the top's own cells | at most 6.7 mW (13.39 mW in release 1.0) | 6.204 mW (6.163) | C4 |
+| Power of the eight memories, from their Liberty view | at most 9 mW (36.37 mW in release 1.0) | 0.800 mW (estimate) | C4 |
+| Power of the strip, with 4 mW a memory | at most 60 mW (110.73 mW in release 1.0) | 45.27 mW (45.23, estimate) | C4 |
+| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.443 (partition), +1.584 (top; +1.457), +0.587 (flat strip) | C4 |
+| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.157 (partition), +0.142 (top; +0.134), +0.061 (flat strip; -0.009) | C4 |
+| Capture cycle, the project's own check | no negative slack | setup +0.310 (partition), +9.092 (top and flat; +1.731); hold +0.160, +0.144 (+0.139), +0.115 (flat; -0.009) | C4 |
+| Partitions' mean register arrival against the top's | as close as the tree allows | within 11 ps at ss and ff (+0.06 and +0.14 ns) | C4 |
+| Hops between neighbouring partitions | no negative hold slack | +0.530 at ff | C4 |
+| Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | C4 |
+| Snippets per frame | at least 16 | 31.24 | C4 |
+| Partition outline | at most 310,000 um2, 48% start utilization | 337.18 x 919.36 um (309,990 um2), 48.4% | C4 |
+| Strip outline | at most 5,662,000 um2, aspect about 5.5 | 5,579.80 x 1,014.56 um (5,661,042 um2), 5.50 | C4 |
+| Channels between partitions | at most 30 um | 29.90 um | C4 |
+| `clk` pins of the four partitions | within 100 ps | 2.9 ps (ss; 2.7), 1.4 ps (ff) | C4 |
+| Partition clock insertion | at most 2.04 ns at ss (a ceiling) | 1.856 ns | C4 |
+| Static IR drop, 3% per rail over both levels | 1.0% partition, 2.0% top | 0.008%, 0.30% (estimate, 4 mW per memory) | C4 |
+| Signal layers | met1 to met4, met5 power only | as required | C4 |
+| Bus-plan segments | non-negative routed slack | least +1.883 setup (+2.765), +0.361 hold (+0.344) | C4 |
+| Mutation bars | 26 of 30, 14 of 20 | partition 22 and 12 (listed), strip 26 (25) and 13 (listed) | C4 |
+| Window occupancy from the ports | at most 32 entries, no overflow | 16 entries at most, derived and driven; entry 15 the highest | C4 |
+| Partition size | 18,000 cells estimated by the requirements; 10,000 planned, because trial synthesis gave 9,709 to 11,998 cells for windows of 32 to 48 entries (Specification, Size) | 9,784 cells | C4 |
+| Top size, own cells | 14,000 cells estimated by the requirements, kept as planned, since trial synthesis gave 13,918 (Specification, Size) | 13,247 cells | C4 |
 
 Figures marked as estimates rest on the memories' typical-only timing and
 power model.
 
 ## State
 
-This is release 1.1, commit 7e08bf4, described in
-[doc/release_notes.rst](doc/release_notes.rst). It is not signed off. Run
-C3, one clean `make signoff` of commit eaefe31, passed every check of the
-sign-off command at both levels but one: the mutation bars, which the
-testbench, locked at its release 1.0 text, cannot reach on the gated RTL.
-Most surviving mutants sit in logic that no port input reaches (design
-review, finding N4) or only keep a clock gate open. Both levels therefore
-end SIGNOFF OPEN in C3. Under the release bars of run R2 (commit 7e08bf4,
-on C3's build) open items count as failures, so both levels end SIGNOFF
-FAIL on that item alone (the strip's `levels` follows the partition's
-verdict). The flat check's hold at the top's `snip_valid` output, -0.009 ns
-at ff against the strip-wide mean clock arrival, is the other open item:
-the top balances the partitions to the insertion that their view gives for
-the sharpest edge, which leaves their registers about 0.19 ns after the
-top's at ff. Both are listed with their figures and causes in tb/pending.
-Every other project check passed in C3, and `make handoff` read back the
-views of both levels from C3's build. The commits after 7e08bf4 add the
-records of runs C3 and R2, and give CI twelve sign-off jobs.
+This is release 1.1.1, described in
+[doc/release_notes.rst](doc/release_notes.rst). **Neither level is signed
+off.** Run C4 passed every check of the sign-off command at both levels
+but the mutation bars, and every project check, the flat timing in all
+three modes included. The partition's draw catches 22 of 30 mutants over
+all modules and 12 of 20 in control logic, and the strip's 26 of 30 and
+13 of 20, against 26 and 14. After three attempts (the release 1.0 bench,
+a longer proof, and the new runs `random_resets`, `limits` and `queue`),
+no survivor can be reached from the ports: most lie in window entries 16
+to 31, and the Specification (Suppression window) shows that a shank's
+window never holds more than 16 entries. tb/pending lists both misses.
+Both levels therefore end SIGNOFF OPEN in C4, and under the release bars
+of run R3 they end SIGNOFF FAIL on that item alone (the strip's `levels`
+follows the partition's verdict).
 
-Release 1.0 is commit 39aa36c and is signed off at both levels (run R1).
-To rebuild it, check out that commit in a clean clone and run `make
-signoff SIGNOFF_FLAGS=--release` there, with an empty `build/`.
+Release 1.1 is commit 7e08bf4 and release 1.0 is commit 39aa36c, which is
+signed off at both levels (run R1). To rebuild either, check out its
+commit in a clean clone and run `make signoff SIGNOFF_FLAGS=--release`
+there, with an empty `build/`.
 
 ## Using the repository
 
@@ -90,7 +90,8 @@ placement with its floorplan and scan check, equivalence of that netlist
 with the RTL and early sign-off, the antenna check's bad cases, the early
 sign-off of the placed top, and the top's floorplan and scan check with
 its bad case. `.ci/run` installs what it needs and calls it. It took
-17 minutes on this machine (run of commit 57838c1).
+31 minutes on this machine beside run C4 (commit 56dbc79), and 17 minutes
+alone before the new testbench runs (commit 57838c1).
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the partition and then the top, and runs the
@@ -101,8 +102,8 @@ level, the partition `clk` pin arrivals, the bus plan's segment slacks,
 scan shift through every chain, event latency on the netlists, the
 four-state testbench, the partition's clock insertion check, both
 floorplan and scan checks, the IR drop of both levels against the 3%
-total, and the power breakdown with the release 1.1 power targets. It took
-39 minutes. `make signoff SIGNOFF_FLAGS=--record` renews
+total, the power breakdown with the release 1.1 power targets, and the
+worst-path tables. Run C4 took 65 minutes, with a CI run beside it. `make signoff SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 The capture cycle (`test_mode` 1, `scan_en` 0) is the project's own check,
 because the locked limits name only the `func` and `shift` modes.
