@@ -18,8 +18,12 @@ Run C4, one clean ``make signoff SIGNOFF_FLAGS=--record`` of commit
   SIGNOFF OPEN sed_shank (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, faults, record
   SIGNOFF OPEN sed_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
 
-Run R3 applies the release bars to C4's build at the release commit
-(runs/r3_release.rst).
+Release 1.1.1 is commit 47b662c. Run R3 then applied the release bars to
+C4's build at that commit (runs/r3_release.rst). Under them the open items
+become failures::
+
+  SIGNOFF FAIL sed_shank (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
 What changed from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

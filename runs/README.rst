@@ -484,3 +484,16 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``c4_clean_signoff.rst``
+   * - R3
+     - 47b662c
+     - both
+     - ``signoff run --release`` on C4's build at the release commit of
+       release 1.1.1: both levels fail the mutation bars, the strip's
+       ``levels`` follows; ``make handoff`` read back 30 views
+     - +0.443, +1.584
+     - 0
+     - +0.157, +0.142
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``r3_release.rst``

@@ -57,7 +57,7 @@ power model.
 
 ## State
 
-This is release 1.1.1, described in
+This is release 1.1.1, commit 47b662c, described in
 [doc/release_notes.rst](doc/release_notes.rst). **Neither level is signed
 off.** Run C4 passed every check of the sign-off command at both levels
 but the mutation bars, and every project check, the flat timing in all
@@ -68,9 +68,16 @@ a longer proof, and the new runs `random_resets`, `limits` and `queue`),
 no survivor can be reached from the ports: most lie in window entries 16
 to 31, and the Specification (Suppression window) shows that a shank's
 window never holds more than 16 entries. tb/pending lists both misses.
-Both levels therefore end SIGNOFF OPEN in C4, and under the release bars
-of run R3 they end SIGNOFF FAIL on that item alone (the strip's `levels`
-follows the partition's verdict).
+Both levels therefore end SIGNOFF OPEN in C4. Run R3 applied the release
+bars to C4's build at the release commit 47b662c, where open items count as
+failures:
+
+    SIGNOFF FAIL sed_shank (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
+
+The strip's `levels` follows the partition's verdict. `make handoff` read
+back 30 views at 47b662c ([runs/r3_release.rst](runs/r3_release.rst)). The
+commits after 47b662c add the records of run R3 and this state.
 
 Release 1.1 is commit 7e08bf4 and release 1.0 is commit 39aa36c, which is
 signed off at both levels (run R1). To rebuild either, check out its
