@@ -97,8 +97,8 @@ placement with its floorplan and scan check, equivalence of that netlist
 with the RTL and early sign-off, the antenna check's bad cases, the early
 sign-off of the placed top, and the top's floorplan and scan check with
 its bad case. `.ci/run` installs what it needs and calls it. It took
-31 minutes on this machine beside run C4 (commit 56dbc79), and 17 minutes
-alone before the new testbench runs (commit 57838c1).
+21 minutes on this machine (run of commit eedbd4a, "ci: 7 passed, 0
+failed").
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the partition and then the top, and runs the
