@@ -36,12 +36,13 @@ endpoint at ff in each mode::
   [scan shift sed_top] PASS: 9 chains of sed_top, 22858 flops, every pattern out after its chain length
   [event latency] PASS: every shank 7 cycles, at most 10
   unit: 7 passed, 0 failed
-  bench_poppy: all runs passed
   [sed_shank check] CHECK 29 passed, 0 failed
   [sed_top finish-check] CHECK 46 passed, 0 failed
   [sed_shank clock check] PASS insertion/limit: latest 1.856 ns at u_threshold_unit.g_site[46].word[24]$_DFF_PP0_/CLK, limit 2.040 ns at ss
   ir split: PASS
   strip, with the fixed power of the memories  45.234      60.000      met
+
+The four-state run of every testbench entry passed as well.
 
 The endpoint is the top's ``snip_valid`` output, timed against the
 strip-wide mean clock arrival. The top's own sign-off reads +0.313 ns there
