@@ -244,6 +244,7 @@ foreach instance $partitions {
     if {$edge eq ""} {
         error "flat: no $clock edge reaches the registers of $instance"
     }
+    dict set partition_edges $instance $edge
     set mean [expr {([lindex $edge 0] + [lindex $edge 1]) / 2}]
     puts [format "flat: %s mean register arrival %.3f ns, %+.3f ns from the top's %.3f ns" \
         $instance $mean [expr {$mean - $top_mean}] $top_mean]
@@ -253,15 +254,10 @@ foreach instance $partitions {
 # Late data is compared with the late mean arrival at the instance's
 # registers and early data with the early one, as the partition's own
 # timing counts its port delays from that mean.
-set clock [dict get {func clk shift scan_clk capture scan_clk} $mode]
 set budget_report [open $output/$name.budgets.txt w]
 puts $budget_report [format "%-9s %-10s %5s %9s %9s %9s %9s" instance group pins late budget early floor]
 foreach instance $partitions {
-    set edge [register_arrival $instance $clock]
-    if {$edge eq ""} {
-        error "flat: no $clock edge reaches the registers of $instance"
-    }
-    lassign $edge edge_early edge_late
+    lassign [dict get $partition_edges $instance] edge_early edge_late
     set groups {}
     foreach pin [get_pins $instance/*] {
         set port [string range [get_full_name $pin] [string length $instance/] end]

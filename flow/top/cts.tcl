@@ -347,15 +347,17 @@ proc shank_mean {corner} {
 # Clock buffers alone pad it, since their delay follows the trees' over the corners
 # and a delay cell's does not.
 set ::clock_tree_built 1
-set top_mean [expr {[mean_clock_arrival clk slow] - $shank_feed_lead}]
+proc top_target {} {
+    global shank_feed_lead
+    expr {[mean_clock_arrival clk slow] - $shank_feed_lead}
+}
+set top_mean [top_target]
 set offset [expr {$top_mean - [shank_mean slow]}]
 if {$offset > 0} {
     set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} $top_mean clk_spine_pad 0]
     flow_note "[llength $head_pads] pad buffers delay the spine by [format %.3f $offset] ns"
 } else {
-    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] \
-        [list apply {{lead} { expr {[mean_clock_arrival clk slow] - $lead} }} $shank_feed_lead] \
-        [shank_mean slow] clk_trunk_pad 0]
+    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] top_target [shank_mean slow] clk_trunk_pad 0]
     flow_note "[llength $head_pads] pad buffers delay the east trunk by [format %.3f [expr {-$offset}]] ns"
 }
 foreach corner {slow fast} {
