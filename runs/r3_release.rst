@@ -80,4 +80,7 @@ Not run
 
 Release 1.1 (7e08bf4) was not rebuilt in this session; nothing it reads
 has changed since run R2. The commits after the release commit add this
-record and the CI time.
+record and the CI time, and tidy the flat check and the strip's tree
+script (commit a81a70e). After that tidy the strip's final DEF and every
+flat-check report came out byte-identical, and the flat check's bad cases
+still fail.

@@ -77,7 +77,9 @@ failures:
 
 The strip's `levels` follows the partition's verdict. `make handoff` read
 back 30 views at 47b662c ([runs/r3_release.rst](runs/r3_release.rst)). The
-commits after 47b662c add the records of run R3 and this state.
+commits after 47b662c add the records of run R3 and this state, and tidy
+two scripts (the flat check and the strip's tree) with the strip's layout
+and every flat-check report byte-identical after it.
 
 Release 1.1 is commit 7e08bf4 and release 1.0 is commit 39aa36c, which is
 signed off at both levels (run R1). To rebuild either, check out its
