@@ -120,7 +120,7 @@ $(eval $(call top_stage,antenna,$(TOP)/eco.odb,$(LAYOUT_CHECK_VERSION)))
 $(eval $(call top_stage,finish,$(TOP)/antenna.odb,$(LAYOUT_CHECK_VERSION)))
 
 # The tree lines the top up with the partition's mean register arrival
-$(TOP)/cts.sum: $(TOP_SHANK_ARRIVAL_SLOW) $(TOP_SHANK_ARRIVAL_FAST)
+$(TOP)/cts.sum: $(TOP_SHANK_ARRIVAL_SLOW) $(TOP_SHANK_ARRIVAL_FAST) scripts/arrival_table.tcl
 
 # The ECO times the shift mode as well, and runs the ECO shared with the partition
 $(TOP)/eco.sum: $(TOP_SHIFT_SDC) flow/common/eco.tcl

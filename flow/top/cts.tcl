@@ -297,34 +297,9 @@ dict for {index tap} $east_taps {
 # It is tabled over the transition at the partition's clk pin and read at the
 # transition each partition sees. The view's clock tree path is a derated
 # figure, about 0.15 ns above the mean at ss.
-proc read_arrival_table {file} {
-    set channel [open $file]
-    set table {}
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*(#.*)?$} $line]} continue
-        if {![regexp {^\s*([0-9.eE+-]+)\s+([0-9.eE+-]+)\s*$} $line -> transition arrival]} {
-            error "cts: cannot read '$line' in $file"
-        }
-        lappend table [list $transition $arrival]
-    }
-    close $channel
-    if {[llength $table] < 2} { error "cts: $file gives no arrival table" }
-    return $table
-}
-
-proc table_value {table x} {
-    set lower [lindex $table 0]
-    foreach upper [lrange $table 1 end] {
-        if {$x <= [lindex $upper 0] || $upper eq [lindex $table end]} break
-        set lower $upper
-    }
-    lassign $lower x0 y0
-    lassign $upper x1 y1
-    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
-}
-
-set arrival_table(slow) [read_arrival_table $::env(TOP_SHANK_ARRIVAL_SLOW)]
-set arrival_table(fast) [read_arrival_table $::env(TOP_SHANK_ARRIVAL_FAST)]
+source scripts/arrival_table.tcl
+set arrival_table(slow) [read_arrival_table $::env(TOP_SHANK_ARRIVAL_SLOW) sed_shank slow]
+set arrival_table(fast) [read_arrival_table $::env(TOP_SHANK_ARRIVAL_FAST) sed_shank fast]
 
 # The slow corner's transition is the largest at the pin, the fast corner's the least
 proc shank_arrival {shank corner} {
