@@ -220,6 +220,7 @@ BAD := $(CHECKS)/bad
 BAD_LANE := $(BAD)/late_lane
 BAD_CLOCK := $(BAD)/late_clock
 BAD_HOP := $(BAD)/late_hop
+BAD_TABLE := $(BAD)/unparsed_arrival
 
 $(BAD_LANE)/inputs/sed_top_slow.spef: FORCE
 	@for database in $(CHECK_SHANK_DB) $(CHECK_TOP_DB); do \
@@ -269,6 +270,16 @@ check-clock-arrival-fails:
 	@mkdir -p $(BAD_CLOCK)/constraints
 	@cat constraints/sed_top_func.sdc tests/cases/clock_slew_limit.sdc > $(BAD_CLOCK)/constraints/sed_top_func.sdc
 	$(call expect_failure,clock arrival bad case,CLOCK_DB=$(BAD_CLOCK)/sed_top.odb CLOCK_SPEF=$(BAD_CLOCK)/inputs/sed_top_slow.spef CLOCK_OUTPUT=$(BAD_CLOCK)/clock CLOCK_SDC_DIR=$(BAD_CLOCK)/constraints SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB_SLOW=$(TOP_SHANK_LIB_SLOW) SHANK_LIB_FAST=$(TOP_SHANK_LIB_FAST) CLOCK_MODE=func CLOCK_CORNER=slow $(PNR) scripts/check_clock_arrival.tcl,$(BAD_CLOCK)/logs/clock_arrival.log,arrivals spread|over the clock limit)
+
+# The clock report of the documents must stop on a partition arrival table that it cannot read
+# The faulty table gives its 0.200 ns row a unit. The report reads it beside the partition's
+# own slow view.
+	@mkdir -p $(BAD_TABLE)
+	@ln -sfn $(abspath $(TOP_SHANK_LIB_SLOW)) $(BAD_TABLE)/sed_shank_slow.lib
+	@sed 's/^\(0\.200 [0-9.]*\)$$/\1 ns/' $(TOP_SHANK_ARRIVAL_SLOW) > $(BAD_TABLE)/sed_shank_slow.arrival
+	@if cmp -s $(TOP_SHANK_ARRIVAL_SLOW) $(BAD_TABLE)/sed_shank_slow.arrival; then \
+	    echo "[clock report bad case] FAILED: $(TOP_SHANK_ARRIVAL_SLOW) has no 0.200 ns row to spoil"; exit 1; fi
+	$(call expect_failure,clock report bad case,REPORT_OUTPUT=$(BAD_TABLE)/report REPORT_SHANK_VIEWS=$(BAD_TABLE) SRAM_LIB=$(TOP_SRAM_LIB) REPORT_LEVEL=sed_top REPORT_MODE=func REPORT_CORNER=slow REPORT_DB=$(TOP)/finish.odb REPORT_SPEF=$(DOC_TOP_ABSTRACT)/sed_top_slow.spef $(PNR) scripts/clock_report.tcl,$(BAD_TABLE)/clock_report.log,cannot read .0\.200 [0-9.]+ ns. in .*sed_shank_slow\.arrival)
 
 check-scan-shift-fails: check-inputs
 	$(call expect_failure,scan shift bad case,python3 scripts/scan_shift.py --top sed_shank --netlist $(CHECK_INPUTS)/sed_shank.v --break-chain 3 --work $(BAD)/broken_chain,$(BAD)/logs/scan_shift.log,chain 3 is broken|chain 3: the pattern never)

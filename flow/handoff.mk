@@ -300,6 +300,7 @@ DOC_TOP_CORNERS := slow fast
 DOC_INPUTS = $(SHANK)/final.odb $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK)/abstract_$(corner).spef) \
     $(TOP)/finish.odb $(TOP_SRAM_LIB) \
     $(SHANK_ABSTRACT)/sed_shank.lef $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK_ABSTRACT)/sed_shank_$(corner).lib) \
+    $(foreach corner,$(DOC_TOP_CORNERS),$(SHANK_ABSTRACT)/sed_shank_$(corner).arrival) \
     $(DOC_TOP_ABSTRACT)/sed_top.lef $(foreach corner,$(DOC_TOP_CORNERS),$(DOC_TOP_ABSTRACT)/sed_top_$(corner).lib \
         $(DOC_TOP_ABSTRACT)/sed_top_shift_$(corner).lib $(DOC_TOP_ABSTRACT)/sed_top_$(corner).spef)
 DOC_REPORT_ENV = REPORT_OUTPUT=$(DOC_FIGURES) REPORT_SHANK_VIEWS=$(SHANK_ABSTRACT) SRAM_LIB=$(TOP_SRAM_LIB) \

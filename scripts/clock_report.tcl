@@ -1,6 +1,7 @@
 # Clock insertion report
 
 source scripts/annotation.tcl
+source scripts/arrival_table.tcl
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -21,9 +22,10 @@ set output $folder/clock_${level}_${mode}_$corner.txt
 set libraries [list [need LIB_[string toupper $corner]]]
 set inputs {}
 if {$level eq "sed_top"} {
-    lappend libraries [need REPORT_SHANK_VIEWS]/sed_shank_$corner.lib [need SRAM_LIB]
-    set partition_report $folder/clock_sed_shank_${mode}_$corner.txt
-    lappend inputs $partition_report
+    set shank_views [need REPORT_SHANK_VIEWS]
+    lappend libraries $shank_views/sed_shank_$corner.lib [need SRAM_LIB]
+    set arrival_file $shank_views/sed_shank_$corner.arrival
+    lappend inputs $arrival_file
 }
 set sdc [dict get [list sed_shank constraints/sed_shank.sdc sed_top constraints/sed_top_$mode.sdc] $level]
 foreach file [concat $libraries $inputs [list $database $spef $sdc]] {
@@ -112,27 +114,47 @@ if {$level eq "sed_shank"} {
     set apb [dict get {func pclk shift scan_clk} $mode]
     set apb_clock [dict get {func pclk shift scan_pclk} $mode]
 
-    # Partition clk pins, and the partition's own insertion added to them
+    # Partition clk pins
     set partition_pins [get_pins u_shank*/clk]
     set pin_times [arrivals $core $partition_pins arrival_max_rise]
     row "partition clk pins" $core late $pin_times
     row "partition clk pins" $core early [arrivals $core $partition_pins arrival_min_rise]
-    set file [open $partition_report]
-    set found 0
-    foreach line [split [read $file] \n] {
-        if {[regexp {^flip-flops\s+clk\s+late\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> count least mean latest]} {
-            set found 1
+
+    # Mean register arrival of each partition
+    # The partition's table gives its mean register arrival after the clk pin
+    # against the pin's transition, midway between early and late as the flat
+    # check takes it. It is read at the mean of the pin's early and late
+    # transition and added to the midway arrival at the pin. A transition off
+    # the table is refused rather than extended.
+    set arrival_table [read_arrival_table $arrival_file sed_shank $corner]
+    set first [lindex $arrival_table 0 0]
+    set last [lindex $arrival_table end 0]
+    foreach pin $partition_pins {
+        set name [get_full_name $pin]
+        set transitions {}
+        foreach property {slew_min_rise slew_max_rise} {
+            set transition [get_property $pin $property]
+            if {![string is double -strict $transition]} {
+                error "clock report: no $property at $name"
+            }
+            lappend transitions $transition
         }
+        set transition [expr {([lindex $transitions 0] + [lindex $transitions 1]) / 2}]
+        if {$transition < $first || $transition > $last} {
+            error [format "clock report: the %.3f ns transition at %s lies outside the %.3f to %.3f ns of %s" \
+                $transition $name $first $last $arrival_file]
+        }
+        set early [arrivals $core $pin arrival_min_rise]
+        set late [arrivals $core $pin arrival_max_rise]
+        set pin_mean [expr {($early + $late) / 2}]
+        set inside [table_value $arrival_table $transition]
+        puts [format "clock report: %s at %.3f ns with a %.3f ns transition, and %.3f ns on to the partition's mean register arrival" \
+            $name $pin_mean $transition $inside]
+        set line [format "%-34s %-9s %-6s %6s %7s %7.3f %7s" "[lindex [split $name /] 0] registers" $core \
+            midway - - [expr {$pin_mean + $inside}] -]
+        puts $report $line
+        puts "clock report: $line"
     }
-    close $file
-    if {!$found} {
-        error "clock report: $partition_report has no late flip-flop row"
-    }
-    lassign [summary $pin_times] pins pin_least pin_mean pin_latest
-    set line [format "%-34s %-9s %-6s %6s %7.3f %7.3f %7.3f" "partition flip-flops" $core late "${pins}x$count" \
-        [expr {$pin_least + $least}] [expr {$pin_mean + $mean}] [expr {$pin_latest + $latest}]]
-    puts $report $line
-    puts "clock report: $line"
 
     # APB flip-flops, then the top's own flip-flops and memories of the core tree
     set apb_flops [dict get [split_kinds [all_registers -clock $apb_clock -edge_triggered -clock_pins]] flops]
@@ -145,7 +167,10 @@ if {$level eq "sed_shank"} {
     foreach pin [dict get $kinds flops] {
         if {![dict exists $apb_names [get_full_name $pin]]} { lappend core_flops $pin }
     }
-    row "top flip-flops" $core late [arrivals $core $core_flops arrival_max_rise]
+    set top_late [arrivals $core $core_flops arrival_max_rise]
+    set top_early [arrivals $core $core_flops arrival_min_rise]
+    row "top flip-flops" $core late $top_late
+    row "top flip-flops" $core midway [lmap early $top_early late $top_late { expr {($early + $late) / 2} }]
     row "memory clock pins, typical view" $core late [arrivals $core [dict get $kinds memories] arrival_max_rise]
     row "APB flip-flops" $apb late [arrivals $apb $apb_flops arrival_max_rise]
 }
