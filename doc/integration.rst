@@ -58,14 +58,19 @@ the ``pclk`` root mux ``scan_pclk``, so that the APB ports count from the
 ``pclk`` flip-flops there, as in the ``func`` mode.
 
 The table gives the insertion from each clock port to the registers that it
-clocks, as the late arrival with the 5% derate of the constraints, measured
-on the routed strip with the partition's Liberty views and the parasitics
-of the strip's timing views, which the kit's RC rules of each corner give
-(``make doc-figures``). The rows for the partitions' registers add the
-partition's own insertion (Partition abstract, Clock) to the arrival at its
-``clk`` pin. The memory rows are estimates.
+clocks, measured on the routed strip with the partition's Liberty views and
+the parasitics of the strip's timing views, which the kit's RC rules of
+each corner give (``make doc-figures``). A late row gives the late arrival
+with the 5% derate of the constraints. A midway row gives the arrival
+midway between early and late, which is the arrival that the strip's tree
+balances and that the port budgets count from. The row of each partition
+adds two figures. The first is the midway arrival at its ``clk`` pin. The
+second is the partition's mean register arrival after that pin, which the
+partition tables against the pin's transition beside each view (Partition
+abstract, Clock) and which is read at the transition that the strip gives
+the pin, 0.071 ns at ss and 0.034 ns at ff. The memory rows are estimates.
 
-.. list-table:: Clock insertion of run C4
+.. list-table:: Clock insertion of run C4's layouts, reported in run K3
    :header-rows: 1
 
    * - Mode
@@ -75,52 +80,92 @@ partition's own insertion (Partition abstract, Clock) to the arrival at its
      - ff: least, mean, latest
    * - ``func``
      - ``clk``
-     - ``clk`` pins of the four partitions
+     - ``clk`` pins of the four partitions, late
      - 4.997, 4.998, 4.999
      - 1.784, 1.785, 1.786
    * - ``func``
      - ``clk``
-     - partition flip-flops, 4 x 4,105
-     - 6.437, 6.693, 6.855
-     - 2.319, 2.416, 2.483
+     - ``u_shank0`` registers, midway
+     - mean 6.282
+     - mean 2.266
    * - ``func``
      - ``clk``
-     - top flip-flops, 6,266
+     - ``u_shank1`` registers, midway
+     - mean 6.280
+     - mean 2.264
+   * - ``func``
+     - ``clk``
+     - ``u_shank2`` registers, midway
+     - mean 6.280
+     - mean 2.264
+   * - ``func``
+     - ``clk``
+     - ``u_shank3`` registers, midway
+     - mean 6.282
+     - mean 2.265
+   * - ``func``
+     - ``clk``
+     - top flip-flops, 6,266, midway
+     - 6.011, 6.281, 6.602
+     - 2.203, 2.274, 2.463
+   * - ``func``
+     - ``clk``
+     - top flip-flops, 6,266, late
      - 6.312, 6.595, 6.932
      - 2.313, 2.387, 2.586
    * - ``func``
      - ``clk``
-     - memory clock pins, 16 (estimate)
+     - memory clock pins, 16, late (estimate)
      - 6.349, 6.497, 6.651
      - 2.283, 2.359, 2.427
    * - ``func``
      - ``pclk``
-     - APB flip-flops, 172
+     - APB flip-flops, 172, late
      - 4.564, 4.602, 4.624
      - 1.670, 1.689, 1.709
    * - ``shift``
      - ``scan_clk``
-     - ``clk`` pins of the four partitions
+     - ``clk`` pins of the four partitions, late
      - 5.404, 5.406, 5.407
      - 1.937, 1.937, 1.938
    * - ``shift``
      - ``scan_clk``
-     - partition flip-flops, 4 x 4,105
-     - 6.844, 7.101, 7.263
-     - 2.472, 2.568, 2.635
+     - ``u_shank0`` registers, midway
+     - mean 6.671
+     - mean 2.410
    * - ``shift``
      - ``scan_clk``
-     - top flip-flops of the core tree, 6,266
+     - ``u_shank1`` registers, midway
+     - mean 6.668
+     - mean 2.409
+   * - ``shift``
+     - ``scan_clk``
+     - ``u_shank2`` registers, midway
+     - mean 6.668
+     - mean 2.409
+   * - ``shift``
+     - ``scan_clk``
+     - ``u_shank3`` registers, midway
+     - mean 6.670
+     - mean 2.410
+   * - ``shift``
+     - ``scan_clk``
+     - top flip-flops of the core tree, 6,266, midway
+     - 6.399, 6.670, 6.991
+     - 2.348, 2.419, 2.607
+   * - ``shift``
+     - ``scan_clk``
+     - top flip-flops of the core tree, 6,266, late
      - 6.719, 7.003, 7.340
      - 2.465, 2.540, 2.738
    * - ``shift``
      - ``scan_clk``
-     - memory clock pins, 16 (estimate)
+     - memory clock pins, 16, late (estimate)
      - 6.756, 6.905, 7.059
      - 2.435, 2.511, 2.579
    * - ``shift``
      - ``scan_clk``
-     - APB flip-flops, 172
+     - APB flip-flops, 172, late
      - 6.884, 6.923, 6.944
      - 2.541, 2.560, 2.580
 
@@ -128,14 +173,15 @@ The four partition ``clk`` pins lie within 100 ps of each other at every
 corner, as the Specification (Timing budgets) requires. The clock arrival
 check measured 2.9 ps at ss and 1.4 ps at ff in the ``func`` mode, and
 2.8 ps and 1.4 ps in the ``shift`` mode (run C4). The top balances the
-partitions to their mean register arrival, which the partition writes
-beside each view (Partition abstract, Clock), and the flat check reads
-each partition's mean within 11 ps of the top's own at ss and ff in every
-mode. The partition rows of the table read higher, because the
-partition's own insertion there is taken with the drive of its
-constraints on ``clk``, a slower edge than the strip's tree gives. The ``pclk`` tree carries delay
-pads, so that it stays close to the core tree in the ``shift`` mode, where
-both carry ``scan_clk``.
+partitions to their mean register arrival, and the flat check reads each
+partition's mean within 11 ps of the top's own at ss and ff in every
+mode. The partition rows of the table agree with the flat check's mean of
+each partition within 2 ps at ss and ff in both modes, and the midway rows
+of the top's flip-flops agree with its mean of the top's registers within
+1 ps (run K3). You can therefore balance a neighbour's clock against the
+midway rows directly. The ``pclk`` tree carries delay pads, so that it
+stays close to the core tree in the ``shift`` mode, where both carry
+``scan_clk``.
 
 Port budgets
 ------------
