@@ -497,3 +497,17 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r3_release.rst``
+   * - K3
+     - 4ea777e
+     - top
+     - ``make doc-figures`` and ``make checks`` on C4's layouts: each
+       partition's row of the clock insertion table from its arrival
+       table, within 2 ps of the flat check's mean at ss and ff in the
+       ``func`` and ``shift`` modes (was 0.15 to 0.44 ns later)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``k3_insertion_rows.rst``

@@ -133,7 +133,9 @@ strip's shift-mode Liberty and the partition's mean register arrival tables
 in `build/handoff/`, reads every view back and writes a manifest, and `make
 handoff-fails` shows the read-back failing on 60 faulty views, one or more
 for every check that a faulty view can reach. `make doc-figures` prints the
-tables of the integration documents from a built release. Other targets:
+tables of the integration documents from a built release, and `make
+check-clock-arrival-fails` also shows its clock report stopping on a
+partition arrival table that does not parse. Other targets:
 `make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`, `make
 check-capture-timing`, `make antenna-check-fails`, `make router-check-fails`.
 
