@@ -154,6 +154,14 @@ $(HANDOFF_PASSED)/timing_$(1)_$(2)_$(3): $(HANDOFF_VIEWS) scripts/handoff_read_t
 	@mkdir -p $$(@D) && touch $$@
 endef
 
+# Reset arcs of the strip's views against the strip's own timing of each reset path
+# Arguments: corner, mode
+define handoff_read_reset_arcs
+$(HANDOFF_PASSED)/reset_arcs_$(2)_$(1): $(HANDOFF_VIEWS) scripts/handoff_read_reset_arcs.tcl scripts/handoff_common.tcl
+	$$(call handoff_session,handoff read sed_top $(2) $(1) reset arcs,$(HANDOFF_LOGS)/read_reset_arcs_$(2)_$(1).log,$(HANDOFF_READ_ENV) READ_CORNER=$(1) READ_MODE=$(2) $(PNR) scripts/handoff_read_reset_arcs.tcl)
+	@mkdir -p $$(@D) && touch $$@
+endef
+
 # Arrival read-back of the partition's three tables together, from a folder of views
 # The insertion ceiling comes from the partition's flow settings, unless other settings are given.
 handoff_read_arrival = python3 scripts/handoff_read_arrival.py --dir $(1) --level sed_shank \
@@ -176,6 +184,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_read_model,sed_top,$(corner),shift_)) \
     $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/model_sed_top_shift_$(corner)))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+    $(eval $(call handoff_read_reset_arcs,$(corner),$(mode))) \
+    $(eval HANDOFF_STAMPS += $(HANDOFF_PASSED)/reset_arcs_$(mode)_$(corner))))
 
 # Manifest, once every view was read back
 # It is written on every run, so that its commit is the one checked out.
@@ -211,6 +222,7 @@ bad_layout = $(PNR) scripts/handoff_read_layout.tcl
 bad_netlist = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_NETLIST=$(2) $(PNR) scripts/handoff_read_netlist.tcl
 bad_model = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) $(if $(3),READ_MODE=$(3)) $(PNR) scripts/handoff_read_model.tcl
 bad_timing = $(HANDOFF_READ_LIBS) READ_LEVEL=$(1) READ_CORNER=$(2) READ_MODE=$(3) $(PNR) scripts/handoff_read_timing.tcl
+bad_reset_arcs = $(HANDOFF_READ_LIBS) READ_CORNER=$(1) READ_MODE=$(2) $(PNR) scripts/handoff_read_reset_arcs.tcl
 bad_manifest = python3 scripts/handoff_manifest.py --dir $(HANDOFF_BAD)/$(1) --out $(HANDOFF_BAD)/work/MANIFEST.csv \
     $(HANDOFF_FILES)
 
@@ -264,6 +276,7 @@ handoff-fails: handoff
 	$(call handoff_must_fail,handoff functional constraints as shift,func_sdc_as_shift,$(call bad_model,sed_top,slow,shift),sed_top_shift\.sdc creates 2 clocks on ports .clk. pclk.. not one)
 	$(call handoff_must_fail,handoff renamed scan ports,renamed_scan_ports,$(call bad_model,sed_top,slow,shift),sed_top\.v has no scan port to check in sed_top_shift_slow\.lib)
 	$(call handoff_must_fail,handoff unknown mode,unknown_mode,$(call bad_model,sed_top,slow,capture),unknown mode .capture. of the timing view read-back)
+	$(call handoff_must_fail,handoff credited reset arc,credited_reset_arc,$(call bad_reset_arcs,slow,func),sed_top_slow\.lib has 1 reset arcs off the strip.s own timing .*rst_n from pclk is)
 	$(call handoff_must_fail,handoff unparsed arrival,unparsed_arrival,$(call handoff_read_arrival,$(HANDOFF_BAD)/unparsed_arrival),sed_shank_slow\.arrival line 6 is not two numbers)
 	$(call handoff_must_fail,handoff swapped arrival,swapped_arrival,$(call handoff_read_arrival,$(HANDOFF_BAD)/swapped_arrival),sed_shank_slow\.arrival is titled for sed_shank fast)
 	$(call handoff_must_fail,handoff crossed arrival,crossed_arrival,$(call handoff_read_arrival,$(HANDOFF_BAD)/crossed_arrival),sed_shank_slow\.arrival gives .* not above the .* of sed_shank_typical\.arrival)

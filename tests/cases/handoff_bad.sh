@@ -257,6 +257,25 @@ awk '/^    pin\("scan_apb_in"\) \{$/ {pin = 1}
     "$good/sed_top_shift_fast.lib" > "$bad/no_scan_hold/sed_top_shift_fast.lib"
 check_changed no_scan_hold sed_top_shift_fast.lib
 
+# Lower the strip's rst_n arc from pclk by the clock insertion at its synchronizer
+# That is the arc of a model that credits the 4 ns of pclk insertion at ss, as the
+# views did before their reset arcs were written without it.
+copy_views credited_reset_arc "sed_top_slow.lib with the rst_n arc from pclk 4 ns lower"
+rm "$bad/credited_reset_arc/sed_top_slow.lib"
+awk '/^    pin\("rst_n"\) \{$/ {pin = 1} pin && /related_pin : "pclk";/ {arc = 1} arc && /values\(/ {table = 1}
+    table {
+        rest = $0; line = ""
+        while (match(rest, /-?[0-9]+\.[0-9]+/)) {
+            line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 4.0)
+            rest = substr(rest, RSTART + RLENGTH)
+        }
+        $0 = line rest
+        if ($0 ~ /\);/) {table = 0; arc = 0}
+    }
+    {print} /^    \}$/ {pin = 0}' \
+    "$good/sed_top_slow.lib" > "$bad/credited_reset_arc/sed_top_slow.lib"
+check_changed credited_reset_arc sed_top_slow.lib
+
 # Deliver the strip's functional typical view as its shift view
 copy_views func_as_shift "sed_top_shift_typical.lib replaced by sed_top_typical.lib"
 rm "$bad/func_as_shift/sed_top_shift_typical.lib"
