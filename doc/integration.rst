@@ -168,7 +168,8 @@ The flow's notes time the strip with the same rules of each corner as the
 table in Clocks, and with the kit's via resistance.
 
 The Liberty views of the strip state the same budgets as arcs from the
-clock pins, with the insertion included. The tables give the worst value
+clock pins, with the insertion included. The reset arcs are the exception
+and are described in Resets. The tables give the worst value
 over each group at 0.1 ns transition on the clock and data pins and 0.020
 pF of load. The views were written from run C4's routed strip by
 ``flow/top/abstract.tcl`` (``make sed_top-abstract``), which ``make
@@ -230,20 +231,20 @@ estimate.
      - 1.105
    * - ``rst_n``
      - ``clk``
-     - -6.124
-     - -2.268
+     - 0.067
+     - 0.060
      - none
      - none
    * - ``rst_n``
      - ``pclk``
-     - -0.949
-     - -0.337
+     - 3.081
+     - 1.150
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - -3.622
-     - -1.320
+     - 0.409
+     - 0.167
      - none
      - none
 
@@ -276,7 +277,8 @@ bits that no register field takes, ``apb_pwdata[31:28]``, ``[23:21]``,
 ``[15:9]`` and ``[3:1]`` (the register map in Interface, APB registers),
 have no arc in any view of the strip, the shift views included. The resets carry setup
 arcs alone, because the constraints bound them to one core period and do
-not check their hold.
+not check their hold. Their rows come from the views that commit 090ca91
+writes on run C4's layout (run K2).
 
 What you must balance
 ---------------------
@@ -308,6 +310,59 @@ two flip-flops of its own clock, so the core leaves reset on the second
 rising ``clk`` edge after ``rst_n`` rises and the APB logic on the second
 rising ``pclk`` edge after ``presetn`` rises. While ``test_mode`` is 1 both
 synchronized resets are held inactive, in the partitions too.
+
+The release is asynchronous, so you need not time ``rst_n`` or ``presetn``
+against ``clk`` or ``pclk``. Inside the strip each reset is bounded from its
+port to the reset pins of its synchronizers to one core period (12.195 ns),
+with the synchronizers' recovery time and without any clock insertion.
+Sign-off holds every layout of the strip to that bound at each corner. If
+your chip bounds its own reset tree the same way, with ``set_max_delay
+-ignore_clock_latency`` from the reset source, the strip's arcs are its
+share of your bound: the port-to-synchronizer delay plus the recovery
+margin. Leave the rest of one core period for your own reset tree if you
+keep the strip's bound at chip level.
+
+.. list-table:: Reset arcs of the strip's views at 0.1 ns transitions, run K2 on run C4's layout (estimate)
+   :header-rows: 1
+
+   * - Port
+     - Clock pin
+     - Synchronizer
+     - ss
+     - tt
+     - ff
+   * - ``rst_n``
+     - ``clk``
+     - ``u_core_reset_sync``
+     - 0.067
+     - 0.070
+     - 0.060
+   * - ``rst_n``
+     - ``pclk``
+     - ``u_core_reset_apb_sync``
+     - 3.081
+     - 1.735
+     - 1.150
+   * - ``presetn``
+     - ``pclk``
+     - ``u_apb_reset_sync``
+     - 0.409
+     - 0.244
+     - 0.167
+
+The shift views give the same values from ``scan_clk``. ``rst_n`` runs
+about 3.7 mm from its pin at the west end of the landing region to the APB
+synchronizer at the east end, so its arc to ``pclk`` depends on how the
+layout buffers that wire. It can move anywhere within the bound from one
+release to the next, and it did: 10.456 ns at ss in release 1.1 and 3.081
+ns in release 1.1.1. Take the arcs of the release that you integrate.
+
+The arcs leave out the clock insertion at the synchronizers (6.15 ns at
+``clk`` and 3.99 ns at ``pclk`` at ss), because the strip's bound does not
+grant it. They are therefore pessimistic by that insertion if you release
+a reset synchronously and time it against ``clk`` as an ordinary input.
+Do not time ``rst_n`` against ``pclk`` synchronously. That path is a
+crossing into the APB side's synchronizer and keeps the bound above.
 
 Test
 ----
@@ -568,6 +623,15 @@ scan port: a setup and a hold arc at each of ``scan_in[7:0]`` and
 ``scan_apb_out``. ``scan_en`` is left out only while the shift constraints
 hold it.
 
+Every reset arc of the six strip views is also compared with the strip's
+own timing of the same path at that corner and mode. The read-back times
+each path from a port that the delivered constraints bound with
+``set_max_delay -ignore_clock_latency`` on the delivered netlist and
+parasitics, takes the worst synchronizer of each clock port, and requires
+the view's table, read at the ports' transitions, to match it within 0.01
+ns. A view without such an arc, or with a reset arc that no path explains,
+fails as well.
+
 The three arrival tables are read back together. Each must begin with a
 title that names ``sed_shank`` and its corner, and every other line that is
 not a comment must hold two numbers. A table needs at least five rows, its
@@ -579,14 +643,15 @@ one the slow arrival must lie above the typical and the typical above the
 fast. The manifest lists the tables with the mode ``func``, because the
 view sessions measure them with the functional constraints.
 
-``make handoff-fails`` writes 60 faulty copies of the views into
+``make handoff-fails`` writes 61 faulty copies of the views into
 ``build/handoff_bad/``, each with one fault, and reads each copy back with
 the check that the fault targets. Every case must fail and name its fault.
 The faults go into one level, mostly the partition, and the other level is
 read by the same code. The messages below are those of run HF1, of run V4
-for the shift views and of run HF2 for the arrival tables.
+for the shift views, of run HF2 for the arrival tables and of run K2 for
+the reset arcs.
 
-.. list-table:: Read-back checks and their faulty cases, runs HF1, V4 and HF2
+.. list-table:: Read-back checks and their faulty cases, runs HF1, V4, HF2 and K2
    :header-rows: 1
 
    * - View
@@ -751,6 +816,13 @@ for the shift views and of run HF2 for the arrival tables.
      - every scan input has a setup and a hold arc from ``scan_clk``
      - ``no_scan_hold``: no hold arc at ``scan_apb_in``
      - ``misses 1 arcs ... such as scan_apb_in (hold)``
+   * - strip Liberty
+     - every reset arc matches the strip's own timing of its path within
+       0.01 ns
+     - ``credited_reset_arc``: the ``rst_n`` arc from ``pclk`` in
+       ``sed_top_slow.lib`` lowered by 4 ns
+     - ``has 1 reset arcs off the strip's own timing by more than 0.01 ns:
+       rst_n from pclk is -0.936 ns in the view and +3.064 ns in the strip``
    * - arrival
      - the table exists
      - ``missing_arrival``: ``sed_shank_typical.arrival`` left out

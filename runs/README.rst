@@ -497,3 +497,18 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r3_release.rst``
+   * - K2
+     - 278d2e6
+     - strip
+     - reset arcs of the six strip views traced on C3's and C4's layouts and
+       written without the synchronizers' clock insertion (``rst_n`` to
+       ``pclk`` at ss +3.081, was -0.949), each matched to the strip's own
+       timing in ``make handoff``, and 66 faulty read-backs fail on their
+       faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``k2_reset_arcs.rst``

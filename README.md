@@ -131,7 +131,7 @@ failing on a faulty and on a missing report. `make handoff` builds the
 GDS, LEF, Liberty, netlists, SPEF and constraints of both levels, the
 strip's shift-mode Liberty and the partition's mean register arrival tables
 in `build/handoff/`, reads every view back and writes a manifest, and `make
-handoff-fails` shows the read-back failing on 60 faulty views, one or more
+handoff-fails` shows the read-back failing on 61 faulty views, one or more
 for every check that a faulty view can reach. `make doc-figures` prints the
 tables of the integration documents from a built release. Other targets:
 `make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`, `make
