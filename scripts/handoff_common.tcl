@@ -96,3 +96,21 @@ proc liberty_corner {path} {
     }
     return [list $name [expr {double($voltage)}] [expr {double($temperature)}]]
 }
+
+# Load a level from its delivered netlist, constraints and parasitics at one corner
+# The strip's netlist takes the partition's delivered view of the same corner.
+proc read_delivered_level {views level corner mode} {
+    define_corners $corner
+    foreach library $::env(HANDOFF_LIBS_$corner) {
+        read_liberty -corner $corner [handoff_file $library]
+    }
+    if {$level eq "sed_top"} {
+        read_liberty -corner $corner [handoff_file $views/sed_shank_$corner.lib]
+    }
+    read_verilog [handoff_file $views/$level.v]
+    if {![link_design -no_black_boxes $level]} {
+        error "handoff: $level.v has cells that no library of the $corner corner defines"
+    }
+    read_sdc [handoff_file $views/${level}_$mode.sdc]
+    read_spef -corner $corner [handoff_file $views/${level}_$corner.spef]
+}

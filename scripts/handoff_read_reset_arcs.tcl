@@ -18,17 +18,7 @@ if {$mode eq "func"} {
 }
 
 # Read the strip at the corner from the delivered files
-define_corners $corner
-foreach library $::env(HANDOFF_LIBS_$corner) {
-    read_liberty -corner $corner [handoff_file $library]
-}
-read_liberty -corner $corner [handoff_file $views/sed_shank_$corner.lib]
-read_verilog [handoff_file $views/$level.v]
-if {![link_design -no_black_boxes $level]} {
-    error "handoff: $level.v has cells that no library of the $corner corner defines"
-}
-read_sdc [handoff_file $views/${level}_$mode.sdc]
-read_spef -corner $corner [handoff_file $views/${level}_$corner.spef]
+read_delivered_level $views $level $corner $mode
 
 # Find the asynchronous inputs
 # They are the ports that the constraints bound with set_max_delay -ignore_clock_latency.

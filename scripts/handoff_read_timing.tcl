@@ -9,25 +9,8 @@ set mode $::env(READ_MODE)
 set reports $::env(HANDOFF_WORK)/reports
 file mkdir $reports
 
-# Read the corner's libraries
-# The strip's netlist takes the partition's delivered view of the same corner.
-define_corners $corner
-foreach library $::env(HANDOFF_LIBS_$corner) {
-    read_liberty -corner $corner [handoff_file $library]
-}
-if {$level eq "sed_top"} {
-    read_liberty -corner $corner [handoff_file $views/sed_shank_$corner.lib]
-}
-
-# Link the netlist from Liberty alone
-read_verilog [handoff_file $views/$level.v]
-if {![link_design -no_black_boxes $level]} {
-    error "handoff: $level.v has cells that no library of the $corner corner defines"
-}
-
-# Read the constraints and the parasitics
-read_sdc [handoff_file $views/${level}_$mode.sdc]
-read_spef -corner $corner [handoff_file $views/${level}_$corner.spef]
+# Read the level from its delivered files
+read_delivered_level $views $level $corner $mode
 
 # Count the loaded drivers without parasitics
 # A driver whose net has no load has no wire, so it is left out.
