@@ -44,7 +44,7 @@ checks: check-flat-timing check-capture-timing check-clock-arrival check-bus-pla
 	@echo "[checks] passed on $(CHECK_SHANK_DB) and $(CHECK_TOP_DB)"
 
 checks-fail: check-flat-timing-fails check-flat-hops-fails check-capture-timing-fails check-clock-arrival-fails \
-    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths-fails
+    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths-fails hold-buffers-fails
 	@echo "[checks bad cases] every check failed on its faulty input"
 
 # One export session: database, corner, output folder, Liberty files, parasitics
@@ -159,6 +159,31 @@ check-event-latency: check-inputs
 check-event-latency-synth:
 	$(call logged,event latency synth,$(CHECKS)/synth/logs/event_latency.log,python3 scripts/event_latency.py --netlist $(SHANK)/synth/sed_shank.v --netlist $(TOP)/synth/sed_top.v --work $(CHECKS)/synth/latency)
 	@grep -h -E '^event latency: (shank|PASS)' $(CHECKS)/synth/logs/event_latency.log | sed 's/^event latency:/[event latency synth]/'
+
+# Hold buffers of the strip's repairs by endpoint class
+# Each mode is timed at the fast corner alone, as sign-off does. The stages'
+# DEF files date each buffer to the repair that added it.
+HOLD_DB ?= $(TOP)/finish.odb
+HOLD_SPEF ?= $(TOP)/finish_fast.spef
+HOLD_STAGE_DEFS ?= cts $(TOP)/cts.def route $(TOP)/route.def eco $(TOP)/eco.def
+HOLD_TABLE_DIR ?= $(CHECKS)/hold_buffers
+HOLD_ENV = HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_STAGES="$(HOLD_STAGE_DEFS)" SRAM_LIB=$(CHECK_SRAM_LIB) \
+    SHANK_LIB_FAST=$(TOP_SHANK_LIB_FAST) HOLD_SHANK_ARRIVAL=$(TOP_SHANK_ARRIVAL_FAST)
+hold-buffers: THREADS := $(CHECK_THREADS)
+
+.PHONY: hold-buffers hold-buffers-fails
+
+hold-buffers:
+	$(call sessions,hold buffers,func shift,fast,$(HOLD_TABLE_DIR),$(HOLD_ENV) HOLD_OUTPUT=$(HOLD_TABLE_DIR),scripts/hold_buffers.tcl,HOLD,hold buffers)
+	@python3 scripts/hold_buffer_table.py --session func=$(HOLD_TABLE_DIR)/func.tsv --session shift=$(HOLD_TABLE_DIR)/shift.tsv \
+	    --table $(HOLD_TABLE_DIR)/table.txt --source "$(HOLD_DB)" | sed 's/^hold buffers:/[hold buffers]/'
+
+# The table must fail on a database that does not read and on a buffer without a class
+hold-buffers-fails:
+	@mkdir -p $(BAD)/hold_buffers
+	@head -c 65536 $(HOLD_DB) > $(BAD)/hold_buffers/cut.odb
+	$(call expect_failure,hold buffers bad database,$(HOLD_ENV) HOLD_DB=$(BAD)/hold_buffers/cut.odb HOLD_OUTPUT=$(BAD)/hold_buffers HOLD_MODE=func $(PNR) scripts/hold_buffers.tcl,$(BAD)/logs/hold_buffers_database.log,cannot read $(BAD)/hold_buffers/cut.odb)
+	$(call expect_failure,hold buffers unclassified cell,python3 scripts/hold_buffer_table.py --session func=tests/cases/hold_buffers_bad_func.tsv --session shift=tests/cases/hold_buffers_bad_shift.tsv --table $(BAD)/hold_buffers/table.txt,$(BAD)/logs/hold_buffers_unclassified.log,FAIL: hold42 lies on no timed hold path)
 
 # Worst paths of each level and of the flat design
 # Each level is timed alone in the modes that the limits name and the flat
