@@ -127,7 +127,12 @@ endpoints of each mode and corner at both levels. `make worst-paths` lists
 the five worst setup and hold paths of each level and of the flat strip
 with the unit, clock tree or port budget that limits each, as text and as
 tables for the run records, and `make worst-paths-fails` shows the tables
-failing on a faulty and on a missing report. `make handoff` builds the
+failing on a faulty and on a missing report. `make hold-buffers` counts
+the strip's hold cells by endpoint class (scan hops, ports, bus segments,
+landing, memories, other) and by the repair stage that added them, with the
+clock arrivals behind each class's worst path, timing each mode at the fast
+corner alone, and `make hold-buffers-fails` shows it failing on a database
+that does not read and on a cell without a timed path. `make handoff` builds the
 GDS, LEF, Liberty, netlists, SPEF and constraints of both levels, the
 strip's shift-mode Liberty and the partition's mean register arrival tables
 in `build/handoff/`, reads every view back and writes a manifest, and `make
