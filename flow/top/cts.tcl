@@ -65,6 +65,7 @@ flow_note [format "spine at y %.1f driven at x %.1f, fed from x %.1f, taps at y 
 set lower_top 0
 set upper_bottom 1e9
 set sram_east 0
+set sram_west 1e9
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set box [$inst getBBox]
@@ -74,6 +75,7 @@ foreach inst [$block getInsts] {
         set upper_bottom [expr {min($upper_bottom, [microns [$box yMin]])}]
     }
     set sram_east [expr {max($sram_east, [microns [$box xMax]])}]
+    set sram_west [expr {min($sram_west, [microns [$box xMin]])}]
 }
 set channel_y [expr {($lower_top + $upper_bottom) / 2}]
 set trunk_end_x [expr {($sram_east + [microns [$core xMax]]) / 2}]
@@ -95,11 +97,8 @@ foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
 if {[lindex $points end] ne [lindex $bends end]} { lappend points [lindex $bends end] }
 flow_note [format "east trunk of %d buffers along %.0f um, channel at y %.1f" [llength $points] $travelled $channel_y]
 
-# Hang each remaining sink on the nearest trunk point
-set groups {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getInst] eq [sta::sta_to_db_inst $spine_feed]} continue
-    lassign [pin_center $iterm] x y
+proc nearest_point {x y} {
+    global points
     set best -1
     set nearest 0
     set index 0
@@ -111,7 +110,44 @@ foreach iterm [$root_net getITerms] {
         }
         incr index
     }
-    dict lappend groups $nearest [sta_pin $iterm]
+    return $nearest
+}
+
+# Find the landing's sinks between the partitions and the memories
+# Its gated stages pass records to each other, to the holding registers and to
+# the merge register. Split between two taps, whose trees part at the trunk head,
+# the stages saw the edge 0.14 ns (ff) before the other gated registers, and the
+# derates on the unshared part of each branch cost more, which hold repair paid
+# for on the record paths. All of them hang on the trunk point nearest their
+# middle instead, so that one tree balances them.
+set shank_east [microns [[[lindex $shanks end] getBBox] xMax]]
+set landing_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp $landing_clock_pattern [[$iterm getInst] getName]]} continue
+    lassign [pin_center $iterm] x y
+    if {$x < $shank_east || $x > $sram_west} continue
+    dict set landing_sinks [$iterm getId] 1
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+if {[dict size $landing_sinks] == 0} { error "cts: no sink matches $landing_clock_pattern in the landing region" }
+set landing_x [expr {$sum_x / [dict size $landing_sinks]}]
+set landing_y [expr {$sum_y / [dict size $landing_sinks]}]
+set landing_point [nearest_point $landing_x $landing_y]
+flow_note [format "%d landing sinks around %.1f %.1f hang on trunk point %d" \
+    [dict size $landing_sinks] $landing_x $landing_y $landing_point]
+
+# Hang each remaining sink on the nearest trunk point
+set groups {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq [sta::sta_to_db_inst $spine_feed]} continue
+    if {[dict exists $landing_sinks [$iterm getId]]} {
+        dict lappend groups $landing_point [sta_pin $iterm]
+        continue
+    }
+    dict lappend groups [nearest_point {*}[pin_center $iterm]] [sta_pin $iterm]
 }
 
 # Build the taps and the trunk from the east end back

@@ -139,6 +139,8 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 700.0
 set trunk_head_offset 10.0
+# Clock sinks of the landing, which share one east tap
+set landing_clock_pattern {^u_event_landing\.}
 # Pad stage delays at the slow corner pick the pad cell. The measured arrival decides
 # when padding stops.
 set pad_coarse_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
