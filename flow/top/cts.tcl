@@ -81,6 +81,7 @@ set channel_y [expr {($lower_top + $upper_bottom) / 2}]
 set trunk_end_x [expr {($sram_east + [microns [$core xMax]]) / 2}]
 set bends [list [list $mux_x $mux_y] [list $mux_x $channel_y] [list $trunk_end_x $channel_y]]
 set points [list [list $mux_x [expr {$mux_y - $trunk_head_offset}]]]
+set point_lengths [list $trunk_head_offset]
 set travelled 0.0
 foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
     lassign $from x0 y0
@@ -90,11 +91,15 @@ foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
     while {$next <= $length} {
         set share [expr {$next / $length}]
         lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        lappend point_lengths [expr {$travelled + $next}]
         set next [expr {$next + $trunk_spacing}]
     }
     set travelled [expr {$travelled + $length}]
 }
-if {[lindex $points end] ne [lindex $bends end]} { lappend points [lindex $bends end] }
+if {[lindex $points end] ne [lindex $bends end]} {
+    lappend points [lindex $bends end]
+    lappend point_lengths $travelled
+}
 flow_note [format "east trunk of %d buffers along %.0f um, channel at y %.1f" [llength $points] $travelled $channel_y]
 
 proc nearest_point {x y} {
@@ -312,21 +317,30 @@ proc tap_mean {index corner} {
 }
 
 # Balance the east taps
-# Each tap is padded up to the tap whose registers see the edge last at the slow corner.
+# The estimate prices the trunk above extraction, by about trunk_estimate_excess at
+# its far end. Balanced on the estimate alone, the registers of the head tap, which
+# has no trunk wire in front, came out 0.27 ns (ss) and 0.17 ns (ff) after the
+# strip's mean once routed, while the far taps came out near it. Each tap's mean is
+# therefore taken less the excess on the trunk in front of it, in proportion to its
+# length, and every tap is padded up to the latest at the slow corner.
+proc routed_mean {index} {
+    global point_lengths travelled trunk_estimate_excess
+    expr {[tap_mean $index slow] - $trunk_estimate_excess * [lindex $point_lengths $index] / $travelled}
+}
 set latest ""
 dict for {index tap} $east_taps {
-    if {$latest eq "" || [tap_mean $index slow] > [tap_mean $latest slow]} { set latest $index }
+    if {$latest eq "" || [routed_mean $index] > [routed_mean $latest]} { set latest $index }
 }
-set target [tap_mean $latest slow]
+set target [routed_mean $latest]
 set pads {}
 dict for {index tap} $east_taps {
     if {$index == $latest} continue
-    lappend pads {*}[pad_to [get_pins [get_full_name $tap]/A] [list tap_mean $index slow] $target clk_east_pad]
+    lappend pads {*}[pad_to [get_pins [get_full_name $tap]/A] [list routed_mean $index] $target clk_east_pad]
 }
 flow_note "[llength $pads] pad buffers balance the east taps to tap $latest"
 dict for {index tap} $east_taps {
-    flow_note [format "east tap %d: %d registers, mean arrival %.3f ns at slow and %.3f ns at fast" \
-        $index [dict get $tap_registers $index] [tap_mean $index slow] [tap_mean $index fast]]
+    flow_note [format "east tap %d: %d registers, mean arrival %.3f ns at slow and %.3f ns at fast, %.3f ns at slow less the trunk's excess" \
+        $index [dict get $tap_registers $index] [tap_mean $index slow] [tap_mean $index fast] [routed_mean $index]]
 }
 
 # Read the partition's mean register arrival, written beside its views
