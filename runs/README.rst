@@ -497,3 +497,17 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r3_release.rst``
+   * - K1
+     - 0cb90d9
+     - top
+     - strip rebuilt from ``cts`` at 8 threads with the landing on one east
+       tap and the taps balanced on their routed estimate; hold cells 1,835
+       to 1,465, bus plan least setup +2.962; checks, top sign-off timing
+       and electrical
+     - +1.003 (flat +0.587)
+     - 0
+     - +0.140 (flat +0.095)
+     - 0
+     - 0
+     - 5,580 x 1,015 um
+     - ``k1_landing_tree.rst``
