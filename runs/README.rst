@@ -511,3 +511,32 @@ files named in the last column.
      - 0
      - 5,580 x 1,015 um
      - ``k1_landing_tree.rst``
+   * - K2
+     - 278d2e6
+     - strip
+     - reset arcs of the six strip views traced on C3's and C4's layouts and
+       written without the synchronizers' clock insertion (``rst_n`` to
+       ``pclk`` at ss +3.081, was -0.949), each matched to the strip's own
+       timing in ``make handoff``, and 66 faulty read-backs fail on their
+       faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``k2_reset_arcs.rst``
+   * - K3
+     - 4ea777e
+     - top
+     - ``make doc-figures`` and ``make checks`` on C4's layouts: each
+       partition's row of the clock insertion table from its arrival
+       table, within 2 ps of the flat check's mean at ss and ff in the
+       ``func`` and ``shift`` modes (was 0.15 to 0.44 ns later)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``k3_insertion_rows.rst``
