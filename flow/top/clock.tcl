@@ -75,3 +75,111 @@ proc report_tree {name} {
     }
     close $file
 }
+
+# Bends of a trunk from a point in the north band to the east end
+# It runs south to the middle channel between the memory rows, then east along the
+# channel to the middle of the top logic.
+proc east_trunk_bends {x y} {
+    global sram_master
+    set block [ord::get_db_block]
+    set lower_top 0
+    set upper_bottom 1e9
+    set sram_east 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set lower_top [expr {max($lower_top, [microns [$box yMax]])}]
+        } else {
+            set upper_bottom [expr {min($upper_bottom, [microns [$box yMin]])}]
+        }
+        set sram_east [expr {max($sram_east, [microns [$box xMax]])}]
+    }
+    set channel_y [expr {($lower_top + $upper_bottom) / 2}]
+    set end_x [expr {($sram_east + [microns [[$block getCoreArea] xMax]]) / 2}]
+    list [list $x $y] [list $x $channel_y] [list $end_x $channel_y]
+}
+
+# Points along the bends, the first one head um from the start, then one every step
+# um and one at the end
+# Returns the points, their distances along the bends and the whole length.
+proc trunk_points {bends step head} {
+    lassign [lindex $bends 0] x0 y0
+    lassign [lindex $bends 1] x1 y1
+    set share [expr {$head / (abs($x1 - $x0) + abs($y1 - $y0))}]
+    set points [list [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]]
+    set lengths [list $head]
+    set travelled 0.0
+    foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set next [expr {$step * (int($travelled / $step) + 1) - $travelled}]
+        while {$next <= $length} {
+            set share [expr {$next / $length}]
+            lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+            lappend lengths [expr {$travelled + $next}]
+            set next [expr {$next + $step}]
+        }
+        set travelled [expr {$travelled + $length}]
+    }
+    if {[lindex $points end] ne [lindex $bends end]} {
+        lappend points [lindex $bends end]
+        lappend lengths $travelled
+    }
+    list $points $lengths $travelled
+}
+
+proc nearest_point {points x y} {
+    set best -1
+    set nearest 0
+    set index 0
+    foreach point $points {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+        incr index
+    }
+    return $nearest
+}
+
+# Build a trunk from its far end back, with a tap in front of each group of loads
+# Groups are keyed by point. Returns the trunk buffers, head first, and the taps by
+# point.
+proc build_trunk {points groups trunk_master tap_master trunk_name tap_name} {
+    set taps {}
+    set trunk {}
+    set previous ""
+    for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $points $index] x y
+        set loads {}
+        if {[dict exists $groups $index]} {
+            set tap [insert_buffer -buffer_cell $tap_master -load_pins [dict get $groups $index] \
+                -location [list $x $y] -buffer_name $tap_name -net_name $tap_name]
+            dict set taps $index $tap
+            lappend loads [get_pins [get_full_name $tap]/A]
+        }
+        if {$previous ne ""} { lappend loads [get_pins [get_full_name $previous]/A] }
+        if {![llength $loads]} continue
+        set previous [insert_buffer -buffer_cell $trunk_master -load_pins $loads -location [list $x $y] \
+            -buffer_name $trunk_name -net_name $trunk_name]
+        set trunk [linsert $trunk 0 $previous]
+    }
+    list $trunk $taps
+}
+
+# Repeat a wire to its far loads on a straight line, one buffer every step um or less
+proc repeat_wire {loads from_x to_x y step master name} {
+    set count [expr {int(ceil(abs($to_x - $from_x) / $step)) - 1}]
+    set repeaters {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$to_x - ($to_x - $from_x) * $index / ($count + 1.0)}]
+        set repeater [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+            -buffer_name $name$index -net_name $name$index]
+        lappend repeaters $repeater
+        set loads [get_pins [get_full_name $repeater]/A]
+    }
+    return $repeaters
+}

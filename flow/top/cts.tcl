@@ -62,61 +62,10 @@ flow_note [format "spine at y %.1f driven at x %.1f, fed from x %.1f, taps at y 
 # It runs south from the root mux through the landing region to the middle channel,
 # then east along the channel to the middle of the top logic. Its head buffer stands
 # beside the mux, which then drives only that and the spine feed.
-set lower_top 0
-set upper_bottom 1e9
-set sram_east 0
-set sram_west 1e9
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-        set lower_top [expr {max($lower_top, [microns [$box yMax]])}]
-    } else {
-        set upper_bottom [expr {min($upper_bottom, [microns [$box yMin]])}]
-    }
-    set sram_east [expr {max($sram_east, [microns [$box xMax]])}]
-    set sram_west [expr {min($sram_west, [microns [$box xMin]])}]
-}
-set channel_y [expr {($lower_top + $upper_bottom) / 2}]
-set trunk_end_x [expr {($sram_east + [microns [$core xMax]]) / 2}]
-set bends [list [list $mux_x $mux_y] [list $mux_x $channel_y] [list $trunk_end_x $channel_y]]
-set points [list [list $mux_x [expr {$mux_y - $trunk_head_offset}]]]
-set point_lengths [list $trunk_head_offset]
-set travelled 0.0
-foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set next [expr {$trunk_spacing * (int($travelled / $trunk_spacing) + 1) - $travelled}]
-    while {$next <= $length} {
-        set share [expr {$next / $length}]
-        lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-        lappend point_lengths [expr {$travelled + $next}]
-        set next [expr {$next + $trunk_spacing}]
-    }
-    set travelled [expr {$travelled + $length}]
-}
-if {[lindex $points end] ne [lindex $bends end]} {
-    lappend points [lindex $bends end]
-    lappend point_lengths $travelled
-}
+set bends [east_trunk_bends $mux_x $mux_y]
+set channel_y [lindex $bends end 1]
+lassign [trunk_points $bends $trunk_spacing $trunk_head_offset] points point_lengths travelled
 flow_note [format "east trunk of %d buffers along %.0f um, channel at y %.1f" [llength $points] $travelled $channel_y]
-
-proc nearest_point {x y} {
-    global points
-    set best -1
-    set nearest 0
-    set index 0
-    foreach point $points {
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$best < 0 || $distance < $best} {
-            set best $distance
-            set nearest $index
-        }
-        incr index
-    }
-    return $nearest
-}
 
 # Find the landing's sinks between the partitions and the memories
 # Its gated stages pass records to each other, to the holding registers and to
@@ -126,6 +75,10 @@ proc nearest_point {x y} {
 # for on the record paths. All of them hang on the trunk point nearest their
 # middle instead, so that one tree balances them.
 set shank_east [microns [[[lindex $shanks end] getBBox] xMax]]
+set sram_west 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { set sram_west [expr {min($sram_west, [microns [[$inst getBBox] xMin]])}] }
+}
 set landing_sinks {}
 set sum_x 0.0
 set sum_y 0.0
@@ -140,7 +93,7 @@ foreach iterm [$root_net getITerms] {
 if {[dict size $landing_sinks] == 0} { error "cts: no sink matches $landing_clock_pattern in the landing region" }
 set landing_x [expr {$sum_x / [dict size $landing_sinks]}]
 set landing_y [expr {$sum_y / [dict size $landing_sinks]}]
-set landing_point [nearest_point $landing_x $landing_y]
+set landing_point [nearest_point $points $landing_x $landing_y]
 flow_note [format "%d landing sinks around %.1f %.1f hang on trunk point %d" \
     [dict size $landing_sinks] $landing_x $landing_y $landing_point]
 
@@ -152,27 +105,11 @@ foreach iterm [$root_net getITerms] {
         dict lappend groups $landing_point [sta_pin $iterm]
         continue
     }
-    dict lappend groups [nearest_point {*}[pin_center $iterm]] [sta_pin $iterm]
+    dict lappend groups [nearest_point $points {*}[pin_center $iterm]] [sta_pin $iterm]
 }
 
 # Build the taps and the trunk from the east end back
-set east_taps {}
-set trunk {}
-set previous ""
-for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
-    lassign [lindex $points $index] x y
-    set loads {}
-    if {[dict exists $groups $index]} {
-        set tap [insert_buffer -buffer_cell $trunk_tap_buffer -load_pins [dict get $groups $index] \
-            -location [list $x $y] -buffer_name clk_east_tap -net_name clk_east_tap]
-        dict set east_taps $index $tap
-        lappend loads [get_pins [get_full_name $tap]/A]
-    }
-    if {$previous ne ""} { lappend loads [get_pins [get_full_name $previous]/A] }
-    set previous [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $y] \
-        -buffer_name clk_trunk -net_name clk_trunk]
-    set trunk [linsert $trunk 0 $previous]
-}
+lassign [build_trunk $points $groups $trunk_buffer $trunk_tap_buffer clk_trunk clk_east_tap] trunk east_taps
 flow_note "[dict size $east_taps] taps on the east trunk"
 
 # Build the trees behind the clock gates first
@@ -408,15 +345,9 @@ if {$apb_mux eq "NULL"} { error "cts: no pclk root mux u_apb_clock_mux.u_mux" }
 set target [get_pins u_apb_clock_mux.u_mux/A1]
 set feed_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 set apb_x [lindex [pin_center [$apb_mux findITerm A1]] 0]
-set repeaters [expr {int(ceil(abs($apb_x - $feed_x) / $scan_clk_repeat_step)) - 1}]
-for {set index 1} {$index <= $repeaters} {incr index} {
-    set x [expr {$apb_x - ($apb_x - $feed_x) * $index / ($repeaters + 1.0)}]
-    set repeater [insert_buffer -buffer_cell $clock_root_buffer -load_pins $target \
-        -location [list $x [expr {$core_top - $scan_clk_repeat_inset}]] \
-        -buffer_name scan_clk_repeat$index -net_name scan_clk_repeat$index]
-    set target [get_pins [get_full_name $repeater]/A]
-}
-flow_note "$repeaters repeaters carry scan_clk to the pclk mux"
+set repeaters [repeat_wire [list $target] $feed_x $apb_x [expr {$core_top - $scan_clk_repeat_inset}] \
+    $scan_clk_repeat_step $clock_root_buffer scan_clk_repeat]
+flow_note "[llength $repeaters] repeaters carry scan_clk to the pclk mux"
 
 # Hold the scan_clk wires to the root muxes as they stand
 # They carry a constant in functional mode, and repair would rebuild them. As clock
