@@ -127,6 +127,12 @@ set weighted_gate_pattern {^u_snippet_queue\.g_entry}
 set sram_pin_driver sky130_fd_sc_hd__buf_4
 set sram_pin_reach 20.0
 set max_fanout 24
+# Core reset trunks from the synchronizer, and repeaters on rst_n
+set shank_reset_pin rst_n
+set reset_trunk_buffer sky130_fd_sc_hd__buf_16
+set reset_tap_buffer sky130_fd_sc_hd__buf_8
+set reset_trunk_spacing 700.0
+set reset_head_offset 10.0
 
 # Clock trees
 set core_clock_mux u_core_clock_mux.u_mux
