@@ -432,7 +432,7 @@ report_tree cts
 # Repair both corners
 repair_design
 repair_timing -setup -setup_margin $post_tree_setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # Legalize
 set_placement_padding -masters $spaced_cells -left 1 -right 1

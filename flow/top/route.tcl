@@ -35,7 +35,7 @@ report_stage global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

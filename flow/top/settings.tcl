@@ -191,8 +191,18 @@ set trunk_estimate_excess 0.3
 set shank_feed_lead 0.14
 
 # Repair after the tree
-set post_tree_setup_margin 0.05
+# At a margin of 0.05 ns the paths that met by 1.0 to 1.5 ns were never repaired, and
+# the strip's slack came to rest on whichever of them the placement left slowest
+# (full adders at the smallest size on the landing's overflow count and the
+# snip_ready cone). The release's sign-off slack of 1.584 ns is aimed at with
+# the flow's 0.1 ns of pessimism and some room for the wires to come.
+set post_tree_setup_margin 1.8
 set hold_margin 0.08
+# Hold repair pads no path below this setup slack. Without it, its delay cells went on
+# stages that long paths share with short ones, such as the snip_ready port buffer
+# and a history writer's frame flop, and took 0.5 to 0.9 ns (ss) off paths that
+# had met by about 1.9 ns.
+set hold_setup_margin 1.7
 
 # Routing
 # The router's capacity already leaves out the rails and blocked pin area, so the cuts
