@@ -303,9 +303,41 @@ proc shank_mean {corner} {
     expr {$sum / [llength $shanks]}
 }
 
+# Trim the last pads of a feed to the target
+# A fine pad moves the feed by about 0.15 ns (ss), too coarse for the partitions'
+# alignment. The last three pads take the clock buffer sizes that bring the measure
+# nearest the target, which together reach 0.16 ns further in steps of about 0.01 ns.
+proc trim_pads {pads measure target} {
+    global pad_trim_buffers
+    set trimmed [lrange $pads end-2 end]
+    set best {}
+    set best_gap 0.0
+    set choices [list {}]
+    foreach pad $trimmed {
+        set longer {}
+        foreach choice $choices {
+            set start [expr {[llength $choice] ? [lsearch -exact $pad_trim_buffers [lindex $choice end]] : 0}]
+            foreach master [lrange $pad_trim_buffers $start end] { lappend longer [concat $choice $master] }
+        }
+        set choices $longer
+    }
+    foreach choice $choices {
+        foreach pad $trimmed master $choice { replace_cell $pad $master }
+        set gap [expr {abs($target - [{*}$measure])}]
+        if {![llength $best] || $gap < $best_gap} {
+            set best $choice
+            set best_gap $gap
+        }
+    }
+    foreach pad $trimmed master $best { replace_cell $pad $master }
+    estimate_parasitics -placement
+    flow_note [format "last pads trimmed to %s, %.3f ns from the target" [join $best " "] [expr {$target - [{*}$measure]}]]
+}
+
 # Line the partitions' registers up with the top's
 # The spine is padded at its feed, or the east trunk at its head, whichever is early,
-# with the partitions aimed the feed's lead before the top.
+# with the partitions aimed the feed's lead before the top. The pads stop up to a
+# fine step short of the target, and the trim closes the rest.
 # Clock buffers alone pad it, since their delay follows the trees' over the corners
 # and a delay cell's does not.
 set ::clock_tree_built 1
@@ -316,10 +348,15 @@ proc top_target {} {
 set top_mean [top_target]
 set offset [expr {$top_mean - [shank_mean slow]}]
 if {$offset > 0} {
-    set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} $top_mean clk_spine_pad 0]
+    set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} \
+        [expr {$top_mean - $pad_fine_delay / 2}] clk_spine_pad 0]
+    trim_pads $head_pads {shank_mean slow} $top_mean
     flow_note "[llength $head_pads] pad buffers delay the spine by [format %.3f $offset] ns"
 } else {
-    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] top_target [shank_mean slow] clk_trunk_pad 0]
+    set shank_target [shank_mean slow]
+    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] top_target \
+        [expr {$shank_target - $pad_fine_delay / 2}] clk_trunk_pad 0]
+    trim_pads $head_pads top_target $shank_target
     flow_note "[llength $head_pads] pad buffers delay the east trunk by [format %.3f [expr {-$offset}]] ns"
 }
 foreach corner {slow fast} {

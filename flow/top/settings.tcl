@@ -156,6 +156,8 @@ set pad_fine_delay 0.17
 set pad_rounds 16
 # The head of the partitions' feed takes up to about 4 ns of clock buffers
 set pad_head_rounds 40
+set pad_trim_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_1}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 # Legalization
@@ -185,10 +187,12 @@ set port_skew_aim 0.3
 # The placement estimate prices the long wires of the clk trunk higher than extraction
 # does, which took 0.3 to 0.5 ns off its delay at the slow corner.
 set trunk_estimate_excess 0.3
-# The partitions' feed loses less to extraction than the top's trunk. Balanced on
-# the estimate, their registers came 0.17 ns (ss) and 0.05 ns (ff) after the top's
-# once routed, so the feed is aimed this much earlier at the slow corner.
-set shank_feed_lead 0.14
+# The partitions' feed loses less to extraction than the top's trunk. Aimed 0.071 ns
+# (ss) before the top's mean on the estimate, the partitions' registers came 0.116 ns
+# (ss) and 0.032 ns (ff) after it once routed, so the feed is aimed this much
+# earlier at the slow corner. A pad moves the fast corner by about a third of the
+# slow one's shift, and the lead leaves the two about as far on either side.
+set shank_feed_lead 0.18
 
 # Repair after the tree
 # At a margin of 0.05 ns the paths that met by 1.0 to 1.5 ns were never repaired, and
