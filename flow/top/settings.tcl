@@ -187,12 +187,12 @@ set port_skew_aim 0.3
 # The placement estimate prices the long wires of the clk trunk higher than extraction
 # does, which took 0.3 to 0.5 ns off its delay at the slow corner.
 set trunk_estimate_excess 0.3
-# The partitions' feed loses less to extraction than the top's trunk. Aimed 0.071 ns
-# (ss) before the top's mean on the estimate, the partitions' registers came 0.116 ns
-# (ss) and 0.032 ns (ff) after it once routed, so the feed is aimed this much
-# earlier at the slow corner. A pad moves the fast corner by about a third of the
-# slow one's shift, and the lead leaves the two about as far on either side.
-set shank_feed_lead 0.18
+# The partitions' feed loses less to extraction than the top's trunk, so it is aimed
+# this much before the top's mean at the slow corner. Aimed 0.071 ns before it on the
+# estimate, the partitions' registers came 0.116 ns (ss) and 0.032 ns (ff) after
+# it once routed. A pad moves the fast corner by about a third of the slow one's
+# shift, and at this lead the two came within 0.014 ns (ss) and 0.009 ns (ff) of it.
+set shank_feed_lead 0.195
 
 # Repair after the tree
 # At a margin of 0.05 ns the paths that met by 1.0 to 1.5 ns were never repaired, and
