@@ -411,12 +411,18 @@ and not the mean. At ss the mean sits about 0.15 ns below the view's
 
 The strip's tree reads the ss and ff tables at the transition each
 instance sees (about 0.07 ns at ss) and pads the partitions' feed with
-clock buffers until their mean meets the top's own registers' mean. Clock
-buffers track the top's tree over the corners, where delay cells do not.
-Routed, the partitions' registers sit within 10 ps of the top's at ss and
-ff (flat timing). Release 1.1 balanced to the view's clock tree path and
-padded with delay cells, which left them 0.06 ns (ss) and 0.14 ns (ff)
-after the top's, and the flat hold at ``snip_valid`` missed by 9 ps.
+clock buffers until their mean meets the top's own registers' mean, less a
+lead (``shank_feed_lead``, 0.195 ns at ss). The lead is there because the
+feed loses less to extraction than the top's trunk, and it is read from
+the flat check's offsets on a routed layout. A pad moves the feed by about
+0.15 ns at ss, so the last three pads are sized among the clock buffers to
+land within about 0.01 ns of the aim. Clock buffers track the top's tree
+over the corners, where delay cells do not. Routed, the partitions'
+registers sat within 10 ps of the top's at ss and ff in run C4, and within
+14 ps (ss) and 9 ps (ff) in run K1 (flat timing). Release 1.1 balanced
+to the view's clock tree path and padded with delay cells, which left them
+0.06 ns (ss) and 0.14 ns (ff) after the top's, and the flat hold at
+``snip_valid`` missed by 9 ps.
 
 The top must bring ``clk`` to the pins of the four instances within 100 ps
 of each other at every corner (Specification, Timing budgets). The station,

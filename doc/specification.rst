@@ -313,6 +313,16 @@ reaches the ``pclk`` root mux through five repeaters, and four delay pads
 on the ``pclk`` tree keep it close to the core tree in shift mode, where
 both carry ``scan_clk``.
 
+The synchronized core reset leaves its or-gate with ``test_mode`` in the
+landing region on two trunks of strong buffers placed before repair, one
+along the clock trunk's path to the east end and one west over the
+partitions' ``rst_n`` pins. Each reset pin hangs on a tap at the nearest
+trunk point, and only the nets below the taps are buffered by repair, so
+the reset's delay does not change with every layout. In run K1 it reached
+the far east logic with 4.8 ns of recovery slack at ss. The ``rst_n`` port
+reaches the ``pclk`` domain's synchronizer at the east end through five
+repeaters on a straight wire, in 3.4 ns at ss.
+
 The partition's insertion delay, from its ``clk`` pin to the latest
 register clock pin at ss with the 5% late derate, is held to at most
 2.04 ns. The plan's first figure was 1.5 ns. It was there for hold on the

@@ -498,15 +498,18 @@ files named in the last column.
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r3_release.rst``
    * - K1
-     - 0cb90d9
+     - 37bce43
      - top
-     - strip rebuilt from ``cts`` at 8 threads with the landing on one east
-       tap and the taps balanced on their routed estimate; hold cells 1,835
-       to 1,465, bus plan least setup +2.962; checks, top sign-off timing
-       and electrical
-     - +1.003 (flat +0.587)
+     - strip with the landing on one east tap and the taps balanced on
+       their routed estimate (0cb90d9: hold cells 1,835 to 1,465, sign-off
+       setup +1.003), then the core reset on planned trunks, setup repair
+       to 1.8 ns with hold repair off paths under 1.7 ns, and the
+       partitions' feed trimmed and aimed 0.195 ns early; hold cells 1,543,
+       bus plan least setup +2.903 and hold +0.351; checks, top sign-off
+       timing and electrical
+     - +1.930 (flat +0.587)
      - 0
-     - +0.140 (flat +0.095)
+     - +0.148 (flat +0.146)
      - 0
      - 0
      - 5,580 x 1,015 um

@@ -237,8 +237,8 @@ unchanged. ``make -k checks`` passed on the "after" layout, and so did
 ``signoff run signoff/sed_top.toml --only slack,electrical -j 4`` and, for
 the IR drop, ``--only ir``.
 
-Worse than C4
--------------
+Worse than C4 at 0cb90d9
+------------------------
 
 - Strip setup at sign-off fell from +1.584 to +1.003 ns, on the recovery
   path from ``u_core_reset_sync.sync_q`` to
@@ -257,8 +257,8 @@ Worse than C4
   set for the old tap balance, and its pads stop within half a fine step.
 - The bus plan's least hold fell by 0.016 ns.
 
-Open
-----
+Open at 0cb90d9
+---------------
 
 - The partition feed's aim should follow the new tap balance, so that the
   partitions come back to the strip's mean.
@@ -268,3 +268,216 @@ Open
   its estimate. Neither was changed.
 - A whole sign-off run, ``make handoff`` and ``make correlation`` were not
   run on the new layout.
+
+Reset trunks, repair margins and the feed lead
+----------------------------------------------
+
+Four commits after 0cb90d9 brought back the release figures that the tree
+change had cost. Each layout was built with ``make sed_top-gds
+TOP_THREADS=8`` from the seeded build, from the floorplan on, since every
+commit changes flow/top/settings.tcl. The flow is deterministic here: the
+final commit, rebuilt twice, gave a byte-identical ``finish.def``.
+
+The core reset (``u_core_reset_sync.sync_q`` through an or2 with
+``test_mode``) is one net to 434 reset and set pins of the top and the four
+partitions' ``rst_n`` pins. Synthesis, global placement and repair had
+rebuilt it into a serial chain, and sign-off's worst setup path at 0cb90d9
+was its recovery check at the east end::
+
+    ^ _08151_/X (sky130_fd_sc_hd__or2_4)                     7.7013
+    ^ rebuffer8720/X (sky130_fd_sc_hd__buf_16)               7.9866
+    ...  (38 rebuffer and load_slew cells)
+    ^ u_snippet_queue.read_pointer_q[1]/RESET_B             17.3079
+      slack                                                  1.0030
+
+The place stage now takes the buffers and inverters off the net and lays
+it on two trunks of ``buf_16`` cells 700 um apart: one along the clock
+trunk's path (south to the middle channel, then east), the other west over
+the partitions' reset pins. Every pin hangs on a ``buf_8`` tap at the
+nearest trunk point, the trunks are kept from repair, and repair builds
+the fanout trees below the taps only. The ``rst_n`` port's wire to
+``u_core_reset_apb_sync`` at the east end gets five ``buf_16`` repeaters on
+a straight line. The trunk geometry and the tap building are shared
+procedures in flow/top/clock.tcl, which the clock tree uses too (commit
+e972e07 moved them there and gave a byte-identical ``cts.def``). With the
+trunks (commit de63321) the recovery path took 3.96 ns of slack in the flow
+and 4.761 ns at sign-off, removal kept +0.66 ns at ff, and ``rst_n`` reached
+the pclk synchronizer in 3.4 ns at ss.
+
+The strip's worst path then became the ``snip_ready`` cone at +1.03 ns
+(flow, ss). It showed two things. Hold repair had turned the port buffer
+into a ``clkdlybuf4s50_1`` that drives four loads, 1.09 ns at ss, to mend
+the hold of four short branches (``snip_valid_q``, ``stale_word_q``,
+``snippet_sent_q``, ``busy_q``) that had over 3 ns of setup slack, and a
+``fa_1`` on the queue count took 1.17 ns. A history writer's frame path
+had a 0.50 ns hold cell on its launch flop, and the landing's overflow
+count crossed to the core control on two ``fa_1`` cells (0.92 and
+1.03 ns). None of these paths was ever repaired, because the setup margin
+after the tree was 0.05 ns. Commit e904975 repairs setup after the tree up
+to 1.8 ns and keeps hold repair (after the tree and on the global routes)
+off every path under 1.7 ns of setup slack, so that hold cells go on the
+short branches. On that commit's finished layout the flow's worst setup
+slack rose from +1.03 to +2.15 ns at ss, and the top's own cells rose from
+6.106 to 6.207 mW, from the upsized cells.
+
+The partitions then sat +0.116 ns (ss) and +0.032 ns (ff) after the top's
+mean, and flat hold fell to +0.075 ns at ``snip_valid``. A fine pad of the
+feed moves it by 0.15 ns at ss, which is coarser than the aim, so commit
+f82a467 pads up to a fine step short of the aim and trims the last three
+pads to the clock buffer sizes (``clkbuf_1`` to ``clkbuf_16``) that land
+nearest it. The lead was set from the measured offset. Aimed 0.071 ns
+before the top's mean on the estimate, the partitions came 0.116 ns after
+it once routed, so a lead of 0.187 ns would put ss at zero. A pad moves ff
+by about a third of its ss shift, so the lead splits the gap between the
+corners:
+
+.. list-table:: Partitions' mean register arrival from the top's, flat check
+   :header-rows: 1
+
+   * - Lead (ns)
+     - Commit
+     - ss (ns)
+     - ff (ns)
+     - Flat hold, func / shift / capture (ns)
+   * - 0.14
+     - e904975
+     - +0.115 to +0.119
+     - +0.032 to +0.033
+     - +0.075 / +0.075 / +0.076
+   * - 0.18
+     - f82a467
+     - +0.042
+     - +0.002
+     - +0.121 / +0.121 / +0.121
+   * - 0.21
+     - not committed
+     - -0.023
+     - -0.017
+     - +0.110 / +0.110 / +0.152
+   * - 0.195
+     - 37bce43
+     - +0.010 to +0.014
+     - -0.009 to -0.008
+     - +0.146 / +0.146 / +0.146
+
+The offset does not follow the lead alone. Each layout also moves the
+top's routed mean by a few hundredths of a ns, so the lead is good for this
+layout and has to be read again after a change upstream.
+
+Two further tries were built, measured and dropped. Running the west reset
+trunk along the core's north edge put the two partition clock taps that
+its buffers had pushed aside back in place, but the rebuilt layout had the
+partitions 0.09 ns (ss) before the top's mean, bus plan hold at +0.327 ns
+and flow setup at +1.51 ns. A power recovery pass after setup repair
+(``repair_timing -recover_power 100`` with the 1.8 ns margin) left the
+top's own cells at 6.216 mW.
+
+Final figures
+-------------
+
+Measured on the layout of commit 37bce43: ``make checks CHECK_THREADS=4``
+(passed), ``make hold-buffers``, ``make power-breakdown`` and ``signoff run
+signoff/sed_top.toml --only slack,electrical -j 4`` (2 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C4
+     - K1 (0cb90d9)
+     - After (37bce43)
+   * - strip sign-off setup / hold
+     - +1.584 / +0.142
+     - +1.003 / +0.140
+     - +1.930 / +0.148
+   * - flat setup, func / shift / capture, ss
+     - +0.587 / - / -
+     - +0.587 / +4.294 / +4.294
+     - +0.587 / +8.532 / +8.532
+   * - flat hold, func / shift / capture, ff
+     - +0.061 / +0.115 / +0.115
+     - +0.146 / +0.095 / +0.133
+     - +0.146 / +0.146 / +0.146
+   * - bus plan least setup, ss
+     - +1.883
+     - +2.962
+     - +2.903
+   * - bus plan least hold, ff
+     - +0.361
+     - +0.345
+     - +0.351
+   * - least hop hold, ff
+     - +0.530
+     - +0.530
+     - +0.530
+   * - ``clk`` pins of the partitions, spread, ss / ff
+     - 2.9 / 1.4 ps
+     - 2.9 / 1.4 ps
+     - 3.7 / 1.8 ps
+   * - partitions' mean register arrival from the top's, ss / ff
+     - -0.003 to 0.000 / -0.011 to -0.010
+     - +0.085 to +0.087 / +0.016 to +0.018
+     - +0.010 to +0.014 / -0.009 to -0.008
+   * - lane budget margin, late / early
+     - 2.413 / 0.189
+     - 2.413 / 0.189
+     - 2.413 / 0.189
+   * - event latency
+     - 7 cycles
+     - 7 cycles
+     - 7 cycles
+   * - hold cells, ``make hold-buffers``
+     - 1,835
+     - 1,465
+     - 1,543
+   * - top's own cells, ``make power-breakdown``
+     - 6.177 mW
+     - 6.106 mW
+     - 6.212 mW
+   * - strip with the memories' fixed power
+     - 45.280 mW
+     - 45.210 mW
+     - 45.315 mW
+
+Slacks are in ns. The partition's layout and insertion (1.856 ns) are
+unchanged. Sign-off's worst setup path is now ``snip_ready`` to
+``u_output_framer.snip_data_q[24]``, and its worst hold path
+``u_event_landing.g_stage[4].record_q[22]`` to ``g_stage[3].record_q[22]``.
+The recovery paths of the core reset keep +4.761 ns. The hold cells by
+class are 667 scan hops, 178 ports, 141 bus segments, 104 landing (102 of
+them from the ECO, against 38) and 453 other.
+
+Still worse than C4
+-------------------
+
+- Bus plan hold is +0.351 ns against +0.361 ns, on ``u_shank3``'s
+  ``g_event[3].record[28]`` to ``u_event_landing.merge_record_q[28]`` (func,
+  ff).
+- The partitions' ``clk`` pins spread 3.7 ps (ss) and 1.8 ps (ff) against
+  2.9 and 1.4 ps, within the 100 ps limit. The west reset trunk's buffers
+  stand level with the spine taps, and legalization moved the taps above
+  ``u_shank0`` and ``u_shank2`` by about 5 um. Moving the trunk to the
+  north edge gave 3.1 and 1.5 ps but a worse layout otherwise, see above.
+- The top's own cells draw 6.212 mW against 6.177 mW for C4's layout in
+  this tool (6.204 mW at sign-off), under the 6.7 mW limit, and the strip
+  45.315 mW against 45.280 mW. The difference comes from the cells that
+  setup repair sized up to its 1.8 ns margin.
+- The partitions sit up to 14 ps (ss) after the top's mean, against 3 ps
+  in C4.
+- The hold cells rose from 1,465 at 0cb90d9 to 1,543, still below C4's
+  1,835. The landing's ECO cells rose from 38 to 102.
+
+Not run and open
+----------------
+
+- The ECO keeps no setup margin, and it sized the ``snip_ready`` port
+  buffer into a ``dlygate4sd1_1`` (0.64 ns at ss), which limits sign-off
+  setup. The ECO's procedure is shared with the partition, whose layout
+  must not change, so it was left as it is.
+- The feed lead is measured for this layout, see above.
+- ``make handoff``, ``make correlation`` and a whole sign-off run were not
+  run on the new layout.
+- The place stage stops on a partition reset pin that is off the core
+  reset, on a reset pin that takes it inverted and on an ``rst_n`` port
+  with loads other than its port buffer. None of these stops was tried on
+  a bad netlist.
