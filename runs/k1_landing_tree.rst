@@ -376,8 +376,9 @@ Final figures
 -------------
 
 Measured on the layout of commit 37bce43: ``make checks CHECK_THREADS=4``
-(passed), ``make hold-buffers``, ``make power-breakdown`` and ``signoff run
-signoff/sed_top.toml --only slack,electrical -j 4`` (2 passed).
+(passed), ``make hold-buffers``, ``make power-breakdown``, ``signoff run
+signoff/sed_top.toml --only slack,electrical -j 4`` (2 passed) and, for the
+IR drop, ``--only ir`` (passed).
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +431,10 @@ signoff/sed_top.toml --only slack,electrical -j 4`` (2 passed).
      - 1,835
      - 1,465
      - 1,543
+   * - static IR drop of the strip, ``--only ir``
+     - 0.30%
+     - 0.30% (5.4 mV)
+     - 0.30% (5.4 mV)
    * - top's own cells, ``make power-breakdown``
      - 6.177 mW
      - 6.106 mW
