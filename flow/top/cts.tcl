@@ -62,76 +62,54 @@ flow_note [format "spine at y %.1f driven at x %.1f, fed from x %.1f, taps at y 
 # It runs south from the root mux through the landing region to the middle channel,
 # then east along the channel to the middle of the top logic. Its head buffer stands
 # beside the mux, which then drives only that and the spine feed.
-set lower_top 0
-set upper_bottom 1e9
-set sram_east 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-        set lower_top [expr {max($lower_top, [microns [$box yMax]])}]
-    } else {
-        set upper_bottom [expr {min($upper_bottom, [microns [$box yMin]])}]
-    }
-    set sram_east [expr {max($sram_east, [microns [$box xMax]])}]
-}
-set channel_y [expr {($lower_top + $upper_bottom) / 2}]
-set trunk_end_x [expr {($sram_east + [microns [$core xMax]]) / 2}]
-set bends [list [list $mux_x $mux_y] [list $mux_x $channel_y] [list $trunk_end_x $channel_y]]
-set points [list [list $mux_x [expr {$mux_y - $trunk_head_offset}]]]
-set travelled 0.0
-foreach from [lrange $bends 0 end-1] to [lrange $bends 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set next [expr {$trunk_spacing * (int($travelled / $trunk_spacing) + 1) - $travelled}]
-    while {$next <= $length} {
-        set share [expr {$next / $length}]
-        lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-        set next [expr {$next + $trunk_spacing}]
-    }
-    set travelled [expr {$travelled + $length}]
-}
-if {[lindex $points end] ne [lindex $bends end]} { lappend points [lindex $bends end] }
+set bends [east_trunk_bends $mux_x $mux_y]
+set channel_y [lindex $bends end 1]
+lassign [trunk_points $bends $trunk_spacing $trunk_head_offset] points point_lengths travelled
 flow_note [format "east trunk of %d buffers along %.0f um, channel at y %.1f" [llength $points] $travelled $channel_y]
+
+# Find the landing's sinks between the partitions and the memories
+# Its gated stages pass records to each other, to the holding registers and to
+# the merge register. Split between two taps, whose trees part at the trunk head,
+# the stages saw the edge 0.14 ns (ff) before the other gated registers, and the
+# derates on the unshared part of each branch cost more, which hold repair paid
+# for on the record paths. All of them hang on the trunk point nearest their
+# middle instead, so that one tree balances them.
+set shank_east [microns [[[lindex $shanks end] getBBox] xMax]]
+set sram_west 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { set sram_west [expr {min($sram_west, [microns [[$inst getBBox] xMin]])}] }
+}
+set landing_sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp $landing_clock_pattern [[$iterm getInst] getName]]} continue
+    lassign [pin_center $iterm] x y
+    if {$x < $shank_east || $x > $sram_west} continue
+    dict set landing_sinks [$iterm getId] 1
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+if {[dict size $landing_sinks] == 0} { error "cts: no sink matches $landing_clock_pattern in the landing region" }
+set landing_x [expr {$sum_x / [dict size $landing_sinks]}]
+set landing_y [expr {$sum_y / [dict size $landing_sinks]}]
+set landing_point [nearest_point $points $landing_x $landing_y]
+flow_note [format "%d landing sinks around %.1f %.1f hang on trunk point %d" \
+    [dict size $landing_sinks] $landing_x $landing_y $landing_point]
 
 # Hang each remaining sink on the nearest trunk point
 set groups {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getInst] eq [sta::sta_to_db_inst $spine_feed]} continue
-    lassign [pin_center $iterm] x y
-    set best -1
-    set nearest 0
-    set index 0
-    foreach point $points {
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$best < 0 || $distance < $best} {
-            set best $distance
-            set nearest $index
-        }
-        incr index
+    if {[dict exists $landing_sinks [$iterm getId]]} {
+        dict lappend groups $landing_point [sta_pin $iterm]
+        continue
     }
-    dict lappend groups $nearest [sta_pin $iterm]
+    dict lappend groups [nearest_point $points {*}[pin_center $iterm]] [sta_pin $iterm]
 }
 
 # Build the taps and the trunk from the east end back
-set east_taps {}
-set trunk {}
-set previous ""
-for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
-    lassign [lindex $points $index] x y
-    set loads {}
-    if {[dict exists $groups $index]} {
-        set tap [insert_buffer -buffer_cell $trunk_tap_buffer -load_pins [dict get $groups $index] \
-            -location [list $x $y] -buffer_name clk_east_tap -net_name clk_east_tap]
-        dict set east_taps $index $tap
-        lappend loads [get_pins [get_full_name $tap]/A]
-    }
-    if {$previous ne ""} { lappend loads [get_pins [get_full_name $previous]/A] }
-    set previous [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $y] \
-        -buffer_name clk_trunk -net_name clk_trunk]
-    set trunk [linsert $trunk 0 $previous]
-}
+lassign [build_trunk $points $groups $trunk_buffer $trunk_tap_buffer clk_trunk clk_east_tap] trunk east_taps
 flow_note "[dict size $east_taps] taps on the east trunk"
 
 # Build the trees behind the clock gates first
@@ -276,21 +254,30 @@ proc tap_mean {index corner} {
 }
 
 # Balance the east taps
-# Each tap is padded up to the tap whose registers see the edge last at the slow corner.
+# The estimate prices the trunk above extraction, by about trunk_estimate_excess at
+# its far end. Balanced on the estimate alone, the registers of the head tap, which
+# has no trunk wire in front, came out 0.27 ns (ss) and 0.17 ns (ff) after the
+# strip's mean once routed, while the far taps came out near it. Each tap's mean is
+# therefore taken less the excess on the trunk in front of it, in proportion to its
+# length, and every tap is padded up to the latest at the slow corner.
+proc routed_mean {index} {
+    global point_lengths travelled trunk_estimate_excess
+    expr {[tap_mean $index slow] - $trunk_estimate_excess * [lindex $point_lengths $index] / $travelled}
+}
 set latest ""
 dict for {index tap} $east_taps {
-    if {$latest eq "" || [tap_mean $index slow] > [tap_mean $latest slow]} { set latest $index }
+    if {$latest eq "" || [routed_mean $index] > [routed_mean $latest]} { set latest $index }
 }
-set target [tap_mean $latest slow]
+set target [routed_mean $latest]
 set pads {}
 dict for {index tap} $east_taps {
     if {$index == $latest} continue
-    lappend pads {*}[pad_to [get_pins [get_full_name $tap]/A] [list tap_mean $index slow] $target clk_east_pad]
+    lappend pads {*}[pad_to [get_pins [get_full_name $tap]/A] [list routed_mean $index] $target clk_east_pad]
 }
 flow_note "[llength $pads] pad buffers balance the east taps to tap $latest"
 dict for {index tap} $east_taps {
-    flow_note [format "east tap %d: %d registers, mean arrival %.3f ns at slow and %.3f ns at fast" \
-        $index [dict get $tap_registers $index] [tap_mean $index slow] [tap_mean $index fast]]
+    flow_note [format "east tap %d: %d registers, mean arrival %.3f ns at slow and %.3f ns at fast, %.3f ns at slow less the trunk's excess" \
+        $index [dict get $tap_registers $index] [tap_mean $index slow] [tap_mean $index fast] [routed_mean $index]]
 }
 
 # Read the partition's mean register arrival, written beside its views
@@ -316,9 +303,41 @@ proc shank_mean {corner} {
     expr {$sum / [llength $shanks]}
 }
 
+# Trim the last pads of a feed to the target
+# A fine pad moves the feed by about 0.15 ns (ss), too coarse for the partitions'
+# alignment. The last three pads take the clock buffer sizes that bring the measure
+# nearest the target, which together reach 0.16 ns further in steps of about 0.01 ns.
+proc trim_pads {pads measure target} {
+    global pad_trim_buffers
+    set trimmed [lrange $pads end-2 end]
+    set best {}
+    set best_gap 0.0
+    set choices [list {}]
+    foreach pad $trimmed {
+        set longer {}
+        foreach choice $choices {
+            set start [expr {[llength $choice] ? [lsearch -exact $pad_trim_buffers [lindex $choice end]] : 0}]
+            foreach master [lrange $pad_trim_buffers $start end] { lappend longer [concat $choice $master] }
+        }
+        set choices $longer
+    }
+    foreach choice $choices {
+        foreach pad $trimmed master $choice { replace_cell $pad $master }
+        set gap [expr {abs($target - [{*}$measure])}]
+        if {![llength $best] || $gap < $best_gap} {
+            set best $choice
+            set best_gap $gap
+        }
+    }
+    foreach pad $trimmed master $best { replace_cell $pad $master }
+    estimate_parasitics -placement
+    flow_note [format "last pads trimmed to %s, %.3f ns from the target" [join $best " "] [expr {$target - [{*}$measure]}]]
+}
+
 # Line the partitions' registers up with the top's
 # The spine is padded at its feed, or the east trunk at its head, whichever is early,
-# with the partitions aimed the feed's lead before the top.
+# with the partitions aimed the feed's lead before the top. The pads stop up to a
+# fine step short of the target, and the trim closes the rest.
 # Clock buffers alone pad it, since their delay follows the trees' over the corners
 # and a delay cell's does not.
 set ::clock_tree_built 1
@@ -329,10 +348,15 @@ proc top_target {} {
 set top_mean [top_target]
 set offset [expr {$top_mean - [shank_mean slow]}]
 if {$offset > 0} {
-    set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} $top_mean clk_spine_pad 0]
+    set head_pads [pad_to [get_pins [get_full_name $spine_feed]/A] {shank_mean slow} \
+        [expr {$top_mean - $pad_fine_delay / 2}] clk_spine_pad 0]
+    trim_pads $head_pads {shank_mean slow} $top_mean
     flow_note "[llength $head_pads] pad buffers delay the spine by [format %.3f $offset] ns"
 } else {
-    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] top_target [shank_mean slow] clk_trunk_pad 0]
+    set shank_target [shank_mean slow]
+    set head_pads [pad_to [get_pins [get_full_name [lindex $trunk 0]]/A] top_target \
+        [expr {$shank_target - $pad_fine_delay / 2}] clk_trunk_pad 0]
+    trim_pads $head_pads top_target $shank_target
     flow_note "[llength $head_pads] pad buffers delay the east trunk by [format %.3f [expr {-$offset}]] ns"
 }
 foreach corner {slow fast} {
@@ -358,15 +382,9 @@ if {$apb_mux eq "NULL"} { error "cts: no pclk root mux u_apb_clock_mux.u_mux" }
 set target [get_pins u_apb_clock_mux.u_mux/A1]
 set feed_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 set apb_x [lindex [pin_center [$apb_mux findITerm A1]] 0]
-set repeaters [expr {int(ceil(abs($apb_x - $feed_x) / $scan_clk_repeat_step)) - 1}]
-for {set index 1} {$index <= $repeaters} {incr index} {
-    set x [expr {$apb_x - ($apb_x - $feed_x) * $index / ($repeaters + 1.0)}]
-    set repeater [insert_buffer -buffer_cell $clock_root_buffer -load_pins $target \
-        -location [list $x [expr {$core_top - $scan_clk_repeat_inset}]] \
-        -buffer_name scan_clk_repeat$index -net_name scan_clk_repeat$index]
-    set target [get_pins [get_full_name $repeater]/A]
-}
-flow_note "$repeaters repeaters carry scan_clk to the pclk mux"
+set repeaters [repeat_wire [list $target] $feed_x $apb_x [expr {$core_top - $scan_clk_repeat_inset}] \
+    $scan_clk_repeat_step $clock_root_buffer scan_clk_repeat]
+flow_note "[llength $repeaters] repeaters carry scan_clk to the pclk mux"
 
 # Hold the scan_clk wires to the root muxes as they stand
 # They carry a constant in functional mode, and repair would rebuild them. As clock
@@ -451,7 +469,7 @@ report_tree cts
 # Repair both corners
 repair_design
 repair_timing -setup -setup_margin $post_tree_setup_margin -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # Legalize
 set_placement_padding -masters $spaced_cells -left 1 -right 1

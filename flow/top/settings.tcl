@@ -127,6 +127,12 @@ set weighted_gate_pattern {^u_snippet_queue\.g_entry}
 set sram_pin_driver sky130_fd_sc_hd__buf_4
 set sram_pin_reach 20.0
 set max_fanout 24
+# Core reset trunks from the synchronizer, and repeaters on rst_n
+set shank_reset_pin rst_n
+set reset_trunk_buffer sky130_fd_sc_hd__buf_16
+set reset_tap_buffer sky130_fd_sc_hd__buf_8
+set reset_trunk_spacing 700.0
+set reset_head_offset 10.0
 
 # Clock trees
 set core_clock_mux u_core_clock_mux.u_mux
@@ -139,6 +145,8 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 700.0
 set trunk_head_offset 10.0
+# Clock sinks of the landing, which share one east tap
+set landing_clock_pattern {^u_event_landing\.}
 # Pad stage delays at the slow corner pick the pad cell. The measured arrival decides
 # when padding stops.
 set pad_coarse_buffer sky130_fd_sc_hd__clkdlybuf4s50_1
@@ -148,6 +156,8 @@ set pad_fine_delay 0.17
 set pad_rounds 16
 # The head of the partitions' feed takes up to about 4 ns of clock buffers
 set pad_head_rounds 40
+set pad_trim_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_1}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
 # Legalization
@@ -177,14 +187,26 @@ set port_skew_aim 0.3
 # The placement estimate prices the long wires of the clk trunk higher than extraction
 # does, which took 0.3 to 0.5 ns off its delay at the slow corner.
 set trunk_estimate_excess 0.3
-# The partitions' feed loses less to extraction than the top's trunk. Balanced on
-# the estimate, their registers came 0.17 ns (ss) and 0.05 ns (ff) after the top's
-# once routed, so the feed is aimed this much earlier at the slow corner.
-set shank_feed_lead 0.14
+# The partitions' feed loses less to extraction than the top's trunk, so it is aimed
+# this much before the top's mean at the slow corner. Aimed 0.071 ns before it on the
+# estimate, the partitions' registers came 0.116 ns (ss) and 0.032 ns (ff) after
+# it once routed. A pad moves the fast corner by about a third of the slow one's
+# shift, and at this lead the two came within 0.014 ns (ss) and 0.009 ns (ff) of it.
+set shank_feed_lead 0.195
 
 # Repair after the tree
-set post_tree_setup_margin 0.05
+# At a margin of 0.05 ns the paths that met by 1.0 to 1.5 ns were never repaired, and
+# the strip's slack came to rest on whichever of them the placement left slowest
+# (full adders at the smallest size on the landing's overflow count and the
+# snip_ready cone). The release's sign-off slack of 1.584 ns is aimed at with
+# the flow's 0.1 ns of pessimism and some room for the wires to come.
+set post_tree_setup_margin 1.8
 set hold_margin 0.08
+# Hold repair pads no path below this setup slack. Without it, its delay cells went on
+# stages that long paths share with short ones, such as the snip_ready port buffer
+# and a history writer's frame flop, and took 0.5 to 0.9 ns (ss) off paths that
+# had met by about 1.9 ns.
+set hold_setup_margin 1.7
 
 # Routing
 # The router's capacity already leaves out the rails and blocked pin area, so the cuts
