@@ -1,7 +1,10 @@
 # Top level
 
 TOP := $(BUILD)/sed_top
-TOP_THREADS := 4
+# The strip's layout repeats exactly only at a fixed thread count: its stages run at
+# 8 and its synthesis at 4, the counts of the layouts that the records measure.
+TOP_THREADS := 8
+TOP_SYNTH_THREADS := 4
 TOP_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/sed_top_func.sdc
 export TOP_SHIFT_SDC := constraints/sed_top_shift.sdc
@@ -88,7 +91,7 @@ $(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_VIEWS) FORCE
 $(TOP)/synth/sed_top.v: $(TOP)/synth.sum
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_RTL) > $(@D)/files.f
-	$(call logged,sed_top synth,$(TOP)/logs/synth.log,$(TOP_SYNTH_SETTINGS) $(SYNTH) sed_top $(@D)/files.f $(TOP_SDC) $(@D) $(TOP_THREADS))
+	$(call logged,sed_top synth,$(TOP)/logs/synth.log,$(TOP_SYNTH_SETTINGS) $(SYNTH) sed_top $(@D)/files.f $(TOP_SDC) $(@D) $(TOP_SYNTH_THREADS))
 	@$(LOG_CHECK) synth $(TOP)/logs/synth.log
 	@grep -h -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt | sed 's/^/[sed_top synth] /'
 

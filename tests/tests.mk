@@ -80,4 +80,4 @@ ir-split-fails:
 
 signoff: signoff-sed_top
 	$(MAKE) --no-print-directory -k checks unit four-state sed_shank-check sed_top-check sed_top-finish-check \
-	    sed_shank-clock-check ir-split power-breakdown worst-paths
+	    sed_shank-clock-check ir-split power-breakdown worst-paths hold-buffers
