@@ -398,6 +398,72 @@ each of these faults.
        budget that limits each.
      - the release 1.1.1 record (runs W1 and C4)
 
+Release 1.1.1 as landed
+-----------------------
+
+Release 1.1.1 (commit 47b662c, runs C4 and R3) was read against the
+requirements, the interface, the pending list, the hand-off documents and
+the run records, without a flow run. Every check passes at both levels but
+the mutation bars, which stay listed in the pending list: a shank's window
+holds at most 16 of its 32 entries (Specification, Suppression window),
+and the requirements fix the window at 32 to 48 entries. Three faults of
+the hand-off had no traced cause. Release 1.1.2 answers each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The bus plan's least setup fell from +2.765 ns (C3) to +1.883 ns
+       (C4) on the segment from ``u_shank3`` to the landing, behind a
+       1.18 ns hold delay cell at ``u_event_landing.merge_record_q[9]``.
+       The hold path starts at ``g_stage[2].record_q[9]``, whose gated
+       branch arrives 0.43 ns before the merge register's at ff. The
+       strip's ECO added 986 hold buffers (816 in C3).
+     - medium
+     - The landing split across two east taps, and the taps were
+       balanced on the placement estimate, which prices the long trunk
+       wires high, so the head tap's registers came 0.17 ns (ff) after
+       the strip's mean once routed. The landing's clock sinks now hang
+       on one tap, the taps are balanced on the estimate less the trunk's
+       excess, and the partitions' feed is aimed again. The core reset
+       runs on two buffered trunks of its own, and repair after the tree
+       works up to 1.8 ns of setup slack.
+     - the bus plan's segment slacks, the hold buffer table and the flat
+       check of the release 1.1.2 run (run K1, release run)
+   * - K2
+     - The strip's Liberty view gives the ``rst_n`` to ``pclk`` setup arc
+       as +6.446 ns at ss in C3 and -0.949 ns in C4, with no change on
+       that path, and the cause was not traced. An integrator cannot tell
+       which value to time the reset against.
+     - medium
+     - The view writer credits the clock insertion at each
+       synchronizer (3.99 ns at ``pclk`` at ss) against the reset,
+       which the strip's ``-ignore_clock_latency`` bound does not grant,
+       so neither value was true. The 7.39 ns move was the route
+       stage's buffering of the ``rst_n`` wire to the ``pclk``
+       synchronizer (10.82 ns in C3, 3.43 ns in C4). The views now take
+       their reset arcs from a model without that insertion, and the
+       strip lays ``rst_n`` on a repeated wire of its own.
+     - ``make handoff`` and ``make handoff-fails`` (run K2)
+   * - K3
+     - The integration notes' clock insertion rows for the partitions'
+       registers took the partition's insertion at the drive of its own
+       constraints on ``clk``, and read about 0.1 ns later than the flat
+       check.
+     - low
+     - Each partition's row is the midway arrival at its ``clk`` pin
+       in the strip plus the partition's mean register arrival table,
+       read at the pin's transition, as the strip's tree balances it.
+       The rows meet the flat check's means within 2 ps.
+     - ``make doc-figures`` against the flat check's print of each
+       partition's mean, in the release 1.1.2 record (run K3)
+
 Status
 ------
 
