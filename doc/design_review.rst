@@ -543,3 +543,17 @@ Status
        18 scan ports, and their faulty cases fail (run V4)
    * - V5
      - closed: the worst paths stand in the release record (run C4)
+   * - K1
+     - closed for the bus plan: its least setup is +2.903 ns with no delay
+       cell on the limiting path, and the strip's hold cells fell from
+       1,835 to 1,543 (runs K1, C5); the bus segments keep 141 hold cells,
+       and the ``clk`` pin spread, the bus plan's least hold and the
+       ``rst_n`` bound's setup are below release 1.1.1's, each listed in
+       tb/pending
+   * - K2
+     - closed: every reset arc of the six strip views matches the strip's
+       own timing of its path within 0.01 ns, and the faulty case fails
+       (runs K2, R4)
+   * - K3
+     - closed: each partition's row meets the flat check's mean within
+       2 ps (runs K3, C5)

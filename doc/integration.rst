@@ -9,9 +9,9 @@ Ports, registers and behaviour are in the Interface document, and the
 partition's own views are described in the Partition abstract document.
 
 The placement, pins and power grid are those of release 1.0 (run C1,
-commit 02ad677), which releases 1.1 and 1.1.1 kept. The clocks, arcs, power
-and test figures come from run C4, the clean build and sign-off of release
-1.1.1 at commit 56dbc79. Other figures name their run. Times are in ns and lengths in
+commit 02ad677), which releases 1.1 to 1.1.2 kept. The clocks, arcs, power
+and test figures come from run C5, the clean build and sign-off of release
+1.1.2 at commit 20be955. Other figures name their run. Times are in ns and lengths in
 um. The memories have only a typical view, which stands in at every corner,
 so every figure that rests on it is marked as an estimate.
 
@@ -70,7 +70,7 @@ partition tables against the pin's transition beside each view (Partition
 abstract, Clock) and which is read at the transition that the strip gives
 the pin, 0.071 ns at ss and 0.034 ns at ff. The memory rows are estimates.
 
-.. list-table:: Clock insertion of run C4's layouts, reported in run K3
+.. list-table:: Clock insertion of run C5's layouts
    :header-rows: 1
 
    * - Mode
@@ -81,104 +81,104 @@ the pin, 0.071 ns at ss and 0.034 ns at ff. The memory rows are estimates.
    * - ``func``
      - ``clk``
      - ``clk`` pins of the four partitions, late
-     - 4.997, 4.998, 4.999
-     - 1.784, 1.785, 1.786
+     - 4.899, 4.900, 4.902
+     - 1.744, 1.745, 1.746
    * - ``func``
      - ``clk``
      - ``u_shank0`` registers, midway
-     - mean 6.282
-     - mean 2.266
+     - mean 6.190
+     - mean 2.227
    * - ``func``
      - ``clk``
      - ``u_shank1`` registers, midway
-     - mean 6.280
-     - mean 2.264
+     - mean 6.187
+     - mean 2.226
    * - ``func``
      - ``clk``
      - ``u_shank2`` registers, midway
-     - mean 6.280
-     - mean 2.264
+     - mean 6.187
+     - mean 2.226
    * - ``func``
      - ``clk``
      - ``u_shank3`` registers, midway
-     - mean 6.282
-     - mean 2.265
+     - mean 6.189
+     - mean 2.227
    * - ``func``
      - ``clk``
      - top flip-flops, 6,266, midway
-     - 6.011, 6.281, 6.602
-     - 2.203, 2.274, 2.463
+     - 5.873, 6.174, 6.327
+     - 2.150, 2.234, 2.350
    * - ``func``
      - ``clk``
      - top flip-flops, 6,266, late
-     - 6.312, 6.595, 6.932
-     - 2.313, 2.387, 2.586
+     - 6.167, 6.483, 6.643
+     - 2.257, 2.345, 2.468
    * - ``func``
      - ``clk``
      - memory clock pins, 16, late (estimate)
-     - 6.349, 6.497, 6.651
-     - 2.283, 2.359, 2.427
+     - 6.233, 6.430, 6.555
+     - 2.244, 2.326, 2.427
    * - ``func``
      - ``pclk``
      - APB flip-flops, 172, late
-     - 4.564, 4.602, 4.624
-     - 1.670, 1.689, 1.709
+     - 4.410, 4.431, 4.454
+     - 1.614, 1.627, 1.651
    * - ``shift``
      - ``scan_clk``
      - ``clk`` pins of the four partitions, late
-     - 5.404, 5.406, 5.407
-     - 1.937, 1.937, 1.938
+     - 5.305, 5.307, 5.309
+     - 1.896, 1.896, 1.897
    * - ``shift``
      - ``scan_clk``
      - ``u_shank0`` registers, midway
-     - mean 6.671
-     - mean 2.410
+     - mean 6.577
+     - mean 2.372
    * - ``shift``
      - ``scan_clk``
      - ``u_shank1`` registers, midway
-     - mean 6.668
-     - mean 2.409
+     - mean 6.574
+     - mean 2.370
    * - ``shift``
      - ``scan_clk``
      - ``u_shank2`` registers, midway
-     - mean 6.668
-     - mean 2.409
+     - mean 6.573
+     - mean 2.370
    * - ``shift``
      - ``scan_clk``
      - ``u_shank3`` registers, midway
-     - mean 6.670
-     - mean 2.410
+     - mean 6.576
+     - mean 2.371
    * - ``shift``
      - ``scan_clk``
      - top flip-flops of the core tree, 6,266, midway
-     - 6.399, 6.670, 6.991
-     - 2.348, 2.419, 2.607
+     - 6.260, 6.561, 6.714
+     - 2.294, 2.378, 2.495
    * - ``shift``
      - ``scan_clk``
      - top flip-flops of the core tree, 6,266, late
-     - 6.719, 7.003, 7.340
-     - 2.465, 2.540, 2.738
+     - 6.573, 6.889, 7.049
+     - 2.409, 2.497, 2.620
    * - ``shift``
      - ``scan_clk``
      - memory clock pins, 16, late (estimate)
-     - 6.756, 6.905, 7.059
-     - 2.435, 2.511, 2.579
+     - 6.639, 6.836, 6.961
+     - 2.395, 2.477, 2.578
    * - ``shift``
      - ``scan_clk``
      - APB flip-flops, 172, late
-     - 6.884, 6.923, 6.944
-     - 2.541, 2.560, 2.580
+     - 6.732, 6.753, 6.775
+     - 2.485, 2.498, 2.523
 
 The four partition ``clk`` pins lie within 100 ps of each other at every
 corner, as the Specification (Timing budgets) requires. The clock arrival
-check measured 2.9 ps at ss and 1.4 ps at ff in the ``func`` mode, and
-2.8 ps and 1.4 ps in the ``shift`` mode (run C4). The top balances the
+check measured 3.7 ps at ss and 1.8 ps at ff in the ``func`` mode, and
+3.8 ps and 1.7 ps in the ``shift`` mode (run C5). The top balances the
 partitions to their mean register arrival, and the flat check reads each
-partition's mean within 11 ps of the top's own at ss and ff in every
-mode. The partition rows of the table agree with the flat check's mean of
-each partition within 2 ps at ss and ff in both modes, and the midway rows
-of the top's flip-flops agree with its mean of the top's registers within
-1 ps (run K3). You can therefore balance a neighbour's clock against the
+partition's mean 10 to 14 ps after the top's own at ss and 8 to 9 ps
+before it at ff, in every mode. The partition rows of the table agree with
+the flat check's mean of each partition within 2 ps at ss and ff in both
+modes, and the midway rows of the top's flip-flops agree with its mean of
+the top's registers within 1 ps (runs K3 and C5). You can therefore balance a neighbour's clock against the
 midway rows directly. The ``pclk`` tree carries delay pads, so that it
 stays close to the core tree in the ``shift`` mode, where both carry
 ``scan_clk``.
@@ -194,7 +194,7 @@ outputs and ``snip_ready``, and 50 ns for APB, each with a minimum of 0.
 falling edge. In the ``shift`` mode every input and output gets 10 ns
 outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
 
-.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C4
+.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C5
    :header-rows: 1
 
    * - Clock
@@ -203,12 +203,12 @@ outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
      - ff
    * - ``clk``
      - 73
-     - 6.283
-     - 2.275
+     - 6.176
+     - 2.236
    * - ``pclk``
      - 51
-     - 4.383
-     - 1.609
+     - 4.220
+     - 1.550
 
 The flow's notes time the strip with the same rules of each corner as the
 table in Clocks, and with the kit's via resistance.
@@ -217,14 +217,14 @@ The Liberty views of the strip state the same budgets as arcs from the
 clock pins, with the insertion included. The reset arcs are the exception
 and are described in Resets. The tables give the worst value
 over each group at 0.1 ns transition on the clock and data pins and 0.020
-pF of load. The views were written from run C4's routed strip by
+pF of load. The views were written from run C5's routed strip by
 ``flow/top/abstract.tcl`` (``make sed_top-abstract``), which ``make
 signoff`` does not run, from the functional constraints as the layout flow
 reads them, which also time ``scan_en``, ``scan_in`` and ``scan_apb_in``.
 Every figure of the views rests on the memories' typical view and is an
 estimate.
 
-.. list-table:: Input arcs of the strip's Liberty views, run C4 (estimate)
+.. list-table:: Input arcs of the strip's Liberty views, run C5 (estimate)
    :header-rows: 1
 
    * - Inputs
@@ -235,66 +235,66 @@ estimate.
      - Hold, ff
    * - ``adc*_sample``, ``adc*_valid``, ``adc*_frame``
      - ``clk``
-     - -2.454
-     - -1.009
-     - 4.997
-     - 1.858
+     - -2.367
+     - -0.972
+     - 4.879
+     - 1.796
    * - ``snip_ready``
      - ``clk``
-     - -1.760
-     - -0.763
-     - 5.170
-     - 1.870
+     - -2.017
+     - -0.933
+     - 4.512
+     - 1.706
    * - APB inputs
      - ``pclk``
-     - 3.488
-     - 0.628
-     - 3.193
-     - 1.196
+     - 3.660
+     - 0.691
+     - 2.972
+     - 1.137
    * - ``scan_en``
      - ``clk``
-     - 3.315
-     - 1.216
-     - 4.745
-     - 1.767
+     - 2.132
+     - 0.812
+     - 3.965
+     - 1.519
    * - ``scan_en``
      - ``pclk``
-     - 0.723
-     - 0.294
-     - 2.511
-     - 0.913
+     - 0.639
+     - 0.268
+     - 2.061
+     - 0.738
    * - ``scan_in``
      - ``clk``
-     - -3.366
-     - -1.334
-     - 4.889
-     - 1.824
+     - -2.975
+     - -1.209
+     - 4.801
+     - 1.747
    * - ``scan_apb_in``
      - ``pclk``
-     - -2.172
-     - -0.830
-     - 2.959
-     - 1.105
+     - -2.070
+     - -0.801
+     - 2.836
+     - 1.041
    * - ``rst_n``
      - ``clk``
-     - 0.067
-     - 0.060
+     - -0.031
+     - 0.026
      - none
      - none
    * - ``rst_n``
      - ``pclk``
-     - 3.081
-     - 1.150
+     - 3.673
+     - 1.367
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - 0.409
-     - 0.167
+     - 0.432
+     - 0.174
      - none
      - none
 
-.. list-table:: Output arcs of the strip's Liberty views, run C4 (estimate)
+.. list-table:: Output arcs of the strip's Liberty views, run C5 (estimate)
    :header-rows: 1
 
    * - Outputs
@@ -303,28 +303,28 @@ estimate.
      - Clock to output, earliest at ff
    * - ``evt_data``, ``evt_valid``, ``snip_data``, ``snip_valid``
      - ``clk`` rising
-     - 8.007
-     - 2.666
+     - 8.190
+     - 2.659
    * - APB outputs
      - ``pclk`` rising
-     - 7.494
-     - 1.866
+     - 7.067
+     - 1.800
    * - ``scan_out``
      - ``clk`` falling
-     - 8.450
-     - 2.712
+     - 8.871
+     - 2.790
    * - ``scan_apb_out``
      - ``pclk`` falling
-     - 5.682
-     - 1.897
+     - 5.672
+     - 1.883
 
 The APB inputs are the 30 inputs that reach a register. The 17 write data
 bits that no register field takes, ``apb_pwdata[31:28]``, ``[23:21]``,
 ``[15:9]`` and ``[3:1]`` (the register map in Interface, APB registers),
 have no arc in any view of the strip, the shift views included. The resets carry setup
 arcs alone, because the constraints bound them to one core period and do
-not check their hold. Their rows come from the views that commit 090ca91
-writes on run C4's layout (run K2).
+not check their hold. Their rows come from the views that release 1.1.2
+writes (run K2's writer, on run C5's layout).
 
 What you must balance
 ---------------------
@@ -368,7 +368,7 @@ share of your bound: the port-to-synchronizer delay plus the recovery
 margin. Leave the rest of one core period for your own reset tree if you
 keep the strip's bound at chip level.
 
-.. list-table:: Reset arcs of the strip's views at 0.1 ns transitions, run K2 on run C4's layout (estimate)
+.. list-table:: Reset arcs of the strip's views at 0.1 ns transitions, run C5 (estimate)
    :header-rows: 1
 
    * - Port
@@ -380,31 +380,34 @@ keep the strip's bound at chip level.
    * - ``rst_n``
      - ``clk``
      - ``u_core_reset_sync``
-     - 0.067
-     - 0.070
-     - 0.060
+     - -0.031
+     - 0.016
+     - 0.026
    * - ``rst_n``
      - ``pclk``
      - ``u_core_reset_apb_sync``
-     - 3.081
-     - 1.735
-     - 1.150
+     - 3.673
+     - 2.081
+     - 1.367
    * - ``presetn``
      - ``pclk``
      - ``u_apb_reset_sync``
-     - 0.409
-     - 0.244
-     - 0.167
+     - 0.432
+     - 0.256
+     - 0.174
 
 The shift views give the same values from ``scan_clk``. ``rst_n`` runs
 about 3.7 mm from its pin at the west end of the landing region to the APB
-synchronizer at the east end, so its arc to ``pclk`` depends on how the
-layout buffers that wire. It can move anywhere within the bound from one
-release to the next, and it did: 10.456 ns at ss in release 1.1 and 3.081
-ns in release 1.1.1. Take the arcs of the release that you integrate.
+synchronizer at the east end. Up to release 1.1.1 the layout's repair
+buffered that wire as it chose, and the arc to ``pclk`` moved within the
+bound from one release to the next: 10.456 ns at ss on release 1.1's layout
+and 3.081 ns on release 1.1.1's, as the writer of release 1.1.2 gives them
+(run K2); the views delivered then credited the insertion. From release 1.1.2 on the wire carries five
+repeaters on a straight line, and the arc is 3.673 ns. Take the arcs of
+the release that you integrate.
 
-The arcs leave out the clock insertion at the synchronizers (6.15 ns at
-``clk`` and 3.99 ns at ``pclk`` at ss), because the strip's bound does not
+The arcs leave out the clock insertion at the synchronizers (5.87 ns at
+``clk`` and 4.01 ns at ``pclk`` at ss), because the strip's bound does not
 grant it. They are therefore pessimistic by that insertion if you release
 a reset synchronously and time it against ``clk`` as an ordinary input.
 Do not time ``rst_n`` against ``pclk`` synchronously. That path is a
@@ -566,7 +569,7 @@ about 25 um of met5 strap width in total (Specification, Power), and the
 grid gives it 80 um. The static drop budget is 3% per rail, shared as 2.0%
 for the top and 1.0% inside each partition, counting 4 mW per memory.
 
-.. list-table:: Power of run C4
+.. list-table:: Power of run C5
    :header-rows: 1
 
    * - Figure
@@ -577,7 +580,7 @@ for the top and 1.0% inside each partition, counting 4 mW per memory.
    * - power of one partition at its workload, tt
      - 1.57 mW (7.24 mW in release 1.0)
    * - power of the top's own cells, tt
-     - 6.20 mW (13.39 mW in release 1.0)
+     - 6.26 mW (13.39 mW in release 1.0)
    * - power of the eight memories from their Liberty view, tt
      - 0.80 mW (estimate; 36.37 mW in release 1.0)
    * - static IR drop of the top

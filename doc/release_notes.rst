@@ -1,6 +1,111 @@
 Release notes
 =============
 
+Release 1.1.2
+-------------
+
+Release 1.1.2 of GARGZDAI-SED keeps the RTL, the testbench, the model and
+the partition's layout of release 1.1.1, and closes the three faults that
+the review of release 1.1.1 found in its hand-off (design review, K1 to
+K3). It is not signed off, for the reason that release 1.1.1 was not: the
+partition's mutation bars and the strip's control bar are still missed,
+because the survivors lie in logic that no port input reaches. Every other
+sign-off check passes at both levels, and so does every project check.
+
+Run C5, one clean ``make signoff SIGNOFF_FLAGS=--record`` of commit
+20be955 (runs/c5_clean_signoff.rst), gave::
+
+  SIGNOFF OPEN sed_shank (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF OPEN sed_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
+
+Release 1.1.2 is commit 5c66f1e, which adds run C5's runs/signoff.csv to
+20be955. Run R4 then applied the release bars to C5's build at that
+commit, one level at a time (runs/r4_release.rst)::
+
+  SIGNOFF FAIL sed_shank (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
+
+What changed from release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The landing's clock sinks hang on one tap of the strip's east trunk, and
+  the taps are balanced on their placement estimate less the trunk's
+  excess over extraction, so that the head tap no longer comes out late
+  once routed. The bus plan's least setup is back above +2.7 ns with no
+  hold delay cell on the bus (run K1).
+* The core reset leaves its synchronizer on two trunks of strong buffers,
+  east along the clock trunk's path and west over the partitions, and
+  ``rst_n`` runs on a repeated wire to the ``pclk`` synchronizer. Repair
+  had made the first a serial chain of some 40 buffers whose delay changed
+  with every layout.
+* Repair after the tree works on paths up to 1.8 ns of setup slack, and
+  hold repair leaves paths under 1.7 ns of setup slack alone. The
+  partitions' feed is aimed 0.195 ns before the top's mean, with its last
+  pads sized to land nearest the aim.
+* ``make hold-buffers`` counts the strip's hold cells by endpoint class and
+  repair stage, and runs in ``make signoff``.
+* The strip's views take their reset arcs from a model without the clock
+  insertion at the synchronizers, and the hand-off compares each reset arc
+  with the strip's own timing of its path (run K2).
+* The clock report gives each partition's registers the midway arrival at
+  its ``clk`` pin plus its mean register arrival table, as the flat check
+  does (run K3).
+* The strip's layout stages run at 8 threads and its synthesis at 4.
+
+Figures against release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.1 (run C4)
+     - Release 1.1.2 (run C5)
+   * - bus plan, least setup / hold (ns)
+     - +1.883 / +0.361
+     - +2.903 / +0.351
+   * - hold cells of the strip's repairs
+     - 1,835
+     - 1,543
+   * - strip setup / hold at sign-off (ns)
+     - +1.584 / +0.142
+     - +1.930 / +0.148
+   * - flat hold, ``func`` / ``shift`` / capture (ns)
+     - +0.061 / +0.115 / +0.115
+     - +0.146 / +0.146 / +0.146
+   * - flat setup, ``shift`` and capture (ns)
+     - +9.092
+     - +8.532
+   * - ``clk`` pin spread, ss / ff (ps)
+     - 2.9 / 1.4
+     - 3.7 / 1.8
+   * - ``rst_n`` to ``pclk`` setup arc of the slow view (ns)
+     - -0.949
+     - +3.673
+   * - the top's own cells, the strip (mW, sign-off, tt)
+     - 6.204, 45.27
+     - 6.258, 45.32
+
+Every other figure of run C4 is unchanged: the partition's layout, its
+slacks and power, flat setup in the ``func`` mode (+0.587 ns), the hops,
+the lane budgets, the partition's insertion, the IR drop and the latency.
+The mutation verdicts are those of release 1.1.1.
+
+Open points and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutation bars, listed in tb/pending with the three attempts, as in
+  release 1.1.1.
+* Three strip figures are below release 1.1.1's, each listed in
+  tb/pending with its cause: flat setup in the ``shift`` and capture modes
+  on the ``rst_n`` bound (+8.532 against +9.092 ns), the ``clk`` pin
+  spread (3.7 against 2.9 ps at ss) and the bus plan's least hold (+0.351
+  against +0.361 ns). The bus segments also keep 141 hold cells, none on
+  their limiting setup path.
+* The memories have a typical-only timing and power model, so their paths,
+  the memory and strip power and the IR drop are estimates.
+* ``make correlation`` was not run on the new strip layout.
+
 Release 1.1.1
 -------------
 

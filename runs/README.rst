@@ -543,3 +543,17 @@ files named in the last column.
      -
      -
      - ``k3_insertion_rows.rst``
+   * - C5
+     - 20be955
+     - both
+     - clean ``make signoff --record`` of release 1.1.2: every sign-off
+       check but the mutation bars, every project check (flat timing in
+       all modes), power targets met; layouts byte-identical to C4's
+       partition and K1's strip
+     - +0.443, +1.930 (flat +0.587)
+     - 0
+     - +0.157, +0.148 (flat +0.146)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``c5_clean_signoff.rst``

@@ -14,77 +14,90 @@ port that has no work in a cycle are stopped, which takes the strip from
 
 ![The strip: four partitions at the west end, the landing region, the SRAM block and the top logic at the east end](doc/images/strip.png)
 
-The picture shows metal 1 to 5 of the routed strip of run C4, 5,580 um
+The picture shows metal 1 to 5 of the routed strip of run C5, 5,580 um
 long and 1,015 um tall.
 
-## Targets and results of release 1.1.1
+## Targets and results of release 1.1.2
 
-Every figure below comes from run C4, one clean `make signoff` of commit
-56dbc79 ([runs/c4_clean_signoff.rst](runs/c4_clean_signoff.rst)), unless
-the last column names another run. Release 1.1's figures (run C3) stand in
-brackets where they differ, and release 1.0's are in
+Every figure below comes from run C5, one clean `make signoff` of commit
+20be955 ([runs/c5_clean_signoff.rst](runs/c5_clean_signoff.rst)), unless
+the last column names another run. Release 1.1.1's figures (run C4) stand
+in brackets where they differ, and earlier releases' are in
 [doc/release_notes.rst](doc/release_notes.rst). Slacks are in ns. Power is
 the sign-off figure at the testbench's workload at tt.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Power of a partition | at most 3.0 mW (7.24 mW in release 1.0) | 1.565 mW | C4 |
-| Power of the top's own cells | at most 6.7 mW (13.39 mW in release 1.0) | 6.204 mW (6.163) | C4 |
-| Power of the eight memories, from their Liberty view | at most 9 mW (36.37 mW in release 1.0) | 0.800 mW (estimate) | C4 |
-| Power of the strip, with 4 mW a memory | at most 60 mW (110.73 mW in release 1.0) | 45.27 mW (45.23, estimate) | C4 |
-| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.443 (partition), +1.584 (top; +1.457), +0.587 (flat strip) | C4 |
-| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.157 (partition), +0.142 (top; +0.134), +0.061 (flat strip; -0.009) | C4 |
-| Capture cycle, the project's own check | no negative slack | setup +0.310 (partition), +9.092 (top and flat; +1.731); hold +0.160, +0.144 (+0.139), +0.115 (flat; -0.009) | C4 |
-| Partitions' mean register arrival against the top's | as close as the tree allows | within 11 ps at ss and ff (+0.06 and +0.14 ns) | C4 |
-| Hops between neighbouring partitions | no negative hold slack | +0.530 at ff | C4 |
-| Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | C4 |
-| Snippets per frame | at least 16 | 31.24 | C4 |
-| Partition outline | at most 310,000 um2, 48% start utilization | 337.18 x 919.36 um (309,990 um2), 48.4% | C4 |
-| Strip outline | at most 5,662,000 um2, aspect about 5.5 | 5,579.80 x 1,014.56 um (5,661,042 um2), 5.50 | C4 |
-| Channels between partitions | at most 30 um | 29.90 um | C4 |
-| `clk` pins of the four partitions | within 100 ps | 2.9 ps (ss; 2.7), 1.4 ps (ff) | C4 |
-| Partition clock insertion | at most 2.04 ns at ss (a ceiling) | 1.856 ns | C4 |
-| Static IR drop, 3% per rail over both levels | 1.0% partition, 2.0% top | 0.008%, 0.30% (estimate, 4 mW per memory) | C4 |
-| Signal layers | met1 to met4, met5 power only | as required | C4 |
-| Bus-plan segments | non-negative routed slack | least +1.883 setup (+2.765), +0.361 hold (+0.344) | C4 |
-| Mutation bars | 26 of 30, 14 of 20 | partition 22 and 12 (listed), strip 26 (25) and 13 (listed) | C4 |
-| Window occupancy from the ports | at most 32 entries, no overflow | 16 entries at most, derived and driven; entry 15 the highest | C4 |
-| Partition size | 18,000 cells estimated by the requirements; 10,000 planned, because trial synthesis gave 9,709 to 11,998 cells for windows of 32 to 48 entries (Specification, Size) | 9,784 cells | C4 |
-| Top size, own cells | 14,000 cells estimated by the requirements, kept as planned, since trial synthesis gave 13,918 (Specification, Size) | 13,247 cells | C4 |
+| Power of a partition | at most 3.0 mW (7.24 mW in release 1.0) | 1.565 mW | C5 |
+| Power of the top's own cells | at most 6.7 mW (13.39 mW in release 1.0) | 6.258 mW (6.204) | C5 |
+| Power of the eight memories, from their Liberty view | at most 9 mW (36.37 mW in release 1.0) | 0.800 mW (estimate) | C5 |
+| Power of the strip, with 4 mW a memory | at most 60 mW (110.73 mW in release 1.0) | 45.32 mW (45.27, estimate) | C5 |
+| Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.443 (partition), +1.930 (top; +1.584), +0.587 (flat strip, `func`), +8.532 (flat strip, `shift` and capture; +9.092) | C5 |
+| Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.157 (partition), +0.148 (top; +0.142), +0.146 (flat strip in every mode; +0.061, +0.115) | C5 |
+| Capture cycle, the project's own check | no negative slack | setup +0.310 (partition), +8.532 (top and flat; +9.092); hold +0.160, +0.151 (+0.144), +0.146 (flat; +0.115) | C5 |
+| Partitions' mean register arrival against the top's | as close as the tree allows | +10 to +14 ps at ss, -8 to -9 ps at ff (within 11 ps) | C5 |
+| Hops between neighbouring partitions | no negative hold slack | +0.530 at ff | C5 |
+| Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | C5 |
+| Snippets per frame | at least 16 | 31.24 | C5 |
+| Partition outline | at most 310,000 um2, 48% start utilization | 337.18 x 919.36 um (309,990 um2), 48.4% | C5 |
+| Strip outline | at most 5,662,000 um2, aspect about 5.5 | 5,579.80 x 1,014.56 um (5,661,042 um2), 5.50 | C5 |
+| Channels between partitions | at most 30 um | 29.90 um | C5 |
+| `clk` pins of the four partitions | within 100 ps | 3.7 ps (ss; 2.9), 1.8 ps (ff; 1.4) | C5 |
+| Partition clock insertion | at most 2.04 ns at ss (a ceiling) | 1.856 ns | C5 |
+| Static IR drop, 3% per rail over both levels | 1.0% partition, 2.0% top | 0.008%, 0.30% (estimate, 4 mW per memory) | C5 |
+| Signal layers | met1 to met4, met5 power only | as required | C5 |
+| Bus-plan segments | non-negative routed slack | least +2.903 setup (+1.883), +0.351 hold (+0.361) | C5 |
+| Hold cells of the strip's repairs | as few as the skews need | 1,543 (1,835) | C5 |
+| Mutation bars | 26 of 30, 14 of 20 | partition 22 and 12 (listed), strip 26 and 13 (listed) | C5 |
+| Window occupancy from the ports | at most 32 entries, no overflow | 16 entries at most, derived and driven; entry 15 the highest | C5 |
+| Partition size | 18,000 cells estimated by the requirements; 10,000 planned, because trial synthesis gave 9,709 to 11,998 cells for windows of 32 to 48 entries (Specification, Size) | 9,784 cells | C5 |
+| Top size, own cells | 14,000 cells estimated by the requirements, kept as planned, since trial synthesis gave 13,918 (Specification, Size) | 13,247 cells | C5 |
 
 Figures marked as estimates rest on the memories' typical-only timing and
 power model.
 
 ## State
 
-This is release 1.1.1, commit 47b662c, described in
-[doc/release_notes.rst](doc/release_notes.rst). **Neither level is signed
-off.** Run C4 passed every check of the sign-off command at both levels
-but the mutation bars, and every project check, the flat timing in all
-three modes included. The partition's draw catches 22 of 30 mutants over
-all modules and 12 of 20 in control logic, and the strip's 26 of 30 and
-13 of 20, against 26 and 14. After three attempts (the release 1.0 bench,
-a longer proof, and the new runs `random_resets`, `limits` and `queue`),
-no survivor can be reached from the ports: most lie in window entries 16
-to 31, and the Specification (Suppression window) shows that a shank's
-window never holds more than 16 entries. tb/pending lists both misses.
-Both levels therefore end SIGNOFF OPEN in C4. Run R3 applied the release
-bars to C4's build at the release commit 47b662c, where open items count as
-failures:
+| Release | Commit | `sed_shank` | `sed_top` | Run | What it holds |
+|---|---|---|---|---|---|
+| 1.0 | 39aa36c | SIGNOFF PASS | SIGNOFF PASS | R1 | both levels from RTL to GDS, signed off under the release bars |
+| 1.1 | 7e08bf4 | SIGNOFF FAIL: mutants | SIGNOFF FAIL: mutants, levels | R2 | clock gating, which takes the strip from 110.7 to 45.2 mW |
+| 1.1.1 | 47b662c | SIGNOFF FAIL: mutants | SIGNOFF FAIL: mutants, levels | R3 | the fixes of the review of 1.1 (V1 to V5): flat hold at the partitions' mean arrival, random-start resets, the window's bound, shift views, worst paths |
+| 1.1.2 | 5c66f1e | SIGNOFF FAIL: mutants | SIGNOFF FAIL: mutants, levels | R4 | the fixes of the review of 1.1.1 (K1 to K3): the landing on one clock tap and the core reset on trunks of its own, true reset arcs in the strip's views, the partitions' insertion rows from their arrival tables |
+
+Release 1.0 is the signed-off release. Releases 1.1 to 1.1.2 share the
+gated RTL of release 1.1, on which the bench no longer reaches the mutation
+bars: the partition's 26 of 30 over all modules and 14 of 20 in control
+logic, and the strip's 14 of 20 in control logic. Most survivors lie in
+window entries 16 to 31, which no port input reaches, since a shank's
+window never holds more than 16 entries (Specification, Suppression
+window), while the requirements fix the window at 32 to 48 entries. The
+strip's `levels` follows the partition's verdict. Every other check of the
+sign-off command and every project check passes at both levels in each of
+these releases. tb/pending lists the misses with the three attempts made
+at them, and the three strip figures that release 1.1.2 left below
+release 1.1.1.
+
+This is release 1.1.2, commit 5c66f1e, described in
+[doc/release_notes.rst](doc/release_notes.rst). Run C5 built it from a
+clean clone of commit 20be955 and ended SIGNOFF OPEN at both levels, with
+the mutation bars open. Run R4 applied the release bars to C5's build at
+5c66f1e, which adds C5's runs/signoff.csv, one level after the other
+([runs/r4_release.rst](runs/r4_release.rst)):
 
     SIGNOFF FAIL sed_shank (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
-The strip's `levels` follows the partition's verdict. `make handoff` read
-back 30 views at 47b662c ([runs/r3_release.rst](runs/r3_release.rst)). The
-commits after 47b662c add the records of run R3 and this state, and tidy
-two scripts (the flat check and the strip's tree) with the strip's layout
-and every flat-check report byte-identical after it.
+`make handoff` read back 30 views of 5c66f1e, and `make handoff-fails`
+saw 66 faulty read-backs fail. The commits after 5c66f1e add the records
+of runs C5 and R4, this state, the release notes, the integration
+figures of C5, a pending row for the `rst_n` bound and a longer one for
+the bus plan's hold.
 
-Release 1.1 is commit 7e08bf4 and release 1.0 is commit 39aa36c, which is
-signed off at both levels (run R1). To rebuild either, check out its
-commit in a clean clone and run `make signoff SIGNOFF_FLAGS=--release`
-there, with an empty `build/`.
+To rebuild a release, check out its commit in a clean clone and run `make
+signoff SIGNOFF_FLAGS=--release` there, with an empty `build/`. For
+releases 1.1 to 1.1.2 the release bars fail on the mutation bars as above,
+and a plain `make signoff` builds them to the open verdicts.
 
 ## Using the repository
 
@@ -99,8 +112,8 @@ placement with its floorplan and scan check, equivalence of that netlist
 with the RTL and early sign-off, the antenna check's bad cases, the early
 sign-off of the placed top, and the top's floorplan and scan check with
 its bad case. `.ci/run` installs what it needs and calls it. It took
-21 minutes on this machine (run of commit eedbd4a, "ci: 7 passed, 0
-failed").
+24 minutes on this machine beside run C5 (commit 20be955, "ci: 7 passed,
+0 failed").
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the partition and then the top, and runs the
@@ -111,9 +124,10 @@ level, the partition `clk` pin arrivals, the bus plan's segment slacks,
 scan shift through every chain, event latency on the netlists, the
 four-state testbench, the partition's clock insertion check, both
 floorplan and scan checks, the IR drop of both levels against the 3%
-total, the power breakdown with the release 1.1 power targets, and the
-worst-path tables. Run C4 took 65 minutes, with a CI run beside it. `make signoff SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
+total, the power breakdown with the release 1.1 power targets, the
+worst-path tables and the strip's hold cells by class. Run C5 took 58
+minutes, with a CI run beside it. `make signoff SIGNOFF_FLAGS=--record`
+renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars.
 The capture cycle (`test_mode` 1, `scan_en` 0) is the project's own check,
 because the locked limits name only the `func` and `shift` modes.
 
@@ -161,5 +175,5 @@ names those tools is in `tools/`.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | what a chip integrator needs to place, feed and time the strip |
 | [doc/partition_abstract.rst](doc/partition_abstract.rst) | what another top needs to place, connect, clock and power the partition from its views |
-| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.1 and 1.0 hold, their verdicts, the power table before and after, and what stays open or estimated |
+| [doc/release_notes.rst](doc/release_notes.rst) | what releases 1.0 to 1.1.2 hold, their verdicts, the power table before and after, and what stays open or estimated |
 | [runs/README.rst](runs/README.rst) | the runs that decided something, with records |
