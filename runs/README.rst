@@ -557,3 +557,17 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``c5_clean_signoff.rst``
+   * - R4
+     - 5c66f1e
+     - both
+     - ``signoff run --release`` on C5's build at the release commit of
+       release 1.1.2, one level after the other: both levels fail the
+       mutation bars, the strip's ``levels`` follows; ``make handoff``
+       read back 30 views, 66 faulty read-backs fail
+     - +0.443, +1.930
+     - 0
+     - +0.157, +0.148
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``r4_release.rst``
