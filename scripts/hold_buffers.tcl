@@ -1,6 +1,7 @@
 # Hold buffers of a finished strip
 
 source scripts/annotation.tcl
+source scripts/arrival_table.tcl
 
 set database $::env(HOLD_DB)
 set spef $::env(HOLD_SPEF)
@@ -73,31 +74,13 @@ foreach {stage def} $stages {
 # A partition pin's path starts or ends at its clk pin. Its registers see the
 # edge later by the mean arrival of its view, tabled over the clk pin's
 # transition.
-set arrival_table {}
-set file [open $::env(HOLD_SHANK_ARRIVAL)]
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(#.*)?$} $line]} continue
-    if {![regexp {^\s*([0-9.eE+-]+)\s+([0-9.eE+-]+)\s*$} $line -> transition arrival]} {
-        error "hold buffers: cannot read '$line' in $::env(HOLD_SHANK_ARRIVAL)"
-    }
-    lappend arrival_table [list $transition $arrival]
-}
-close $file
-if {[llength $arrival_table] < 2} { error "hold buffers: $::env(HOLD_SHANK_ARRIVAL) gives no arrival table" }
+set arrival_table [read_arrival_table $::env(HOLD_SHANK_ARRIVAL) sed_shank fast]
 
 proc partition_insertion {pin} {
     global arrival_table
     set name [get_full_name $pin]
     if {![regexp {^(u_shank\d)/} $name -> instance]} { return 0.0 }
-    set transition [get_property [get_pins $instance/clk] slew_min_rise]
-    set lower [lindex $arrival_table 0]
-    foreach upper [lrange $arrival_table 1 end] {
-        if {$transition <= [lindex $upper 0] || $upper eq [lindex $arrival_table end]} break
-        set lower $upper
-    }
-    lassign $lower x0 y0
-    lassign $upper x1 y1
-    expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}
+    table_value $arrival_table [get_property [get_pins $instance/clk] slew_min_rise]
 }
 
 # Class of a path by its start and end
