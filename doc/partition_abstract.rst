@@ -9,10 +9,10 @@ document tells you how to place, connect, clock and power the partition from
 its views alone.
 
 The outline, the pins and the grid are those of release 1.0 (run C1, commit
-02ad677), which releases 1.1 and 1.1.1 kept. The arcs, the clock insertion
+02ad677), which releases 1.1 to 1.1.2 kept. The arcs, the clock insertion
 and the power come from run C3, the clean build and sign-off of release 1.1
-at commit eaefe31. Run C4 of release 1.1.1 rebuilt the same layout of the
-partition, byte for byte, and repeated these figures. Other figures name their run. Times are in ns and lengths in
+at commit eaefe31. Runs C4 and C5 of releases 1.1.1 and 1.1.2 rebuilt the
+same layout of the partition, byte for byte, and repeated these figures. Other figures name their run. Times are in ns and lengths in
 um.
 
 Outline
