@@ -412,7 +412,7 @@ and not the mean. At ss the mean sits about 0.15 ns below the view's
 The strip's tree reads the ss and ff tables at the transition each
 instance sees (about 0.07 ns at ss) and pads the partitions' feed with
 clock buffers until their mean meets the top's own registers' mean, less a
-lead (``shank_feed_lead``, 0.195 ns at ss). The lead is there because the
+advance (``shank_feed_lead``, 0.195 ns at ss). The advance is there because the
 feed loses less to extraction than the top's trunk, and it is read from
 the flat check's offsets on a routed layout. A pad moves the feed by about
 0.15 ns at ss, so the last three pads are sized among the clock buffers to

@@ -269,7 +269,7 @@ Open at 0cb90d9
 - A whole sign-off run, ``make handoff`` and ``make correlation`` were not
   run on the new layout.
 
-Reset trunks, repair margins and the feed lead
+Reset trunks, repair margins and the feed advance
 ----------------------------------------------
 
 Four commits after 0cb90d9 brought back the release figures that the tree
@@ -325,16 +325,16 @@ mean, and flat hold fell to +0.075 ns at ``snip_valid``. A fine pad of the
 feed moves it by 0.15 ns at ss, which is coarser than the aim, so commit
 f82a467 pads up to a fine step short of the aim and trims the last three
 pads to the clock buffer sizes (``clkbuf_1`` to ``clkbuf_16``) that land
-nearest it. The lead was set from the measured offset. Aimed 0.071 ns
+nearest it. The advance was set from the measured offset. Aimed 0.071 ns
 before the top's mean on the estimate, the partitions came 0.116 ns after
-it once routed, so a lead of 0.187 ns would put ss at zero. A pad moves ff
-by about a third of its ss shift, so the lead splits the gap between the
+it once routed, so an advance of 0.187 ns would put ss at zero. A pad moves ff
+by about a third of its ss shift, so the advance splits the gap between the
 corners:
 
 .. list-table:: Partitions' mean register arrival from the top's, flat check
    :header-rows: 1
 
-   * - Lead (ns)
+   * - Advance (ns)
      - Commit
      - ss (ns)
      - ff (ns)
@@ -360,8 +360,8 @@ corners:
      - -0.009 to -0.008
      - +0.146 / +0.146 / +0.146
 
-The offset does not follow the lead alone. Each layout also moves the
-top's routed mean by a few hundredths of a ns, so the lead is good for this
+The offset does not follow the advance alone. Each layout also moves the
+top's routed mean by a few hundredths of a ns, so the advance is good for this
 layout and has to be read again after a change upstream.
 
 Two further tries were built, measured and dropped. Running the west reset
@@ -479,7 +479,7 @@ Not run and open
   buffer into a ``dlygate4sd1_1`` (0.64 ns at ss), which limits sign-off
   setup. The ECO's procedure is shared with the partition, whose layout
   must not change, so it was left as it is.
-- The feed lead is measured for this layout, see above.
+- The feed advance is measured for this layout, see above.
 - ``make handoff``, ``make correlation`` and a whole sign-off run were not
   run on the new layout.
 - The place stage stops on a partition reset pin that is off the core

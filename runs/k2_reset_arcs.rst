@@ -105,7 +105,7 @@ at global route. The route stage's repair then left C3 with 59 buffers
 (mostly ``buf_6`` in turn with ``buf_8`` and ``buf_12``) and 10.822 ns, and rebuilt
 C4's feed as 11 buffers (``buf_8`` and ten ``buf_12``) and 3.433 ns. The
 route script did not change between the two runs. The strip's clock tree
-did (the partitions' feed lead and arrival tables), and with it the timing
+did (the partitions' feed advance and arrival tables), and with it the timing
 that the repair started from. ``u_core_reset_apb_sync`` saw 3.970 ns of
 ``pclk`` insertion in C3 and 3.991 ns in C4, and a recovery value of
 -0.413 and -0.398 ns, so the 7.39 ns move is the buffered wire alone. Both

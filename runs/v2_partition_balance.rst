@@ -115,7 +115,7 @@ the lines between the levels no longer carry the partitions' lag.
 Not done
 --------
 
-The feed's lead of 0.14 ns is a measured correction for the placement
+The feed's advance of 0.14 ns is a measured correction for the placement
 estimate of this floorplan. A change to the trunk or the spine needs it
 measured again: the flat check prints each partition's mean against the
 top's for that.

@@ -336,7 +336,7 @@ proc trim_pads {pads measure target} {
 
 # Line the partitions' registers up with the top's
 # The spine is padded at its feed, or the east trunk at its head, whichever is early,
-# with the partitions aimed the feed's lead before the top. The pads stop up to a
+# with the partitions aimed the feed's advance before the top. The pads stop up to a
 # fine step short of the target, and the trim closes the rest.
 # Clock buffers alone pad it, since their delay follows the trees' over the corners
 # and a delay cell's does not.

@@ -191,7 +191,7 @@ set trunk_estimate_excess 0.3
 # this much before the top's mean at the slow corner. Aimed 0.071 ns before it on the
 # estimate, the partitions' registers came 0.116 ns (ss) and 0.032 ns (ff) after
 # it once routed. A pad moves the fast corner by about a third of the slow one's
-# shift, and at this lead the two came within 0.014 ns (ss) and 0.009 ns (ff) of it.
+# shift, and at this advance the two came within 0.014 ns (ss) and 0.009 ns (ff) of it.
 set shank_feed_lead 0.195
 
 # Repair after the tree
