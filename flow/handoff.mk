@@ -316,6 +316,13 @@ DOC_INPUTS = $(SHANK)/final.odb $(foreach corner,$(DOC_SHANK_CORNERS),$(SHANK)/a
     $(foreach corner,$(DOC_TOP_CORNERS),$(SHANK_ABSTRACT)/sed_shank_$(corner).arrival) \
     $(DOC_TOP_ABSTRACT)/sed_top.lef $(foreach corner,$(DOC_TOP_CORNERS),$(DOC_TOP_ABSTRACT)/sed_top_$(corner).lib \
         $(DOC_TOP_ABSTRACT)/sed_top_shift_$(corner).lib $(DOC_TOP_ABSTRACT)/sed_top_$(corner).spef)
+# The bus plan's tables read the routed netlists and parasitics that the checks
+# exported, both synthesized netlists and the sign-off testbench's latency run.
+# DOC_RUN names the run that built the layouts, for the tables' titles.
+DOC_RUN ?= build of commit $(shell git rev-parse --short HEAD)
+DOC_BENCH_LATENCY = $(wildcard $(BUILD)/signoff/sed_top/bench/run.test=latency*.log)
+DOC_INPUTS += $(foreach level,sed_shank sed_top,$(CHECK_INPUTS)/$(level).v $(CHECK_INPUTS)/$(level)_slow.spef \
+    $(CHECK_INPUTS)/$(level)_fast.spef) $(SHANK)/synth/sed_shank.v $(TOP)/synth/sed_top.v
 DOC_REPORT_ENV = REPORT_OUTPUT=$(DOC_FIGURES) REPORT_SHANK_VIEWS=$(SHANK_ABSTRACT) SRAM_LIB=$(TOP_SRAM_LIB) \
     LIB_TYPICAL=$(LIB_TYPICAL)
 
@@ -326,6 +333,8 @@ doc-figures:
 	    if [[ ! -f $$file ]]; then echo "[doc figures] $$file is missing"; missing=1; fi; done; \
 	if [[ $$missing == 1 ]]; then \
 	    echo "[doc figures] FAILED: build both levels and the top's views first (make signoff sed_top-abstract)"; exit 1; fi
+	@if [[ $(words $(DOC_BENCH_LATENCY)) != 1 ]]; then \
+	    echo "[doc figures] FAILED: no single log of the sign-off testbench's latency run in $(BUILD)/signoff/sed_top/bench"; exit 1; fi
 	@rm -rf $(DOC_FIGURES)
 	$(call sessions,clock sed_shank,func shift,$(DOC_SHANK_CORNERS),$(DOC_FIGURES)/logs/sed_shank,$(DOC_REPORT_ENV) REPORT_LEVEL=sed_shank \
 	    REPORT_DB=$(SHANK)/final.odb REPORT_SPEF=$(SHANK)/abstract_$${corner}.spef,scripts/clock_report.tcl,REPORT,clock report)
@@ -342,5 +351,19 @@ doc-figures:
 	        > $(DOC_FIGURES)/liberty_sed_top_shift_$$corner.txt; done; \
 	python3 scripts/view_report.py lef $(SHANK_ABSTRACT)/sed_shank.lef --level sed_shank > $(DOC_FIGURES)/lef_sed_shank.txt; \
 	python3 scripts/view_report.py lef $(DOC_TOP_ABSTRACT)/sed_top.lef --level sed_top > $(DOC_FIGURES)/lef_sed_top.txt
+	$(call logged,doc bus plan layout,$(DOC_FIGURES)/logs/bus_plan_layout.log,BUS_PLAN_DB=$(TOP)/finish.odb \
+	    BUS_PLAN_OUTPUT=$(DOC_FIGURES)/bus_plan $(PNR) scripts/bus_plan_layout.tcl)
+	@$(LOG_CHECK) pnr $(DOC_FIGURES)/logs/bus_plan_layout.log
+	$(call sessions,doc bus plan slack,func,slow fast,$(DOC_FIGURES)/bus_plan,$(FLAT_ENV) \
+	    BUS_PLAN_OUTPUT=$(DOC_FIGURES)/bus_plan,scripts/bus_plan_slack.tcl,FLAT,bus plan)
+	$(call logged,doc event latency synth,$(DOC_FIGURES)/logs/event_latency_synth.log,python3 scripts/event_latency.py \
+	    --netlist $(SHANK)/synth/sed_shank.v --netlist $(TOP)/synth/sed_top.v --work $(DOC_FIGURES)/latency_synth)
+	$(call logged,doc event latency routed,$(DOC_FIGURES)/logs/event_latency_routed.log,python3 scripts/event_latency.py \
+	    --netlist $(CHECK_INPUTS)/sed_shank.v --netlist $(CHECK_INPUTS)/sed_top.v --work $(DOC_FIGURES)/latency_routed)
+	python3 scripts/bus_plan_doc.py --run "$(DOC_RUN)" --lef $(SHANK_ABSTRACT)/sed_shank.lef \
+	    --liberty $(SHANK_ABSTRACT)/sed_shank_slow.lib --layout $(DOC_FIGURES)/bus_plan/layout.tsv \
+	    --slack $(DOC_FIGURES)/bus_plan/func_slow.tsv --slack $(DOC_FIGURES)/bus_plan/func_fast.tsv \
+	    --rtl-latency "$(DOC_BENCH_LATENCY)" --synth-latency $(DOC_FIGURES)/logs/event_latency_synth.log \
+	    --routed-latency $(DOC_FIGURES)/logs/event_latency_routed.log --out $(DOC_FIGURES)/bus_plan.rst
 	@for file in $(DOC_FIGURES)/*.txt; do echo; echo "== $$file"; cat $$file; done
 	@echo "[doc figures] tables in $(DOC_FIGURES), from $(SHANK)/final.odb and $(TOP)/finish.odb"
