@@ -34,7 +34,8 @@ TOP_VIEWS = $(TOP_SHANK_LEF) $(TOP_SHANK_LIB_SLOW) $(TOP_SHANK_LIB_FAST) $(TOP_S
 $(TOP)/%: THREADS := $(TOP_THREADS)
 sed_top%: THREADS := $(TOP_THREADS)
 
-.PHONY: sed_top sed_top-views sed_top-synth sed_top-gds clean-sed_top check-top-floorplan-fails
+.PHONY: sed_top sed_top-views sed_top-synth sed_top-gds clean-sed_top check-top-floorplan-fails \
+    place-stops-fail
 
 sed_top: sed_top-gds
 
@@ -189,3 +190,9 @@ check-top-floorplan-fails: $(TOP)/place.odb
 	        $(PNR) scripts/check_top_floorplan.tcl > $(TOP)/logs/check_top_bad_settings.log 2>&1; then \
 	    echo "[top check bad case] FAILED: the check passed faulty settings"; exit 1; fi
 	@tests/cases/check_top_floorplan_bad.sh $(TOP)/logs/check_top_bad.log $(TOP)/logs/check_top_bad_settings.log
+
+# Place stage stops on faulty inputs
+place-stops-fail: private THREADS := $(TOP_THREADS)
+place-stops-fail: $(TOP)/scan_stitch.odb
+	@PNR="$(PNR)" TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) \
+	    tests/cases/place_stops.sh $(TOP)/scan_stitch.odb $(TOP)/place_stops
