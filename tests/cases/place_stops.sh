@@ -52,14 +52,14 @@ for entry in "${cases[@]}"; do
     elif [[ -e $case_folder/place.odb || -e $case_folder/place.def ]]; then
         result="FAILED, the stage wrote place.odb or place.def"
     elif [[ -z $message ]]; then
-        result="FAILED, stopped with no place: message, see $case_folder/place.log"
+        result="FAILED, stopped with no place: message"
     elif ! [[ $message =~ ^place:\ .*$expected ]]; then
         result="FAILED, stopped on another stop"
     else
         result="stopped"
     fi
     [[ $result == stopped ]] || failed=$((failed + 1))
-    echo "[place stops] $name: $result in $seconds s: ${message:-(no message)}"
+    echo "[place stops] $name: $result in $seconds s: ${message:-none, see $case_folder/place.log}"
 done
 
 echo "place stops: $(( ${#cases[@]} - failed )) stopped as expected, $failed failed, in $(elapsed "$total_start") s"
