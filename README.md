@@ -154,7 +154,10 @@ handoff-fails` shows the read-back failing on 61 faulty views, one or more
 for every check that a faulty view can reach. `make doc-figures` prints the
 tables of the integration documents from a built release, and `make
 check-clock-arrival-fails` also shows its clock report stopping on a
-partition arrival table that does not parse. Other targets:
+partition arrival table that does not parse. `make place-stops-fail` runs
+the strip's place stage on a faulty database for each of its four stops,
+and fails unless every case stops with that stop's own message and writes
+no placed database. Other targets:
 `make sed_shank`, `make sed_top`, `make unit`, `make sed_top-check`, `make
 check-capture-timing`, `make antenna-check-fails`, `make router-check-fails`.
 
