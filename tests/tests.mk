@@ -31,9 +31,9 @@ ci-early-top: sed_top-place sed_shank-abstract
 	$(SIGNOFF) run signoff/sed_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/place.def --out $(CI_OUT)/sed_top.early \
 	    | tee $(CI_OUT)/sed_top.early.log; test $${PIPESTATUS[0]} -eq 0
 
-# Floorplan and scan check of the placed top, and its bad case
-ci-top-check: sed_top-check check-top-floorplan-fails
-	@echo "[ci sed_top] floorplan and scan check passed, bad case failed as it must"
+# Floorplan and scan check of the placed top, its bad case, and the place stage's stops
+ci-top-check: sed_top-check check-top-floorplan-fails place-stops-fail
+	@echo "[ci sed_top] floorplan and scan check passed, bad case failed and each place stop stopped as they must"
 
 ci:
 	@mkdir -p $(CI_OUT)
