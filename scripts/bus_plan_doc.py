@@ -151,6 +151,8 @@ def segment_table(layout_path, slack_paths, run):
             if len(fields) != 5:
                 raise ReadError(f"{layout_path}:{number}: cannot read '{line.strip()}'")
             name, layers, repeaters, nets, routed = fields
+            if not (repeaters.isdigit() and nets.isdigit() and routed.isdigit()):
+                raise ReadError(f"{layout_path}:{number}: cannot read '{line.strip()}'")
             if int(routed) != int(nets):
                 raise ReadError(f"{name}: {int(nets) - int(routed)} of {nets} nets are not routed")
             layout[name] = (layers_text(layers), int(repeaters))
@@ -162,7 +164,10 @@ def segment_table(layout_path, slack_paths, run):
                 if len(fields) != 7 or fields[1] != "func" or fields[2] not in CORNERS:
                     raise ReadError(f"{path}:{number}: cannot read '{line.strip()}'")
                 name, _, corner, setup, _, hold, _ = fields
-                slacks[name, corner] = (float(setup), float(hold))
+                try:
+                    slacks[name, corner] = (float(setup), float(hold))
+                except ValueError:
+                    raise ReadError(f"{path}:{number}: cannot read the slacks of {name}")
     rows = []
     least = {}
     for name in SEGMENTS:
