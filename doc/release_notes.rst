@@ -430,6 +430,74 @@ Targets
      - non-negative routed slack
      - least +2.409 ns setup, +0.206 ns hold
 
+Bus plan of run C1
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0's bus plan document gave these figures of run C1. The bus plan
+document now gives those of release 1.1.2's build (run C5).
+
+The partition's feedthrough pins in C1's LEF abstract were those of C5:
+history 36 west and 48 east pins, events 96 and 128, configuration 15 and
+15, all on met3, every west pin at the y of its east partner. The event
+latency was 7 cycles on every shank on the RTL (the sign-off testbench's
+``latency`` run), on the synthesized netlists (``make
+check-event-latency-synth``, run after C1's sign-off) and on the routed
+netlists (``make check-event-latency``).
+
+.. list-table:: Bus plan segments of run C1, func mode (``make check-bus-plan``)
+   :header-rows: 1
+
+   * - Segment
+     - Layers
+     - Repeaters
+     - Setup, ss (ns)
+     - Hold, ff (ns)
+   * - ``u_shank0`` to ``u_shank1``
+     - met1 to met3
+     - 1
+     - +8.609
+     - +0.378
+   * - ``u_shank1`` to ``u_shank2``
+     - met1 to met3
+     - 1
+     - +8.611
+     - +0.377
+   * - ``u_shank2`` to ``u_shank3``
+     - met1 to met3
+     - 1
+     - +8.613
+     - +0.376
+   * - ``u_shank3`` to the landing
+     - met1 to met4
+     - 18
+     - +2.409
+     - +0.206
+   * - landing (merge register) to the framer
+     - met1 to met4
+     - 15
+     - +6.021
+     - +0.426
+   * - ``u_shank3`` to writer 0
+     - met1 to met4
+     - 3
+     - +8.225
+     - +0.391
+   * - ``u_shank3`` to writer 1
+     - met1 to met4
+     - 6
+     - +7.807
+     - +0.360
+   * - ``u_shank3`` to writer 2
+     - met1 to met4
+     - 9
+     - +7.598
+     - +0.457
+   * - ``u_shank3`` to writer 3
+     - met1 to met4
+     - 11
+     - +6.929
+     - +0.696
+
 Open points and estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
