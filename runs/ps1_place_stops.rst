@@ -8,7 +8,7 @@ script in tests/cases from the good database. The target passes only if
 every case exits non-zero, with its own stop's ``place:`` message and no
 placed database written. It runs in CI's top check.
 
-Run on the build in ``/work/main`` at 922299b, whose strip is built from
+Run on a working build at 922299b, whose strip is built from
 the same sources as run C5's (the place stage's input came out
 byte-identical to C5's), at 8 threads. The target took 19 seconds, 8 of
 them in the four cases:
