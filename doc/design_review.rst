@@ -464,6 +464,78 @@ the hand-off had no traced cause. Release 1.1.2 answers each of them.
      - ``make doc-figures`` against the flat check's print of each
        partition's mean, in the release 1.1.2 record (run K3)
 
+Release 1.1.2 as landed
+-----------------------
+
+Release 1.1.2 (commit 5c66f1e, runs C5 and R4) was read as an integrator
+would read its hand-off, against the requirements, the pending list, the
+README, the hand-off documents and the records of runs K1 to K3, C5 and
+R4, without a flow run. K1 to K3 were fixed at their causes, three figures
+fell slightly below release 1.1.1's, each listed with its attempt, and
+the mutation misses stand as before. Four faults of the hand-off were
+found. None asks for a layout change, and the commits that answer them
+change documents, tests and records only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The bus plan, one of the items handed over, still gave release
+       1.0's run C1 figures: C1's feedthrough pins and segment table and
+       the latency measured on C1's build. The landing's segment has
+       since changed with its new clock tap, the reset trunks and its
+       repeaters.
+     - medium
+     - The bus plan is written from release 1.1.2's build (run C5): pins
+       from its LEF abstract, each segment's layers, repeaters and setup
+       and hold at ss and at ff, and the latency on RTL, synthesized and
+       routed netlists. ``make doc-figures`` writes the tables, each
+       titled with its run. C1's figures moved to the release notes of
+       release 1.0.
+     - ``make doc-figures`` on C5's build, compared with C5's ``make
+       check-bus-plan`` (run BP1)
+   * - L2
+     - The place stage stops on a partition reset pin off the core
+       reset, on an inverted reset load, on ``rst_n`` with loads beside
+       its port buffer and on a memory pin driver out of reach, but no
+       stop had been seen to fail, so a query that matched nothing would
+       have let a miswired reset through.
+     - medium
+     - One faulty database for each stop in tests/cases, and ``make
+       place-stops-fail``, which runs the unchanged stage on each and
+       passes only when every case stops with its own message. It runs
+       in CI's top check, in about 10 seconds.
+     - ``make place-stops-fail`` (run PS1)
+   * - L3
+     - The strip's ECO repairs hold to m + g with g = 0.045 ns measured on
+       run C3's layouts, and the strip's tree and reset nets changed in
+       releases 1.1.1 and 1.1.2 without a new correlation table.
+     - low
+     - ``make correlation`` on C5's layouts gives a widest strip hold gap
+       of +0.050 ns (at ss, on one endpoint that signs off at +0.650 ns)
+       and +0.022 ns at ff; the partition's is +0.043 ns against its
+       0.08 ns. No endpoint of this layout signs off under the ECO's
+       margin. The setting stays until a release with a rebuild and a
+       clean sign-off, and the gap is listed in tb/pending
+       (``strip:eco_hold_gap``).
+     - the correlation record (run E2)
+   * - L4
+     - Release 1.0, the one signed-off release, had not been rebuilt
+       since its review; releases 1.1 to 1.1.2 were checked with ``make
+       -n signoff`` alone.
+     - medium
+     - A clean clone of commit 39aa36c through ``make signoff
+       SIGNOFF_FLAGS=--release`` with an empty build folder, recorded as a
+       run and named in the README's state table.
+     - the rebuild (run R5): both levels SIGNOFF PASS, with every
+       sign-off figure and every project check line equal to run R1's
+
 Status
 ------
 
@@ -557,3 +629,18 @@ Status
    * - K3
      - closed: each partition's row meets the flat check's mean within
        2 ps (runs K3, C5)
+   * - L1
+     - closed: the bus plan gives run C5's pins, segments at both corners
+       and latency, from ``make doc-figures``, and agrees with C5's bus
+       plan check (run BP1)
+   * - L2
+     - closed: every place stop stops the stage on its faulty database
+       with its own message, in CI (run PS1)
+   * - L3
+     - open: the strip's hold gap is +0.050 ns against its 0.045 ns
+       setting; no endpoint signs off under the margin on this layout,
+       and the setting changes only in a later release (run E2,
+       tb/pending)
+   * - L4
+     - closed: release 1.0 rebuilt from a clean clone passes the release
+       bars at both levels and repeats run R1's figures (run R5)

@@ -104,7 +104,36 @@ Open points and estimates
   their limiting setup path.
 * The memories have a typical-only timing and power model, so their paths,
   the memory and strip power and the IR drop are estimates.
-* ``make correlation`` was not run on the new strip layout.
+* ``make correlation`` was not run on the new strip layout before the
+  release; run E2 ran it after (below).
+
+Hand-off records after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of release 1.1.2's hand-off found four faults (design review,
+L1 to L4). The commits that answer them change documents, tests, records
+and the report that writes the bus plan's tables. The RTL, testbench,
+model, constraints, layout flow and both layouts stay those of release
+1.1.2, and the release commit stays 5c66f1e.
+
+* The bus plan document is written from release 1.1.2's build (run C5),
+  by ``make doc-figures`` (run BP1): least segment setup +2.903 ns at ss
+  and hold +0.351 ns at ff, both from ``u_shank3`` to the landing, and
+  7 cycles of event latency on every shank on RTL, synthesized and routed
+  netlists. Its table agrees with C5's ``make check-bus-plan``. Release
+  1.0's bus plan figures (run C1) are under release 1.0 below.
+* ``make place-stops-fail`` runs the strip's place stage on a faulty
+  database for each of its four stops, and each stops with its own
+  message (run PS1). CI runs it.
+* ``make correlation`` on C5's layouts (run E2) gives the strip a widest
+  hold gap of +0.050 ns, at ss on one endpoint that signs off at
+  +0.650 ns, against the ECO's 0.045 ns; +0.022 ns at ff. No endpoint of
+  this layout signs off under the ECO's margin. The setting stays until a
+  release with a rebuild and a clean sign-off, and tb/pending lists the
+  gap (``strip:eco_hold_gap``).
+* Release 1.0 was rebuilt from a clean clone with the release bars (run
+  R5): SIGNOFF PASS at both levels, with every figure and check line
+  equal to run R1's.
 
 Release 1.1.1
 -------------
@@ -388,6 +417,11 @@ Verdicts of run R1::
 
   SIGNOFF PASS sed_shank: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
   SIGNOFF PASS sed_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Run R5 rebuilt release 1.0 from a clean clone of 39aa36c, after release
+1.1.2, with the same command, and gave the same verdicts, with every
+sign-off figure and every project check line equal to R1's
+(runs/r5_release_1_0_rebuilt.rst).
 
 Targets
 ~~~~~~~

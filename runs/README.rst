@@ -571,3 +571,54 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r4_release.rst``
+   * - E2
+     - 5c66f1e
+     - both
+     - ``make correlation`` on C5's layouts: the strip's widest hold gap
+       +0.050 ns (ss, one endpoint at +0.650 ns) against its 0.045 ns
+       setting, +0.022 ns at ff; the partition's +0.043 ns against
+       0.08 ns
+     - +0.443, +1.930
+     - 0
+     - +0.157, +0.148
+     -
+     -
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``e2_correlation_release_1_1_2.rst``
+   * - BP1
+     - 9872551
+     - top
+     - ``make doc-figures`` on C5's build: the bus plan's tables, equal
+       to C5's bus plan check; least setup +2.903 (ss), hold +0.351 (ff)
+     - +2.903 (bus)
+     - 0
+     - +0.351 (bus)
+     -
+     -
+     - 5,580 x 1,015 um
+     - ``bp1_bus_plan_tables.rst``
+   * - PS1
+     - 922299b
+     - top
+     - placement stage on four faulty inputs: each stops on its own
+       message, none writes a placed database
+     -
+     -
+     -
+     -
+     -
+     - 5,580 x 1,015 um
+     - ``ps1_place_stops.rst``
+   * - R5
+     - 39aa36c
+     - both
+     - release 1.0 rebuilt from a clean clone with the release bars: SIGNOFF
+       PASS at both levels, every figure and check line equal to R1's;
+       ``make handoff`` read back 24 views
+     - +0.332, +1.597
+     - 0
+     - +0.089, +0.025
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``r5_release_1_0_rebuilt.rst``

@@ -60,12 +60,17 @@ power model.
 
 | Release | Commit | `sed_shank` | `sed_top` | Run | What it holds |
 |---|---|---|---|---|---|
-| 1.0 | 39aa36c | SIGNOFF PASS | SIGNOFF PASS | R1 | both levels from RTL to GDS, signed off under the release bars |
+| 1.0 | 39aa36c | SIGNOFF PASS | SIGNOFF PASS | R1, rebuilt in R5 | both levels from RTL to GDS, signed off under the release bars |
 | 1.1 | 7e08bf4 | SIGNOFF FAIL: mutants | SIGNOFF FAIL: mutants, levels | R2 | clock gating, which takes the strip from 110.7 to 45.2 mW |
 | 1.1.1 | 47b662c | SIGNOFF FAIL: mutants | SIGNOFF FAIL: mutants, levels | R3 | the fixes of the review of 1.1 (V1 to V5): flat hold at the partitions' mean arrival, random-start resets, the window's bound, shift views, worst paths |
 | 1.1.2 | 5c66f1e | SIGNOFF FAIL: mutants | SIGNOFF FAIL: mutants, levels | R4 | the fixes of the review of 1.1.1 (K1 to K3): the landing on one clock tap and the core reset on trunks of its own, true reset arcs in the strip's views, the partitions' insertion rows from their arrival tables |
 
-Release 1.0 is the signed-off release. Releases 1.1 to 1.1.2 share the
+Release 1.0 is the signed-off release. Run R5 rebuilt it from a clean
+clone of 39aa36c with `make signoff SIGNOFF_FLAGS=--release` and an empty
+build, and it reproduced: SIGNOFF PASS at both levels, with every sign-off
+figure and every project check line equal to run R1's
+([runs/r5_release_1_0_rebuilt.rst](runs/r5_release_1_0_rebuilt.rst)).
+Releases 1.1 to 1.1.2 share the
 gated RTL of release 1.1, on which the bench no longer reaches the mutation
 bars: the partition's 26 of 30 over all modules and 14 of 20 in control
 logic, and the strip's 14 of 20 in control logic. Most survivors lie in
@@ -75,8 +80,8 @@ window), while the requirements fix the window at 32 to 48 entries. The
 strip's `levels` follows the partition's verdict. Every other check of the
 sign-off command and every project check passes at both levels in each of
 these releases. tb/pending lists the misses with the three attempts made
-at them, and the three strip figures that release 1.1.2 left below
-release 1.1.1.
+at them, the three strip figures that release 1.1.2 left below
+release 1.1.1, and the strip's hold gap over its ECO setting.
 
 This is release 1.1.2, commit 5c66f1e, described in
 [doc/release_notes.rst](doc/release_notes.rst). Run C5 built it from a
@@ -94,6 +99,17 @@ of runs C5 and R4, this state, the release notes, the integration
 figures of C5, a pending row for the `rst_n` bound and a longer one for
 the bus plan's hold.
 
+Later commits add the hand-off records of release 1.1.2. The bus plan
+document now gives C5's pins, segments at ss and ff and latency, from
+`make doc-figures` on C5's build (run BP1). `make place-stops-fail` sees
+each of the place stage's four stops fail on a faulty input, in CI (run
+PS1). `make correlation` on C5's layouts puts the strip's widest hold gap
+at +0.050 ns, over its 0.045 ns setting, on an endpoint with +0.650 ns at
+sign-off (run E2, pending row `strip:eco_hold_gap`). Run R5 rebuilt
+release 1.0. These commits change documents, tests, records and the
+report that writes the bus plan's tables; the RTL, testbench, model,
+constraints, layout flow and both layouts are those of release 1.1.2.
+
 To rebuild a release, check out its commit in a clean clone and run `make
 signoff SIGNOFF_FLAGS=--release` there, with an empty `build/`. For
 releases 1.1 to 1.1.2 the release bars fail on the mutation bars as above,
@@ -110,8 +126,10 @@ both levels through the sign-off command, the testbench on its planted
 faults, which each must fail, the partition's flow through
 placement with its floorplan and scan check, equivalence of that netlist
 with the RTL and early sign-off, the antenna check's bad cases, the early
-sign-off of the placed top, and the top's floorplan and scan check with
-its bad case. `.ci/run` installs what it needs and calls it. It took
+sign-off of the placed top, the top's floorplan and scan check with
+its bad case, and the top's place stage on a faulty database for each of
+its four stops (`make place-stops-fail`). `.ci/run` installs what it needs
+and calls it. It took
 24 minutes on this machine beside run C5 (commit 20be955, "ci: 7 passed,
 0 failed").
 
@@ -137,7 +155,9 @@ clock tree ahead of the gates, each memory's clock pins) and by the cycles
 it is spent in (frame beats, snippet backlog, idle), and judges the power
 targets; `make power-breakdown-fails` shows it failing on faulty inputs.
 `make correlation` tables the flow's and sign-off's slack on the 50 worst
-endpoints of each mode and corner at both levels. `make worst-paths` lists
+endpoints of each mode and corner at both levels; on release 1.1.2's
+layouts (run E2) the strip's widest hold gap is +0.050 ns, over the ECO's
+0.045 ns setting (tb/pending, `strip:eco_hold_gap`). `make worst-paths` lists
 the five worst setup and hold paths of each level and of the flat strip
 with the unit, clock tree or port budget that limits each, as text and as
 tables for the run records, and `make worst-paths-fails` shows the tables
@@ -150,9 +170,11 @@ that does not read and on a cell without a timed path. `make handoff` builds the
 GDS, LEF, Liberty, netlists, SPEF and constraints of both levels, the
 strip's shift-mode Liberty and the partition's mean register arrival tables
 in `build/handoff/`, reads every view back and writes a manifest, and `make
-handoff-fails` shows the read-back failing on 61 faulty views, one or more
+handoff-fails` shows the read-back failing on 66 faulty views, one or more
 for every check that a faulty view can reach. `make doc-figures` prints the
-tables of the integration documents from a built release, and `make
+tables of the integration documents from a built release and writes the
+bus plan's tables, titled with the run that `DOC_RUN` names (run BP1 for
+release 1.1.2), and `make
 check-clock-arrival-fails` also shows its clock report stopping on a
 partition arrival table that does not parse. `make place-stops-fail` runs
 the strip's place stage on a faulty database for each of its four stops,
@@ -174,7 +196,7 @@ names those tools is in `tools/`.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | the plan: units, pipeline, latency, floorplan, clocking, power, scan, budgets, size |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, resets and every rule that verification needs |
-| [doc/bus_plan.rst](doc/bus_plan.rst) | stations, pins, segments with their routed slack, and the latency measurements |
+| [doc/bus_plan.rst](doc/bus_plan.rst) | stations, pins, segments with their routed slack at ss and ff, and the latency measurements, of release 1.1.2's build (run C5) |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | what a chip integrator needs to place, feed and time the strip |
 | [doc/partition_abstract.rst](doc/partition_abstract.rst) | what another top needs to place, connect, clock and power the partition from its views |
