@@ -130,9 +130,15 @@ check-clock-arrival: check-inputs
 	@echo "[clock arrival] PASS, $(CHECK_TOP_DB)"
 
 # Bus plan segments
+# Layers, repeaters and slacks of each segment, also written for the documents
+# Arguments: label, output folder
+define bus_plan_figures
+	$(call logged,$(1) layout,$(2)/layout.log,BUS_PLAN_DB=$(CHECK_TOP_DB) BUS_PLAN_OUTPUT=$(2) $(PNR) scripts/bus_plan_layout.tcl)
+	$(call sessions,$(1) slack,func,slow fast,$(2),$(FLAT_ENV) BUS_PLAN_OUTPUT=$(2),scripts/bus_plan_slack.tcl,FLAT,bus plan)
+endef
+
 check-bus-plan: check-inputs
-	$(call logged,bus plan layout,$(CHECK_DIR)/bus_plan/layout.log,BUS_PLAN_DB=$(CHECK_TOP_DB) BUS_PLAN_OUTPUT=$(CHECK_DIR)/bus_plan $(PNR) scripts/bus_plan_layout.tcl)
-	$(call sessions,bus plan slack,func,slow fast,$(CHECK_DIR)/bus_plan,$(FLAT_ENV) BUS_PLAN_OUTPUT=$(CHECK_DIR)/bus_plan,scripts/bus_plan_slack.tcl,FLAT,bus plan)
+	$(call bus_plan_figures,bus plan,$(CHECK_DIR)/bus_plan)
 	@python3 scripts/bus_plan_table.py --layout $(CHECK_DIR)/bus_plan/layout.tsv \
 	    --slack $(CHECK_DIR)/bus_plan/func_slow.tsv --slack $(CHECK_DIR)/bus_plan/func_fast.tsv \
 	    --table $(CHECK_DIR)/bus_plan/table.txt \

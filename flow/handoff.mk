@@ -351,11 +351,8 @@ doc-figures:
 	        > $(DOC_FIGURES)/liberty_sed_top_shift_$$corner.txt; done; \
 	python3 scripts/view_report.py lef $(SHANK_ABSTRACT)/sed_shank.lef --level sed_shank > $(DOC_FIGURES)/lef_sed_shank.txt; \
 	python3 scripts/view_report.py lef $(DOC_TOP_ABSTRACT)/sed_top.lef --level sed_top > $(DOC_FIGURES)/lef_sed_top.txt
-	$(call logged,doc bus plan layout,$(DOC_FIGURES)/logs/bus_plan_layout.log,BUS_PLAN_DB=$(TOP)/finish.odb \
-	    BUS_PLAN_OUTPUT=$(DOC_FIGURES)/bus_plan $(PNR) scripts/bus_plan_layout.tcl)
-	@$(LOG_CHECK) pnr $(DOC_FIGURES)/logs/bus_plan_layout.log
-	$(call sessions,doc bus plan slack,func,slow fast,$(DOC_FIGURES)/bus_plan,$(FLAT_ENV) \
-	    BUS_PLAN_OUTPUT=$(DOC_FIGURES)/bus_plan,scripts/bus_plan_slack.tcl,FLAT,bus plan)
+	$(call bus_plan_figures,doc bus plan,$(DOC_FIGURES)/bus_plan)
+	@$(LOG_CHECK) pnr $(DOC_FIGURES)/bus_plan/layout.log
 	$(call logged,doc event latency synth,$(DOC_FIGURES)/logs/event_latency_synth.log,python3 scripts/event_latency.py \
 	    --netlist $(SHANK)/synth/sed_shank.v --netlist $(TOP)/synth/sed_top.v --work $(DOC_FIGURES)/latency_synth)
 	$(call logged,doc event latency routed,$(DOC_FIGURES)/logs/event_latency_routed.log,python3 scripts/event_latency.py \
