@@ -12,7 +12,7 @@ import sys
 from collections import defaultdict
 
 from bus_plan_table import SEGMENTS
-from view_report import SUPPLIES, ReadError, parse_liberty, read_lef, side
+from view_report import SUPPLIES, ReadError, cell_pins, parse_liberty, read_lef, side
 
 SHANKS = 4
 BUSES = [("history", "hist", "valid, frame, 10-bit sample"),
@@ -38,32 +38,29 @@ def layers_text(layers):
 
 
 # Feedthrough pins
+def attribute(group, key):
+    return next((value for name, value, sub in group if name == key and sub is None), None)
+
+
 def directions(liberty):
     with open(liberty) as file:
         _, _, body = parse_liberty(file.read())
-    cells = [item for item in body if item[0] == "cell"]
-    if len(cells) != 1:
-        raise ReadError(f"{liberty}: {len(cells)} cells, one expected")
+    try:
+        members = cell_pins(body)
+    except ReadError as error:
+        raise ReadError(f"{liberty}: {error}")
     result = {}
     arcs = defaultdict(set)
-    members = []
-    for name, arguments, group in cells[0][2]:
-        if name == "pin":
-            members.append((arguments[0], group, None))
-        elif name == "bus":
-            bus_direction = next((value for key, value, sub in group if key == "direction" and sub is None), None)
-            members += [(member[1][0], member[2], bus_direction) for member in group if member[0] == "pin"]
-    for pin, body_of_pin, bus_direction in members:
+    for pin, body_of_pin, bus in members:
         if pin in SUPPLIES:
             continue
-        direction = next((value for key, value, sub in body_of_pin if key == "direction" and sub is None),
-                         bus_direction)
+        direction = attribute(body_of_pin, "direction") or attribute(bus or [], "direction")
         if direction is None:
             raise ReadError(f"{liberty}: pin {pin} has no direction")
         result[pin] = direction
         for key, _, timing in body_of_pin:
             if key == "timing":
-                kind = next((value for name, value, sub in timing if name == "timing_type" and sub is None), None)
+                kind = attribute(timing, "timing_type")
                 if kind is None:
                     raise ReadError(f"{liberty}: pin {pin} has a timing group without timing_type")
                 arcs[pin].add(kind)
@@ -87,7 +84,7 @@ def pin_table(lef, liberty, run):
     west_total = 0
     facing = 0
     registered = 0
-    east_lane_pins = 0
+    driven = 0
     for label, prefix, fields in BUSES:
         west = sorted(name for name in centres if name.startswith(f"{prefix}_w_"))
         east = sorted(name for name in centres if name.startswith(f"{prefix}_e_"))
@@ -110,17 +107,19 @@ def pin_table(lef, liberty, run):
             width_text = f"{len(east) // lanes[1]} ({fields})"
             lane_text = [f"lanes 0 to {count - 1}" for count in lanes]
             edge = f"{lanes[1]}, lane ``j`` carries shank ``{SHANKS - 1}-j``"
-            east_lane_pins += len(east)
-            registered += sum(1 for name in east if arcs[name] and arcs[name] <= {"rising_edge"})
         else:
             width_text = str(len(east))
             lane_text = ["", ""]
             edge = "1"
+
+        # Pins that the partition drives come from a register
         for names, _, way in cells:
-            if way == "output" and not (arcs[names[0]] and arcs[names[0]] <= {"rising_edge"}):
+            if way != "output":
+                continue
+            if not (arcs[names[0]] and arcs[names[0]] <= {"rising_edge"}):
                 raise ReadError(f"{names[0]} has arcs {sorted(arcs[names[0]])}, not clock to output alone")
-        if not fields:
-            registered += sum(1 for name in west if arcs[name] and arcs[name] <= {"rising_edge"})
+            driven += len(names)
+            registered += sum(1 for name in names if arcs[name] and arcs[name] <= {"rising_edge"})
         for name in west:
             partner = name.replace(f"{prefix}_w_", f"{prefix}_e_")
             if partner in centres:
@@ -136,9 +135,7 @@ def pin_table(lef, liberty, run):
     table = list_table(f"Feedthrough pins of each partition, from the LEF abstract of run {run}",
                        ["Bus", "Width a lane", "West pins", "East pins", f"Lanes at ``u_shank{SHANKS - 1}``'s east edge"],
                        rows)
-    cfg_out = sum(1 for name in centres if name.startswith("cfg_w_"))
-    facts = {"west": west_total, "facing": facing, "registered": registered,
-             "driven": east_lane_pins + cfg_out}
+    facts = {"west": west_total, "facing": facing, "registered": registered, "driven": driven}
     return table, facts
 
 

@@ -165,6 +165,20 @@ def table_value(template, table, point, where):
     return interpolate(rows, across, point[variables[0]])
 
 
+def cell_pins(body):
+    """Name, body and enclosing bus (or None) of every pin of the library's one cell"""
+    cells = [item for item in body if item[0] == "cell"]
+    if len(cells) != 1:
+        raise ReadError(f"{len(cells)} cells in the library, one expected")
+    members = []
+    for name, group_arguments, group in cells[0][2]:
+        if name == "pin":
+            members.append((group_arguments[0], group, None))
+        elif name == "bus":
+            members += [(member[1][0], member[2], group) for member in group if member[0] == "pin"]
+    return members
+
+
 def liberty_report(arguments):
     with open(arguments.file) as file:
         _, library, body = parse_liberty(file.read())
@@ -179,20 +193,11 @@ def liberty_report(arguments):
         variables = [value for key, value, _ in template if key.startswith("variable_")]
         indices = [numbers(value, template_arguments[0]) for key, value, _ in template if key.startswith("index_")]
         templates[template_arguments[0]] = (variables, indices)
-    cells = [item for item in body if item[0] == "cell"]
-    if len(cells) != 1:
-        raise ReadError(f"{len(cells)} cells in the library, one expected")
 
     # Walk every timing arc of every pin
     arcs = defaultdict(list)
     pins = defaultdict(set)
-    members = []
-    for name, group_arguments, group in cells[0][2]:
-        if name == "pin":
-            members.append((group_arguments[0], group))
-        elif name == "bus":
-            members += [(member[1][0], member[2]) for member in group if member[0] == "pin"]
-    for pin, pin_body in members:
+    for pin, pin_body, _ in cell_pins(body):
         if pin in SUPPLIES:
             continue
         for kind_name, _, timing in pin_body:
