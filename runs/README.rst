@@ -622,3 +622,16 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r5_release_1_0_rebuilt.rst``
+   * - CI1
+     - cf6aa61
+     - both
+     - ``.ci/run`` in a clean clone, twice: 7 passed in 1,512 and 1,500 s;
+       the place stops take about 10 s; 15 sign-off jobs would save about
+       2 minutes and were not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci1_ci_time.rst``

@@ -69,3 +69,11 @@ the sign-off testbench's latency log is missing. These faulty cases are
 not part of a make target: the tables are a report, and the check that
 judges the segments is ``make check-bus-plan``, whose faulty case is in
 ``make checks-fail``.
+
+Rerun
+-----
+
+Commits 141e43b and 2f47eac share the segment sessions' make macro with
+the bus plan check and the Liberty pin walk with the view report. ``make
+doc-figures`` on the same build after them wrote the same bus plan tables
+and view reports, and ``make -n check-bus-plan`` expands as before.
