@@ -131,7 +131,7 @@ its bad case, and the top's place stage on a faulty database for each of
 its four stops (`make place-stops-fail`). `.ci/run` installs what it needs
 and calls it. It took
 25 minutes on this machine, alone, at commit cf6aa61 ("ci: 7 passed, 0
-failed", 1,512 and 1,500 s in two runs), against 22 minutes at commit
+failed", 1,512 and 1,500 s in two runs, run CI1), against 22 minutes at commit
 8511e26; the place stops take about 10 s of that, and the bench and
 mutant groups, on unchanged RTL and testbench, ran 10 to 20% slower.
 
