@@ -58,15 +58,12 @@ module sed_apb_regs (
   // The APB side resends the held configuration once the core is back.
   assign handshake_rst_n = rst_n & core_rst_n;
 
-  // Synchronize the core reset for status and access checks
-  // core_rst_n asserts asynchronously, so it is resynchronized before any
-  // register samples it as data.
-  sed_sync u_core_reset_status_sync (
-    .clk   (pclk),
-    .rst_n (rst_n),
-    .d     (!core_rst_n),
-    .q     (core_in_reset)
-  );
+  // See the core in reset exactly while the handshake is held in reset
+  // core_rst_n is the pclk copy of the core reset: it asserts at once and
+  // releases on a pclk edge, and the APB reset does not touch it. Only the
+  // response registers sample it, and an assertion close to their edge
+  // has a whole pclk period to settle before the access completes.
+  assign core_in_reset = !core_rst_n;
 
   sed_sync u_config_acknowledge_sync (
     .clk   (pclk),
