@@ -454,7 +454,7 @@ completes with ``apb_pslverr`` set, writes nothing and reads 0.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
+     - 0x2, or 0x3 while the core is in reset
      - bit 0 ``core_reset``, bit 1 ``config_busy``, bit 2 ``snapshot_busy``
    * - 0x010
      - ``EVENTS``
@@ -537,7 +537,15 @@ from the frame start after that, in the same frame.
 
 While the core is in reset, ``STATUS.core_reset`` is 1, and a write of
 ``CONFIG`` or ``CONTROL`` completes with ``apb_pslverr`` set and changes
-nothing. Reads never need the core and never fail for that reason.
+nothing. Reads never need the core and never fail for that reason. An
+access is decided at the rising ``pclk`` edge that samples its setup
+phase. One decided at any edge from the first after ``rst_n`` falls to
+the second after ``rst_n`` rises sees the core in reset. From the third
+edge after ``rst_n`` rises, an access reads ``STATUS.core_reset`` 0 and a
+``CONFIG`` or ``CONTROL`` write is accepted. A change of ``rst_n`` less
+than 15 ns before an edge may count from that edge or from the next. An
+APB reset does not change this view: the first access after it sees the
+core in reset while ``rst_n`` is low, and out of reset otherwise.
 
 Where requests meet
 -------------------
