@@ -199,9 +199,8 @@ beat 0, and the beat count restarts there. ``adcN_frame`` counts only
 together with ``adcN_valid``. Beats need not be consecutive, and the
 ports have no backpressure.
 
-The rules of this section hold for each shank's port alone. A shank's
-frame number counts its own frame starts, so a stream that leaves out
-some shanks' frames is handled shank by shank.
+Every frame start must come on all four shanks in the same cycle. The
+other rules of this section hold for each shank's port alone.
 
 A beat is ignored, and counted in ``FRAMING_ERRORS``, when it comes before
 the first frame start after the core leaves reset, or after beat 95 of its
@@ -274,7 +273,10 @@ the entry's (modulo 32). Then:
 3. If there is no neighbour and no free entry, the candidate is dropped
    and one overflow is counted.
 
-The next candidate of the shank sees the result. At the frame start of
+The next candidate of the shank sees the result. The candidate of a beat
+sampled at edge ``E`` is placed at edge ``E+4``, and an entry whose record
+was registered onto lane 0 at edge ``E+3`` or earlier counts as free for
+it. At the frame start of
 frame ``f``, every valid entry whose frame is ``f-6`` or older is
 confirmed. No later candidate can be its neighbour, so it will be
 reported. Confirmed entries are retired one at a time, at most one every
@@ -306,10 +308,12 @@ Every confirmed entry is sent exactly once.
 The event latency is counted from the clock edge that samples a
 frame-start beat at a shank port to the edge that samples the first
 record that this frame start confirms. It is 7 cycles for every shank
-when no other shank sends a record at the same time. Records of
+when no other record waits, of its own shank or another. Records of
 different shanks that arrive together are sent one per cycle in
 round-robin order, which adds at most 3 cycles, so the latency never
-exceeds 10 cycles. The round-robin order starts at shank 0 after reset,
+exceeds 10 cycles once the shank's records of earlier frame starts have
+left. Until then the first record waits behind them, one every four
+cycles. The round-robin order starts at shank 0 after reset,
 and after a record of shank ``s`` the first choice is shank ``s+1``
 (modulo 4). The order among records of one shank is the order of their
 window entries, lowest entry first.
@@ -318,8 +322,8 @@ Snippets
 --------
 
 Every event record also makes a snippet request (shank, row, column and
-frame ``p``). Requests wait in a queue of 192 in the order of their
-records. A request that finds the queue full is dropped and counted in
+frame ``p``). Requests wait in a queue of 192, not counting the request
+in service, in the order of their records. A request that finds the queue full is dropped and counted in
 ``SNIPPETS_DROPPED``.
 
 The history memory holds the last 32 frames of every site. Let ``F`` be
@@ -384,8 +388,9 @@ bits 9:0.
 
 Bit 30 marks a header, so a receiver finds the start of every snippet
 without counting. A header always starts a new snippet and ends any
-snippet that was cut short by a core reset. ``snip_data`` is stable while
-``snip_valid`` is high and ``snip_ready`` is low. While ``snip_valid`` is
+snippet that was cut short by a core reset. Once ``snip_valid`` is high
+it stays high, with ``snip_data`` stable, until ``snip_ready`` takes the
+word or the core is reset. While ``snip_valid`` is
 low, ``snip_data`` keeps the last word presented (0 after reset).
 
 A data word is stale when, in the cycle in which it is first presented
@@ -400,12 +405,13 @@ with ``snip_valid`` high, any of its samples of frame ``q`` meets one of:
   snippet is then stale. This catches stalls of any length, even those
   that wrap the frame number.
 
-A stale word is sent with bit 31 set and counted in ``STALE_WORDS``. Its
-samples carry no meaning. Any other word holds exactly the samples that
-the ports delivered. ``F`` of a shank advances between 2 and 8 cycles after
-the edge that samples the frame-start beat at its port. A word first
-presented within that window may be marked either way for the change that
-this frame start causes.
+A stale word is sent with bit 31 set and counted in ``STALE_WORDS`` when
+it is taken. Its samples carry no meaning. Any other word holds exactly
+the samples that the ports delivered. ``F`` of a shank advances at one of
+edges ``E+2`` to ``E+8``, where ``E`` samples the frame-start beat at its
+port. A word that the serializer first samples at edge ``E+3`` to ``E+9``
+may be marked either way for the change that this frame start causes. One
+sampled earlier follows the old ``F``, and one sampled later the new.
 
 The history keeps each shank's column in words of three rows (``3g`` to
 ``3g+2``). A word is written when the beat of its last row arrives, with
@@ -422,8 +428,9 @@ frame.
 APB registers
 -------------
 
-The registers are on APB3 with zero wait states. ``apb_pready`` is 1
-whenever the APB logic is out of reset. ``apb_prdata`` is 0 except in the
+The registers are on APB3 with zero wait states. An access is decided at
+the rising ``pclk`` edge that samples its setup phase, and completes at
+the next. ``apb_pready`` is 1 whenever the APB logic is out of reset. ``apb_prdata`` is 0 except in the
 access phase of a read. Addresses are byte addresses of 32-bit words.
 An access to an address not listed, or a write to a read-only register,
 completes with ``apb_pslverr`` set, writes nothing and reads 0.
@@ -522,15 +529,21 @@ the register's reset value is the default. The core's reset value is
 
 The counters are 16 bits wide, read in bits 15:0, and wrap. They read the
 last snapshot. Writing 1 to ``CONTROL`` bit 0 copies all six core counters
-at once into the counter registers, through a handshake that takes a few
-``pclk`` cycles. ``STATUS.snapshot_busy`` is 1 until the copy has landed,
-and the counter registers change together when it does. A snapshot
-request while one is busy is ignored, without error.
+at once into the counter registers, through a handshake.
+``STATUS.snapshot_busy`` is 1 until the copy has landed, and the counter
+registers change together when it does. An access decided at the 6th
+rising ``pclk`` edge after the one at which the write completes, or later,
+reads ``snapshot_busy`` 0. A snapshot request while one is busy is
+ignored, without error.
 
 A write of ``CONFIG`` updates the register at once. The value is then
 sent to the core by a handshake. ``STATUS.config_busy`` is 1 from the
-write until the core holds that value. A write during a transfer is sent
-after it, so the core always ends with the last value written. The core
+write until the core holds that value, during a core reset, and after a
+reset of either side until the core holds the value sent then. A write
+during a transfer is sent after it, so the core always ends with the last
+value written. An access decided at the 5th rising ``pclk`` edge after the
+one at which the write completes, or later, reads ``config_busy`` 0. For a
+write that completes during an earlier transfer it is the 9th. The core
 does not apply a new value at once: it puts it on the partitions'
 configuration lane at the next frame start, and all four shanks use it
 from the frame start after that, in the same frame.
@@ -538,8 +551,7 @@ from the frame start after that, in the same frame.
 While the core is in reset, ``STATUS.core_reset`` is 1, and a write of
 ``CONFIG`` or ``CONTROL`` completes with ``apb_pslverr`` set and changes
 nothing. Reads never need the core and never fail for that reason. An
-access is decided at the rising ``pclk`` edge that samples its setup
-phase. One decided at any edge from the first after ``rst_n`` falls to
+access decided at any edge from the first after ``rst_n`` falls to
 the second after ``rst_n`` rises sees the core in reset. From the third
 edge after ``rst_n`` rises, an access reads ``STATUS.core_reset`` 0 and a
 ``CONFIG`` or ``CONTROL`` write is accepted. A change of ``rst_n`` less
@@ -577,6 +589,10 @@ Where requests meet
      - the transfer is repeated after the reset, with the held value
    * - APB reset during a transfer
      - the core keeps its value; defaults follow after the reset
+   * - Core reset during a snapshot
+     - the snapshot lands with the counts from before the reset, or is
+       abandoned and the counter registers keep the last snapshot;
+       ``snapshot_busy`` clears either way
    * - Core reset during a snippet
      - the snippet is cut short; the next header starts a new one
 
@@ -655,22 +671,25 @@ of a bus is bits ``30m+29:30m`` of ``*_record`` and bits ``10m+9:10m`` of
 ``*_sample``. A history lane beat is the registered ADC beat
 (``valid``, ``frame``, ``sample``), forwarded whether it is accepted or
 not. A lane's sample is defined only in a cycle in which its ``valid`` is
-set, and it holds its last value between beats. An overflow is a one-cycle pulse on the lane's ``overflow`` bit. A
-lane's record is defined only in a cycle in which its ``valid`` is set,
-and it holds its last value between records.
+set. Between beats it holds its last value, except while ``rst_n`` is
+low, when it may change. An overflow is a one-cycle pulse on the lane's
+``overflow`` bit. A lane's record is defined only in a cycle in which its
+``valid`` is set. Between records it holds its last value, except while
+``rst_n`` is low, when it may change.
 
-The partition takes the configuration lane's value at each accepted
-frame-start beat and uses it for that whole frame. ``cfg_w_*`` follows
-``cfg_e_*`` one cycle later. After reset the partition uses the core reset
-value of ``CONFIG`` until its first frame start.
+The partition takes the value that edge ``E+1`` samples on ``cfg_e_*``,
+where ``E`` samples a frame-start beat, and uses it for that whole frame.
+``cfg_w_*`` follows ``cfg_e_*`` one cycle later. After reset the partition
+uses the core reset value of ``CONFIG`` until its first frame start.
 
 At the partition's pins, with ``E`` the edge that samples a beat at
 ``adc_*``:
 
 - the beat leaves on ``hist_e_*`` lane 0 after edge ``E+1``;
-- a record confirmed by a frame-start beat sampled at ``E`` leaves on
-  ``evt_e_*`` lane 0 after edge ``E+1`` when it is the first of its
-  frame, and each later one 4 cycles after the one before;
+- the first record confirmed by a frame-start beat sampled at ``E``
+  leaves on ``evt_e_*`` lane 0 after edge ``E+1``, or 4 cycles after the
+  shank's record before it if that is later, and each later one 4 cycles
+  after the one before;
 - every west lane ``m`` reaches east lane ``m+1`` one cycle later.
 
 The partition's scan chains run from ``scan_in[i]`` to ``scan_out[i]``

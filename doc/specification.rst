@@ -124,34 +124,29 @@ its own, because ``D`` needs a falling sample in between (Detection, steps
 rows 0 to ``(k-1)/2`` and adds at most ``(k-1)/6 + 1`` entries in its
 ``k + 8`` or more cycles, against ``(k + 8)/4`` retirements.
 
-The Interface does not give the delay ``d`` from the edge that samples a
-beat to the edge at which its candidate is placed in the window. This
-section reads "the next candidate of the shank sees the result" as a
-candidate that sees every retirement up to the edge after its beat, that
-is ``d >= 1``. The testbench's model keeps every ``d`` from -1 to 6 open
-until the ports decide it, and run V3 rules out -1 and 0 at the strip's
-ports.
+The candidate of a beat sampled at edge ``E`` is placed in the window at
+edge ``E + d`` with ``d = 4`` (Interface, Detection), and it sees every
+retirement registered up to edge ``E + 3``. The testbench's model keeps
+every ``d`` from -1 to 6 open until the ports decide it, and run V3 rules
+out -1 and 0 at the strip's ports.
 
 Take a frame start at edge ``E`` that confirms entries while no confirmed
 entry waits, and follow it until none waits again, through any later frame
 starts. The window holds ``V <= 16`` entries at ``E``. If the last record
 before ``E`` left at ``E - 3`` or earlier, retirement ``n`` comes at
 ``E + 1 + 4(n-1)`` and added entry ``n`` no earlier than
-``E + d + 6(n-1)``. With ``d >= 1`` every added entry comes at or after a
-retirement, so the window never holds more than ``V``. If the last record
+``E + 4 + 6(n-1)``. Every added entry then comes after a retirement, and
+the window never holds more than ``V``. If the last record
 left at ``E - 2``, ``E - 1`` or ``E``, the window already lost that entry,
 so ``V <= 15``. Retirement ``n`` then comes by ``E + 4 + 4(n-1)``, and the
 added entries run at most one ahead of the retirements, so the window holds
 at most ``V + 1``. Either way a shank's window holds at most 16 entries.
-With ``d <= 0`` the candidate of the frame-start beat can be placed before
-the first retirement, and the bound is 17.
 
 The window writes the lowest free entry (the priority encoder of Partition
 units). A candidate that adds an entry finds at most 15 other entries held
-when the bound is 16, so it writes one of entries 0 to 15. With the bound
-of 17 it can write entry 16. A window of 32 entries therefore never
-overflows from the ports (``OVERFLOWS`` stays 0), and entries 16 to 31 (17
-to 31 with ``d <= 0``), their age tests, the free and retire pickers'
+when the bound is 16, so it writes one of entries 0 to 15. A window of 32
+entries therefore never overflows from the ports (``OVERFLOWS`` stays 0),
+and entries 16 to 31, their age tests, the free and retire pickers'
 prefixes above entry 15 and the overflow path cannot be reached from the
 ports. The testbench run ``limits`` drives the densest pattern: sixteen
 troughs three rows apart, frames of one beat while they confirm, sixteen
@@ -416,7 +411,8 @@ read only behind an accept flag (pipeline stages, the site address, the
 candidate fields) holds its last value in between. A sample or a lane
 record is defined only with its valid, so its register opens only with
 that valid and holds between beats and records, and so do the east pins
-that it drives. These registers have no reset, and a gate that compared
+that it drives, except while the reset is asserted, when the gate is held
+open and the register may change. These registers have no reset, and a gate that compared
 them with their input would stay unknown in four-state simulation until
 the first beat or record passed.
 
