@@ -144,11 +144,16 @@ module sed_tb;
   bit [31:0] apb_rsp_data[$];
   bit apb_rsp_err[$];
   longint apb_rsp_edge[$];
+  longint apb_rsp_pclk_edge[$];
   int apb_phase;
   bit apb_complete;
   bit [31:0] apb_sampled_data;
   bit apb_sampled_err;
   longint apb_complete_edge;
+  longint apb_complete_pclk_edge;
+  longint apb_collected_pclk_edge;
+  // Rising pclk edges so far, counted 1 ns ahead of each edge by apb_sample
+  longint pclk_edge;
   bit apb_in_reset;
   int apb_since_release;
   bit apb_checks_on;
@@ -317,6 +322,7 @@ module sed_tb;
     longint t;
     bit read_access;
     t = cycle + 1;
+    pclk_edge++;
     if (presetn !== 1'b1) begin
       if (!apb_in_reset && apb_checks_on) begin
         reg_config = CONFIG_DEFAULT;
@@ -353,6 +359,7 @@ module sed_tb;
       apb_sampled_data = apb_prdata;
       apb_sampled_err = apb_pslverr;
       apb_complete_edge = t;
+      apb_complete_pclk_edge = pclk_edge;
       if ($isunknown(apb_pslverr) || (read_access && $isunknown(apb_prdata)))
         report($sformatf("edge %0d: unknown APB response %h %b", t, apb_prdata, apb_pslverr));
 
@@ -373,6 +380,7 @@ module sed_tb;
       apb_rsp_data.push_back(apb_sampled_data);
       apb_rsp_err.push_back(apb_sampled_err);
       apb_rsp_edge.push_back(apb_complete_edge);
+      apb_rsp_pclk_edge.push_back(apb_complete_pclk_edge);
       apb_complete = 0;
       apb_phase = 0;
     end
@@ -412,6 +420,7 @@ module sed_tb;
     data = apb_rsp_data.pop_front();
     err = apb_rsp_err.pop_front();
     t = apb_rsp_edge.pop_front();
+    apb_collected_pclk_edge = apb_rsp_pclk_edge.pop_front();
   endtask
 
   task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, output bit err, output longint t);
@@ -497,16 +506,23 @@ module sed_tb;
     bit err;
     longint t_request;
     longint t_done;
-    longint t;
-    bit [31:0] value[6];
-    sed_count_bounds b;
-    int polls;
     apb_post(1'b1, ADDR_CONTROL, 32'h1);
     apb_post(1'b0, ADDR_STATUS, 32'h0);
     apb_collect(d, err, t_request);
     if (err) report($sformatf("%s: CONTROL write failed", where));
     apb_collect(d, err, t_done);
     check_status(d, err, where);
+    snapshot_landed(where, t_request, d, t_done);
+  endtask
+
+  // Follow a snapshot from the STATUS read d right behind its request
+  task automatic snapshot_landed(input string where, input longint t_request, input bit [31:0] d,
+                                 input longint t_done);
+    bit err;
+    longint t;
+    bit [31:0] value[6];
+    sed_count_bounds b;
+    int polls;
     if (!d[2]) report($sformatf("%s: STATUS.snapshot_busy is 0 right after the request", where));
     polls = 0;
     while (d[2] && polls < STATUS_POLLS) begin
@@ -1542,11 +1558,15 @@ module sed_tb;
     apb_rsp_data.delete();
     apb_rsp_err.delete();
     apb_rsp_edge.delete();
+    apb_rsp_pclk_edge.delete();
     apb_phase = 0;
     apb_complete = 0;
     apb_sampled_data = 0;
     apb_sampled_err = 0;
     apb_complete_edge = 0;
+    apb_complete_pclk_edge = 0;
+    apb_collected_pclk_edge = 0;
+    pclk_edge = 0;
     apb_in_reset = 0;
     apb_since_release = 1000;
     apb_checks_on = 0;
@@ -2055,11 +2075,15 @@ module sed_tb;
     apb_rsp_data.delete();
     apb_rsp_err.delete();
     apb_rsp_edge.delete();
+    apb_rsp_pclk_edge.delete();
     apb_phase = 0;
     apb_complete = 0;
     apb_sampled_data = 0;
     apb_sampled_err = 0;
     apb_complete_edge = 0;
+    apb_complete_pclk_edge = 0;
+    apb_collected_pclk_edge = 0;
+    pclk_edge = 0;
     apb_in_reset = 0;
     apb_since_release = 1000;
     apb_checks_on = 0;
