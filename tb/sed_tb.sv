@@ -8,6 +8,7 @@ module sed_tb;
 
   localparam real PCLK_PERIOD = 100.0;
   localparam real RESET_MIN = 300.0;
+  localparam real RESET_EDGE_MARGIN = 15.0;
   localparam real HANDSHAKE_LIMIT = 3000.0;
   localparam int REAL_FRAME = 2733;
   localparam bit [11:0] ADDR_ID = 12'h000;
@@ -16,6 +17,7 @@ module sed_tb;
   localparam bit [11:0] ADDR_STATUS = 12'h00c;
   localparam bit [11:0] ADDR_COUNTERS = 12'h010;
   localparam int STATUS_POLLS = 60;
+  localparam bit [31:0] STATUS_NOT_BUSY = ~32'h2;
 
   // Clocks, resets and ports
 
@@ -1487,6 +1489,7 @@ module sed_tb;
       "random_resets": run_random_resets();
       "limits": run_limits();
       "queue": run_queue();
+      "apb_resets": run_apb_resets();
       default: report($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2015,6 +2018,253 @@ module sed_tb;
     snapshot_check("queue end");
   endtask
 
+  // APB side's view of the core reset
+
+  string access_name[3] = '{"CONFIG write", "CONTROL write", "STATUS read"};
+
+  // Wait for a rising pclk edge and give its number
+  task automatic pclk_rise(output longint n);
+    @(posedge pclk);
+    n = pclk_edge;
+  endtask
+
+  // A time in ns from low to high in steps of 10 ps
+  function automatic real random_ns(real low, real high);
+    return low + real'(rng.below(int'((high - low) * 100.0) + 1)) / 100.0;
+  endfunction
+
+  // Move a drawn length by 30 ns towards the middle of its range when it would end
+  // less than RESET_EDGE_MARGIN from a rising pclk edge; edge_time is one such edge.
+  function automatic real clear_of_edges(real length, realtime edge_time, real low, real high);
+    real phase;
+    phase = $realtime + length - edge_time;
+    phase = phase - PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
+    if (phase >= RESET_EDGE_MARGIN && phase <= PCLK_PERIOD - RESET_EDGE_MARGIN) return length;
+    return (length - low < high - length) ? length + 30.0 : length - 30.0;
+  endfunction
+
+  // One access posted at the current pclk edge n on an idle bus, so that edge n+1
+  // decides it and it completes at n+2. A CONFIG write is read back right behind
+  // it and a CONTROL write is followed by a STATUS read. A STATUS read must
+  // return status in the bits set in status_mask. rst_n falls fall_after ns
+  // after the post unless fall_after is negative.
+  task automatic decided_access(input int kind, input bit in_reset, input bit [31:0] status,
+                                input bit [31:0] status_mask, input real fall_after, inout bit [31:0] held,
+                                input string where);
+    longint n;
+    longint t_request;
+    longint t;
+    bit [31:0] v;
+    bit [31:0] d;
+    bit err;
+    n = pclk_edge;
+    if (apb_phase != 0 || apb_queue.size() != 0) report($sformatf("%s: the bus is busy at pclk edge %0d", where, n));
+    v = make_config(0, rng.range(0, 31), rng.range(0, 12), rng.range(0, 15));
+
+    // post the access and the read behind it
+    case (kind)
+      0: begin
+        apb_post(1'b1, ADDR_CONFIG, v);
+        apb_post(1'b0, ADDR_CONFIG, 32'h0);
+      end
+      1: begin
+        apb_post(1'b1, ADDR_CONTROL, 32'h1);
+        apb_post(1'b0, ADDR_STATUS, 32'h0);
+      end
+      default: apb_post(1'b0, ADDR_STATUS, 32'h0);
+    endcase
+    if (fall_after >= 0.0) begin
+      #(fall_after);
+      rst_n = 1'b0;
+      rst_n_changed = $realtime;
+    end
+
+    // the access itself
+    apb_collect(d, err, t_request);
+    if (apb_collected_pclk_edge != n + 2)
+      report($sformatf("%s: completed at pclk edge %0d, expected %0d", where, apb_collected_pclk_edge, n + 2));
+    case (kind)
+      0: begin
+        if (err !== in_reset) report($sformatf("%s: CONFIG write of %h completed with pslverr %b, expected %b", where, v,
+                                               err, in_reset));
+        if (!in_reset) held = v & CONFIG_MASK;
+      end
+      1: begin
+        if (err !== in_reset) report($sformatf("%s: CONTROL write of 1 completed with pslverr %b, expected %b", where,
+                                               err, in_reset));
+      end
+      default: begin
+        if (err || (d & status_mask) !== status)
+          report($sformatf("%s: STATUS reads %h (pslverr %b), expected %h in bits %h", where, d, err, status,
+                           status_mask));
+      end
+    endcase
+    if (kind == 2) return;
+
+    // the read behind it
+    apb_collect(d, err, t);
+    if (apb_collected_pclk_edge != n + 4)
+      report($sformatf("%s: read behind the write completed at pclk edge %0d, expected %0d", where,
+                       apb_collected_pclk_edge, n + 4));
+    if (kind == 0) begin
+      if (err || d !== held)
+        report($sformatf("%s: CONFIG reads %h (pslverr %b) right behind the write, expected %h", where, d, err, held));
+    end else begin
+      check_status(d, err, where);
+      if (!in_reset) snapshot_landed(where, t_request, d, t);
+      else if (d[2]) report($sformatf("%s: STATUS.snapshot_busy is 1 behind a refused CONTROL write", where));
+    end
+  endtask
+
+  // Release rst_n 15 to 85 ns after a pclk edge, and decide an access at the
+  // given edge after the release
+  task automatic release_access(input int kind, input int position, inout bit [31:0] held, input string where);
+    longint n;
+    bit in_reset;
+    pclk_rise(n);
+    #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
+    rst_n = 1'b1;
+    rst_n_changed = $realtime;
+    repeat (position - 1) pclk_rise(n);
+    in_reset = position <= 2;
+    decided_access(kind, in_reset, {31'h0, in_reset}, STATUS_NOT_BUSY, -1.0, held,
+                   $sformatf("%s, then %s at edge %0d after the release", where, access_name[kind], position));
+  endtask
+
+  // Read back after a trial, and show the configuration and counters the core holds
+  task automatic trial_end(input bit [31:0] held, input string where);
+    wait_status_clear(where);
+    expect_read(ADDR_CONFIG, held, where);
+    check_counters_held(where);
+    traffic_check(where);
+  endtask
+
+  // Let every request age and every snippet leave
+  // A core reset here falls at any clk phase, so nothing may be in flight on
+  // the core side that the model would see one edge off.
+  task automatic core_idle();
+    for (int f = 0; f < ELIGIBLE_AGE + 4; f++) void'(push_frame(1, 1, 1, 1, 0));
+    wait_adc(0);
+    wait_quiet(20000);
+    if (!model.quiet(cycle)) report("the core is still busy 20,000 cycles after the traffic");
+  endtask
+
+  // APB reset that ends inside a core reset, an access at P2, then the release
+  task automatic apb_reset_in_core_reset(input int kind, input int release_kind, input int position);
+    longint n;
+    realtime edge_time;
+    realtime fall;
+    real low;
+    real width;
+    bit [31:0] held;
+    string where;
+    where = $sformatf("%s at P2 of an APB reset inside a core reset", access_name[kind]);
+    core_idle();
+    low = random_ns(1300.0, 1900.0);
+    pclk_rise(n);
+    edge_time = $realtime;
+    #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
+    rst_n = 1'b0;
+    rst_n_changed = $realtime;
+    fall = $realtime;
+    #(random_ns(50.0, 200.0));
+    presetn = 1'b0;
+    presetn_changed = $realtime;
+    width = clear_of_edges(random_ns(300.0, 400.0), edge_time, 300.0, 400.0);
+    #(width);
+    presetn = 1'b1;
+    presetn_changed = $realtime;
+    note($sformatf("apb_resets: presetn low for %0.2f ns, released %0.2f ns after rst_n fell", width,
+                   $realtime - fall));
+
+    // P1 is the edge that follows, so P2 decides the access
+    pclk_rise(n);
+    held = CONFIG_DEFAULT;
+    decided_access(kind, 1'b1, 32'h3, '1, -1.0, held, where);
+
+    // rst_n rises 15 to 185 ns after low has passed, 1.3 to 2.1 us after it fell
+    if (fall + low > $realtime) #(fall + low - $realtime);
+    release_access(release_kind, position, held, where);
+    note($sformatf("apb_resets: rst_n was low for %0.2f ns", rst_n_changed - fall));
+    trial_end(held, where);
+  endtask
+
+  // Core reset while both domains run, falling 15 to 85 ns before the edge
+  // that decides the access, then the release
+  task automatic core_reset_trial(input int kind, input int release_kind, input int position);
+    longint n;
+    realtime fall;
+    real lead;
+    bit accepted;
+    bit [31:0] held;
+    string where;
+    held = make_config(1, rng.range(12, 31), rng.range(0, 12), 6);
+    write_config(held, 1, accepted);
+    if (!accepted) report($sformatf("CONFIG write of %h failed ahead of a core reset", held));
+    core_idle();
+    wait_status_clear("ahead of a core reset");
+    lead = random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN);
+    where = $sformatf("%s at the first edge, %0.2f ns after rst_n fell", access_name[kind], lead);
+    pclk_rise(n);
+    fall = $realtime + PCLK_PERIOD - lead;
+    decided_access(kind, 1'b1, 32'h1, STATUS_NOT_BUSY, PCLK_PERIOD - lead, held, where);
+    if (fall + RESET_MIN > $realtime) #(fall + RESET_MIN - $realtime);
+    #(random_ns(0.0, 100.0));
+    release_access(release_kind, position, held, where);
+    trial_end(held, where);
+  endtask
+
+  // APB reset alone with the core running, and an access at P2
+  task automatic apb_reset_alone(input int kind);
+    longint n;
+    realtime edge_time;
+    real width;
+    bit [31:0] held;
+    string where;
+    where = $sformatf("%s at P2 of an APB reset alone", access_name[kind]);
+    pclk_rise(n);
+    edge_time = $realtime;
+    #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
+    presetn = 1'b0;
+    presetn_changed = $realtime;
+    width = clear_of_edges(random_ns(300.0, 400.0), edge_time, 300.0, 400.0);
+    #(width);
+    presetn = 1'b1;
+    presetn_changed = $realtime;
+    pclk_rise(n);
+    held = CONFIG_DEFAULT;
+    decided_access(kind, 1'b0, 32'h2, '1, -1.0, held, where);
+    trial_end(held, where);
+  endtask
+
+  // Accesses at the pclk edges where the APB side sees the core enter and leave reset
+  // Every CONFIG write carries enable 0 against a held value with enable 1, so
+  // the traffic after a trial shows whether the write reached the core.
+  task automatic run_apb_resets();
+    int releases;
+    start_up();
+    noise_max = 10;
+    ready_mode = 0;
+    trial_end(CONFIG_DEFAULT, "apb_resets start");
+
+    releases = 0;
+    note("apb_resets: APB resets that end inside a core reset");
+    for (int trial = 0; trial < 9; trial++) begin
+      apb_reset_in_core_reset(trial % 3, releases % 3, 2 + (releases / 3) % 2);
+      releases++;
+    end
+
+    note("apb_resets: core resets while both domains run");
+    for (int trial = 0; trial < 9; trial++) begin
+      core_reset_trial(trial % 3, releases % 3, 2 + (releases / 3) % 2);
+      releases++;
+    end
+
+    note("apb_resets: APB resets with the core running");
+    for (int trial = 0; trial < 9; trial++) apb_reset_alone(trial % 3);
+    core_idle();
+  endtask
+
   // Run selection, set-up and watchdog
 
   initial begin
@@ -2141,6 +2391,7 @@ module sed_tb;
       "sites": run_sites();
       "limits": run_limits();
       "queue": run_queue();
+      "apb_resets": run_apb_resets();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
