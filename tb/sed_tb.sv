@@ -119,7 +119,6 @@ module sed_tb;
   longint frame_hold_until;
   bit hold_for_retire;
   realtime rst_n_changed;
-  realtime presetn_changed;
 
   // ADC stimulus
   adc_cycle_t adc_queue[$];
@@ -154,8 +153,16 @@ module sed_tb;
   longint apb_complete_edge;
   longint apb_complete_pclk_edge;
   longint apb_collected_pclk_edge;
+  int apb_complete_view;
   // Rising pclk edges so far, counted 1 ns ahead of each edge by apb_sample
   longint pclk_edge;
+  int apb_rsp_view[$];
+  int apb_collected_view;
+  int edge_view;
+  int decided_view;
+  realtime rst_n_seen;
+  int edges_since_rst_n;
+  bit rst_n_close;
   bit apb_in_reset;
   int apb_since_release;
   bit apb_checks_on;
@@ -325,6 +332,7 @@ module sed_tb;
     bit read_access;
     t = cycle + 1;
     pclk_edge++;
+    update_core_view();
     if (presetn !== 1'b1) begin
       if (!apb_in_reset && apb_checks_on) begin
         reg_config = CONFIG_DEFAULT;
@@ -362,6 +370,7 @@ module sed_tb;
       apb_sampled_err = apb_pslverr;
       apb_complete_edge = t;
       apb_complete_pclk_edge = pclk_edge;
+      apb_complete_view = decided_view;
       if ($isunknown(apb_pslverr) || (read_access && $isunknown(apb_prdata)))
         report($sformatf("edge %0d: unknown APB response %h %b", t, apb_prdata, apb_pslverr));
 
@@ -372,7 +381,7 @@ module sed_tb;
         config_phase = int'(t - last_frame_edge);
       end
       if (!apb_pwrite && apb_paddr == ADDR_STATUS && apb_pslverr === 1'b0 && apb_prdata[1] === 1'b0 &&
-          core_view() == 0)
+          decided_view == 0)
         model.config_settled(t);
     end
   endfunction
@@ -383,6 +392,7 @@ module sed_tb;
       apb_rsp_err.push_back(apb_sampled_err);
       apb_rsp_edge.push_back(apb_complete_edge);
       apb_rsp_pclk_edge.push_back(apb_complete_pclk_edge);
+      apb_rsp_view.push_back(apb_complete_view);
       apb_complete = 0;
       apb_phase = 0;
     end
@@ -423,6 +433,7 @@ module sed_tb;
     err = apb_rsp_err.pop_front();
     t = apb_rsp_edge.pop_front();
     apb_collected_pclk_edge = apb_rsp_pclk_edge.pop_front();
+    apb_collected_view = apb_rsp_view.pop_front();
   endtask
 
   task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, output bit err, output longint t);
@@ -438,16 +449,34 @@ module sed_tb;
 
   // Register expectations
 
-  // 0: core surely out of reset, 1: surely in reset, 2: either, as seen from pclk
-  function automatic int core_view();
-    if ($realtime - presetn_changed < 600.0) return 2;
-    if (rst_n === 1'b0) return ($realtime - rst_n_changed >= 600.0) ? 1 : 2;
-    return ($realtime - rst_n_changed >= 800.0) ? 0 : 2;
+  // The core as the APB side sees it at the coming pclk edge, and at the edge before
+  // 0: out of reset, 1: in reset, 2: either. An edge sees the core in reset from
+  // the first edge after rst_n falls to the second after it rises, whatever
+  // presetn does. A change less than RESET_EDGE_MARGIN before an edge may count
+  // from that edge or the next. An access is judged by the view at the edge
+  // before it completes, which decided it.
+  function automatic void update_core_view();
+    if (rst_n_changed != rst_n_seen) begin
+      rst_n_seen = rst_n_changed;
+      edges_since_rst_n = 1;
+      rst_n_close = $realtime + 1.0 - rst_n_changed < RESET_EDGE_MARGIN;
+      // A release between the last sample and its edge would be counted one edge late
+      if (rst_n === 1'b1 && $realtime + 1.0 - rst_n_changed > PCLK_PERIOD)
+        report($sformatf("rst_n rose within 1 ns ahead of pclk edge %0d, which the bench cannot place", pclk_edge - 1));
+    end else if (edges_since_rst_n < 1000) begin
+      edges_since_rst_n++;
+    end
+    decided_view = edge_view;
+    if (rst_n !== 1'b1) edge_view = (rst_n_close && edges_since_rst_n == 1) ? 2 : 1;
+    else if (edges_since_rst_n <= 2) edge_view = 1;
+    else if (edges_since_rst_n == 3 && rst_n_close) edge_view = 2;
+    else edge_view = 0;
   endfunction
 
+  // STATUS d of the access last collected
   function automatic void check_status(bit [31:0] d, bit err, string where);
     int view;
-    view = core_view();
+    view = apb_collected_view;
     if (err) report($sformatf("%s: STATUS read failed", where));
     if (d[31:3] != 0) report($sformatf("%s: STATUS %h has bits above 2 set", where, d));
     if (view == 0 && d[0]) report($sformatf("%s: STATUS.core_reset is 1 out of reset", where));
@@ -482,16 +511,16 @@ module sed_tb;
     longint t;
     int view;
     int polls;
-    view = core_view();
     apb_post(1'b1, ADDR_CONFIG, v);
     apb_post(1'b0, ADDR_STATUS, 32'h0);
     apb_collect(d, err, t_write);
+    view = apb_collected_view;
     accepted = !err;
     if (view == 0 && err) report($sformatf("edge %0d: CONFIG write failed out of reset", t_write));
     if (view == 1 && !err) report($sformatf("edge %0d: CONFIG write accepted while the core is in reset", t_write));
     apb_collect(d, err, t);
     check_status(d, err, "STATUS after CONFIG write");
-    if (accepted && view == 0 && core_view() == 0 && !d[1])
+    if (accepted && view == 0 && apb_collected_view == 0 && !d[1])
       report($sformatf("edge %0d: STATUS.config_busy is 0 right after a CONFIG write", t));
     if (!settle || !accepted) return;
     polls = 0;
@@ -704,7 +733,6 @@ module sed_tb;
   task automatic set_presetn(input logic v);
     reset_edge_time();
     presetn = v;
-    presetn_changed = $realtime;
   endtask
 
   // Both resets on one edge
@@ -713,7 +741,6 @@ module sed_tb;
     rst_n = v;
     presetn = v;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
   endtask
 
   // kind 0: rst_n, 1: presetn, 2: both
@@ -1541,7 +1568,6 @@ module sed_tb;
     frame_hold_until = 0;
     hold_for_retire = 1;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
     adc_queue.delete();
     foreach (idle_run[s]) idle_run[s] = 100;
     noise_max = 10;
@@ -1570,6 +1596,14 @@ module sed_tb;
     apb_complete_pclk_edge = 0;
     apb_collected_pclk_edge = 0;
     pclk_edge = 0;
+    apb_rsp_view.delete();
+    apb_complete_view = 2;
+    apb_collected_view = 2;
+    edge_view = 2;
+    decided_view = 2;
+    rst_n_seen = rst_n_changed;
+    edges_since_rst_n = 1000;
+    rst_n_close = 0;
     apb_in_reset = 0;
     apb_since_release = 1000;
     apb_checks_on = 0;
@@ -1590,7 +1624,6 @@ module sed_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
   endtask
 
   // Run the tests of a list one after another in one simulation
@@ -1622,10 +1655,7 @@ module sed_tb;
       rst_n = 1'b1;
       rst_n_changed = $realtime;
     end
-    if (kind != 0) begin
-      presetn = 1'b1;
-      presetn_changed = $realtime;
-    end
+    if (kind != 0) presetn = 1'b1;
   endtask
 
   // Troughs at every site of every shank, five frames apart
@@ -1699,7 +1729,6 @@ module sed_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
     apb_post(1'b0, ADDR_ID, 32'h0);
     apb_post(1'b0, ADDR_STATUS, 32'h0);
     apb_collect(d, err, t);
@@ -2169,11 +2198,9 @@ module sed_tb;
     fall = $realtime;
     #(random_ns(50.0, 200.0));
     presetn = 1'b0;
-    presetn_changed = $realtime;
     width = clear_of_edges(random_ns(300.0, 400.0), edge_time, 300.0, 400.0);
     #(width);
     presetn = 1'b1;
-    presetn_changed = $realtime;
     note($sformatf("apb_resets: presetn low for %0.2f ns, released %0.2f ns after rst_n fell", width,
                    $realtime - fall));
 
@@ -2226,11 +2253,9 @@ module sed_tb;
     edge_time = $realtime;
     #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
     presetn = 1'b0;
-    presetn_changed = $realtime;
     width = clear_of_edges(random_ns(300.0, 400.0), edge_time, 300.0, 400.0);
     #(width);
     presetn = 1'b1;
-    presetn_changed = $realtime;
     pclk_rise(n);
     held = CONFIG_DEFAULT;
     decided_access(kind, 1'b0, 32'h2, '1, -1.0, held, where);
@@ -2305,7 +2330,6 @@ module sed_tb;
     frame_hold_until = 0;
     hold_for_retire = 1;
     rst_n_changed = 0.0;
-    presetn_changed = 0.0;
     adc_queue.delete();
     foreach (idle_run[s]) idle_run[s] = 100;
     noise_max = 10;
@@ -2334,6 +2358,14 @@ module sed_tb;
     apb_complete_pclk_edge = 0;
     apb_collected_pclk_edge = 0;
     pclk_edge = 0;
+    apb_rsp_view.delete();
+    apb_complete_view = 2;
+    apb_collected_view = 2;
+    edge_view = 2;
+    decided_view = 2;
+    rst_n_seen = rst_n_changed;
+    edges_since_rst_n = 1000;
+    rst_n_close = 0;
     apb_in_reset = 0;
     apb_since_release = 1000;
     apb_checks_on = 0;
@@ -2357,7 +2389,6 @@ module sed_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
 
     case (test_name)
       tests_listed(test_name): limit = list_limit();
