@@ -2114,13 +2114,13 @@ module sed_tb;
       report($sformatf("%s: completed at pclk edge %0d, expected %0d", where, apb_collected_pclk_edge, n + 2));
     case (kind)
       0: begin
-        if (err !== in_reset) report($sformatf("%s: CONFIG write of %h completed with pslverr %b, expected %b", where, v,
-                                               err, in_reset));
+        if (err !== in_reset)
+          report($sformatf("%s: CONFIG write of %h completed with pslverr %b, expected %b", where, v, err, in_reset));
         if (!in_reset) held = v & CONFIG_MASK;
       end
       1: begin
-        if (err !== in_reset) report($sformatf("%s: CONTROL write of 1 completed with pslverr %b, expected %b", where,
-                                               err, in_reset));
+        if (err !== in_reset)
+          report($sformatf("%s: CONTROL write of 1 completed with pslverr %b, expected %b", where, err, in_reset));
       end
       default: begin
         if (err || (d & status_mask) !== status)
@@ -2178,7 +2178,8 @@ module sed_tb;
     if (!model.quiet(cycle)) report("the core is still busy 20,000 cycles after the traffic");
   endtask
 
-  // APB reset that ends inside a core reset, an access at P2, then the release
+  // APB reset that ends inside a core reset, an access at the second edge after
+  // presetn rises, then the release
   task automatic apb_reset_in_core_reset(input int kind, input int release_kind, input int position);
     longint n;
     realtime edge_time;
@@ -2187,7 +2188,7 @@ module sed_tb;
     real width;
     bit [31:0] held;
     string where;
-    where = $sformatf("%s at P2 of an APB reset inside a core reset", access_name[kind]);
+    where = $sformatf("%s at edge 2 after presetn rises inside a core reset", access_name[kind]);
     core_idle();
     low = random_ns(1300.0, 1900.0);
     pclk_rise(n);
@@ -2204,7 +2205,7 @@ module sed_tb;
     note($sformatf("apb_resets: presetn low for %0.2f ns, released %0.2f ns after rst_n fell", width,
                    $realtime - fall));
 
-    // P1 is the edge that follows, so P2 decides the access
+    // post at the first edge after presetn rises, so that the second decides the access
     pclk_rise(n);
     held = CONFIG_DEFAULT;
     decided_access(kind, 1'b1, 32'h3, '1, -1.0, held, where);
@@ -2241,14 +2242,14 @@ module sed_tb;
     trial_end(held, where);
   endtask
 
-  // APB reset alone with the core running, and an access at P2
+  // APB reset alone with the core running, and an access at the second edge after presetn rises
   task automatic apb_reset_alone(input int kind);
     longint n;
     realtime edge_time;
     real width;
     bit [31:0] held;
     string where;
-    where = $sformatf("%s at P2 of an APB reset alone", access_name[kind]);
+    where = $sformatf("%s at edge 2 after presetn rises with the core running", access_name[kind]);
     pclk_rise(n);
     edge_time = $realtime;
     #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
