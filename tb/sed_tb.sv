@@ -8,6 +8,7 @@ module sed_tb;
 
   localparam real PCLK_PERIOD = 100.0;
   localparam real RESET_MIN = 300.0;
+  localparam real RESET_EDGE_MARGIN = 15.0;
   localparam real HANDSHAKE_LIMIT = 3000.0;
   localparam int REAL_FRAME = 2733;
   localparam bit [11:0] ADDR_ID = 12'h000;
@@ -16,6 +17,7 @@ module sed_tb;
   localparam bit [11:0] ADDR_STATUS = 12'h00c;
   localparam bit [11:0] ADDR_COUNTERS = 12'h010;
   localparam int STATUS_POLLS = 60;
+  localparam bit [31:0] STATUS_NOT_BUSY = ~32'h2;
 
   // Clocks, resets and ports
 
@@ -117,7 +119,6 @@ module sed_tb;
   longint frame_hold_until;
   bit hold_for_retire;
   realtime rst_n_changed;
-  realtime presetn_changed;
 
   // ADC stimulus
   adc_cycle_t adc_queue[$];
@@ -144,11 +145,24 @@ module sed_tb;
   bit [31:0] apb_rsp_data[$];
   bit apb_rsp_err[$];
   longint apb_rsp_edge[$];
+  longint apb_rsp_pclk_edge[$];
   int apb_phase;
   bit apb_complete;
   bit [31:0] apb_sampled_data;
   bit apb_sampled_err;
   longint apb_complete_edge;
+  longint apb_complete_pclk_edge;
+  longint apb_collected_pclk_edge;
+  int apb_complete_view;
+  // Rising pclk edges so far, counted 1 ns ahead of each edge by apb_sample
+  longint pclk_edge;
+  int apb_rsp_view[$];
+  int apb_collected_view;
+  int edge_view;
+  int decided_view;
+  realtime rst_n_seen;
+  int edges_since_rst_n;
+  bit rst_n_close;
   bit apb_in_reset;
   int apb_since_release;
   bit apb_checks_on;
@@ -317,6 +331,8 @@ module sed_tb;
     longint t;
     bit read_access;
     t = cycle + 1;
+    pclk_edge++;
+    update_core_view();
     if (presetn !== 1'b1) begin
       if (!apb_in_reset && apb_checks_on) begin
         reg_config = CONFIG_DEFAULT;
@@ -353,6 +369,8 @@ module sed_tb;
       apb_sampled_data = apb_prdata;
       apb_sampled_err = apb_pslverr;
       apb_complete_edge = t;
+      apb_complete_pclk_edge = pclk_edge;
+      apb_complete_view = decided_view;
       if ($isunknown(apb_pslverr) || (read_access && $isunknown(apb_prdata)))
         report($sformatf("edge %0d: unknown APB response %h %b", t, apb_prdata, apb_pslverr));
 
@@ -363,7 +381,7 @@ module sed_tb;
         config_phase = int'(t - last_frame_edge);
       end
       if (!apb_pwrite && apb_paddr == ADDR_STATUS && apb_pslverr === 1'b0 && apb_prdata[1] === 1'b0 &&
-          core_view() == 0)
+          decided_view == 0)
         model.config_settled(t);
     end
   endfunction
@@ -373,6 +391,8 @@ module sed_tb;
       apb_rsp_data.push_back(apb_sampled_data);
       apb_rsp_err.push_back(apb_sampled_err);
       apb_rsp_edge.push_back(apb_complete_edge);
+      apb_rsp_pclk_edge.push_back(apb_complete_pclk_edge);
+      apb_rsp_view.push_back(apb_complete_view);
       apb_complete = 0;
       apb_phase = 0;
     end
@@ -412,6 +432,8 @@ module sed_tb;
     data = apb_rsp_data.pop_front();
     err = apb_rsp_err.pop_front();
     t = apb_rsp_edge.pop_front();
+    apb_collected_pclk_edge = apb_rsp_pclk_edge.pop_front();
+    apb_collected_view = apb_rsp_view.pop_front();
   endtask
 
   task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, output bit err, output longint t);
@@ -427,16 +449,34 @@ module sed_tb;
 
   // Register expectations
 
-  // 0: core surely out of reset, 1: surely in reset, 2: either, as seen from pclk
-  function automatic int core_view();
-    if ($realtime - presetn_changed < 600.0) return 2;
-    if (rst_n === 1'b0) return ($realtime - rst_n_changed >= 600.0) ? 1 : 2;
-    return ($realtime - rst_n_changed >= 800.0) ? 0 : 2;
+  // The core as the APB side sees it at the coming pclk edge, and at the edge before
+  // 0: out of reset, 1: in reset, 2: either. An edge sees the core in reset from
+  // the first edge after rst_n falls to the second after it rises, whatever
+  // presetn does. A change less than RESET_EDGE_MARGIN before an edge may count
+  // from that edge or the next. An access is judged by the view at the edge
+  // before it completes, which decided it.
+  function automatic void update_core_view();
+    if (rst_n_changed != rst_n_seen) begin
+      rst_n_seen = rst_n_changed;
+      edges_since_rst_n = 1;
+      rst_n_close = $realtime + 1.0 - rst_n_changed < RESET_EDGE_MARGIN;
+      // A release between the last sample and its edge would be counted one edge late
+      if (rst_n === 1'b1 && $realtime + 1.0 - rst_n_changed > PCLK_PERIOD)
+        report($sformatf("rst_n rose within 1 ns ahead of pclk edge %0d, which the bench cannot place", pclk_edge - 1));
+    end else if (edges_since_rst_n < 1000) begin
+      edges_since_rst_n++;
+    end
+    decided_view = edge_view;
+    if (rst_n !== 1'b1) edge_view = (rst_n_close && edges_since_rst_n == 1) ? 2 : 1;
+    else if (edges_since_rst_n <= 2) edge_view = 1;
+    else if (edges_since_rst_n == 3 && rst_n_close) edge_view = 2;
+    else edge_view = 0;
   endfunction
 
+  // STATUS d of the access last collected
   function automatic void check_status(bit [31:0] d, bit err, string where);
     int view;
-    view = core_view();
+    view = apb_collected_view;
     if (err) report($sformatf("%s: STATUS read failed", where));
     if (d[31:3] != 0) report($sformatf("%s: STATUS %h has bits above 2 set", where, d));
     if (view == 0 && d[0]) report($sformatf("%s: STATUS.core_reset is 1 out of reset", where));
@@ -471,16 +511,16 @@ module sed_tb;
     longint t;
     int view;
     int polls;
-    view = core_view();
     apb_post(1'b1, ADDR_CONFIG, v);
     apb_post(1'b0, ADDR_STATUS, 32'h0);
     apb_collect(d, err, t_write);
+    view = apb_collected_view;
     accepted = !err;
     if (view == 0 && err) report($sformatf("edge %0d: CONFIG write failed out of reset", t_write));
     if (view == 1 && !err) report($sformatf("edge %0d: CONFIG write accepted while the core is in reset", t_write));
     apb_collect(d, err, t);
     check_status(d, err, "STATUS after CONFIG write");
-    if (accepted && view == 0 && core_view() == 0 && !d[1])
+    if (accepted && view == 0 && apb_collected_view == 0 && !d[1])
       report($sformatf("edge %0d: STATUS.config_busy is 0 right after a CONFIG write", t));
     if (!settle || !accepted) return;
     polls = 0;
@@ -497,16 +537,23 @@ module sed_tb;
     bit err;
     longint t_request;
     longint t_done;
-    longint t;
-    bit [31:0] value[6];
-    sed_count_bounds b;
-    int polls;
     apb_post(1'b1, ADDR_CONTROL, 32'h1);
     apb_post(1'b0, ADDR_STATUS, 32'h0);
     apb_collect(d, err, t_request);
     if (err) report($sformatf("%s: CONTROL write failed", where));
     apb_collect(d, err, t_done);
     check_status(d, err, where);
+    snapshot_landed(where, t_request, d, t_done);
+  endtask
+
+  // Follow a snapshot from the STATUS read d right behind its request
+  task automatic snapshot_landed(input string where, input longint t_request, input bit [31:0] d,
+                                 input longint t_done);
+    bit err;
+    longint t;
+    bit [31:0] value[6];
+    sed_count_bounds b;
+    int polls;
     if (!d[2]) report($sformatf("%s: STATUS.snapshot_busy is 0 right after the request", where));
     polls = 0;
     while (d[2] && polls < STATUS_POLLS) begin
@@ -686,7 +733,6 @@ module sed_tb;
   task automatic set_presetn(input logic v);
     reset_edge_time();
     presetn = v;
-    presetn_changed = $realtime;
   endtask
 
   // Both resets on one edge
@@ -695,7 +741,6 @@ module sed_tb;
     rst_n = v;
     presetn = v;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
   endtask
 
   // kind 0: rst_n, 1: presetn, 2: both
@@ -1471,6 +1516,7 @@ module sed_tb;
       "random_resets": run_random_resets();
       "limits": run_limits();
       "queue": run_queue();
+      "apb_resets": run_apb_resets();
       default: report($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1522,7 +1568,6 @@ module sed_tb;
     frame_hold_until = 0;
     hold_for_retire = 1;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
     adc_queue.delete();
     foreach (idle_run[s]) idle_run[s] = 100;
     noise_max = 10;
@@ -1542,11 +1587,23 @@ module sed_tb;
     apb_rsp_data.delete();
     apb_rsp_err.delete();
     apb_rsp_edge.delete();
+    apb_rsp_pclk_edge.delete();
     apb_phase = 0;
     apb_complete = 0;
     apb_sampled_data = 0;
     apb_sampled_err = 0;
     apb_complete_edge = 0;
+    apb_complete_pclk_edge = 0;
+    apb_collected_pclk_edge = 0;
+    pclk_edge = 0;
+    apb_rsp_view.delete();
+    apb_complete_view = 2;
+    apb_collected_view = 2;
+    edge_view = 2;
+    decided_view = 2;
+    rst_n_seen = rst_n_changed;
+    edges_since_rst_n = 1000;
+    rst_n_close = 0;
     apb_in_reset = 0;
     apb_since_release = 1000;
     apb_checks_on = 0;
@@ -1567,7 +1624,6 @@ module sed_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
   endtask
 
   // Run the tests of a list one after another in one simulation
@@ -1599,10 +1655,7 @@ module sed_tb;
       rst_n = 1'b1;
       rst_n_changed = $realtime;
     end
-    if (kind != 0) begin
-      presetn = 1'b1;
-      presetn_changed = $realtime;
-    end
+    if (kind != 0) presetn = 1'b1;
   endtask
 
   // Troughs at every site of every shank, five frames apart
@@ -1676,7 +1729,6 @@ module sed_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
     apb_post(1'b0, ADDR_ID, 32'h0);
     apb_post(1'b0, ADDR_STATUS, 32'h0);
     apb_collect(d, err, t);
@@ -1995,6 +2047,250 @@ module sed_tb;
     snapshot_check("queue end");
   endtask
 
+  // APB side's view of the core reset
+
+  string access_name[3] = '{"CONFIG write", "CONTROL write", "STATUS read"};
+
+  // Wait for a rising pclk edge and give its number
+  task automatic pclk_rise(output longint n);
+    @(posedge pclk);
+    n = pclk_edge;
+  endtask
+
+  // A time in ns from low to high in steps of 10 ps
+  function automatic real random_ns(real low, real high);
+    return low + real'(rng.below(int'((high - low) * 100.0) + 1)) / 100.0;
+  endfunction
+
+  // Move a drawn length by 30 ns towards the middle of its range when it would end
+  // less than RESET_EDGE_MARGIN from a rising pclk edge; edge_time is one such edge.
+  function automatic real clear_of_edges(real length, realtime edge_time, real low, real high);
+    real phase;
+    phase = $realtime + length - edge_time;
+    phase = phase - PCLK_PERIOD * $floor(phase / PCLK_PERIOD);
+    if (phase >= RESET_EDGE_MARGIN && phase <= PCLK_PERIOD - RESET_EDGE_MARGIN) return length;
+    return (length - low < high - length) ? length + 30.0 : length - 30.0;
+  endfunction
+
+  // One access posted at the current pclk edge n on an idle bus, so that edge n+1
+  // decides it and it completes at n+2. A CONFIG write is read back right behind
+  // it and a CONTROL write is followed by a STATUS read. A STATUS read must
+  // return status in the bits set in status_mask. rst_n falls fall_after ns
+  // after the post unless fall_after is negative.
+  task automatic decided_access(input int kind, input bit in_reset, input bit [31:0] status,
+                                input bit [31:0] status_mask, input real fall_after, inout bit [31:0] held,
+                                input string where);
+    longint n;
+    longint t_request;
+    longint t;
+    bit [31:0] v;
+    bit [31:0] d;
+    bit err;
+    n = pclk_edge;
+    if (apb_phase != 0 || apb_queue.size() != 0) report($sformatf("%s: the bus is busy at pclk edge %0d", where, n));
+    v = make_config(0, rng.range(0, 31), rng.range(0, 12), rng.range(0, 15));
+
+    // post the access and the read behind it
+    case (kind)
+      0: begin
+        apb_post(1'b1, ADDR_CONFIG, v);
+        apb_post(1'b0, ADDR_CONFIG, 32'h0);
+      end
+      1: begin
+        apb_post(1'b1, ADDR_CONTROL, 32'h1);
+        apb_post(1'b0, ADDR_STATUS, 32'h0);
+      end
+      default: apb_post(1'b0, ADDR_STATUS, 32'h0);
+    endcase
+    if (fall_after >= 0.0) begin
+      #(fall_after);
+      rst_n = 1'b0;
+      rst_n_changed = $realtime;
+    end
+
+    // the access itself
+    apb_collect(d, err, t_request);
+    if (apb_collected_pclk_edge != n + 2)
+      report($sformatf("%s: completed at pclk edge %0d, expected %0d", where, apb_collected_pclk_edge, n + 2));
+    case (kind)
+      0: begin
+        if (err !== in_reset)
+          report($sformatf("%s: CONFIG write of %h completed with pslverr %b, expected %b", where, v, err, in_reset));
+        if (!in_reset) held = v & CONFIG_MASK;
+      end
+      1: begin
+        if (err !== in_reset)
+          report($sformatf("%s: CONTROL write of 1 completed with pslverr %b, expected %b", where, err, in_reset));
+      end
+      default: begin
+        if (err || (d & status_mask) !== status)
+          report($sformatf("%s: STATUS reads %h (pslverr %b), expected %h in bits %h", where, d, err, status,
+                           status_mask));
+      end
+    endcase
+    if (kind == 2) return;
+
+    // the read behind it
+    apb_collect(d, err, t);
+    if (apb_collected_pclk_edge != n + 4)
+      report($sformatf("%s: read behind the write completed at pclk edge %0d, expected %0d", where,
+                       apb_collected_pclk_edge, n + 4));
+    if (kind == 0) begin
+      if (err || d !== held)
+        report($sformatf("%s: CONFIG reads %h (pslverr %b) right behind the write, expected %h", where, d, err, held));
+    end else begin
+      check_status(d, err, where);
+      if (!in_reset) snapshot_landed(where, t_request, d, t);
+      else if (d[2]) report($sformatf("%s: STATUS.snapshot_busy is 1 behind a refused CONTROL write", where));
+    end
+  endtask
+
+  // Release rst_n 15 to 85 ns after a pclk edge, and decide an access at the
+  // given edge after the release
+  task automatic release_access(input int kind, input int position, inout bit [31:0] held, input string where);
+    longint n;
+    bit in_reset;
+    pclk_rise(n);
+    #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
+    rst_n = 1'b1;
+    rst_n_changed = $realtime;
+    repeat (position - 1) pclk_rise(n);
+    in_reset = position <= 2;
+    decided_access(kind, in_reset, {31'h0, in_reset}, STATUS_NOT_BUSY, -1.0, held,
+                   $sformatf("%s, then %s at edge %0d after the release", where, access_name[kind], position));
+  endtask
+
+  // Read back after a trial, and show the configuration and counters the core holds
+  task automatic trial_end(input bit [31:0] held, input string where);
+    wait_status_clear(where);
+    expect_read(ADDR_CONFIG, held, where);
+    check_counters_held(where);
+    traffic_check(where);
+  endtask
+
+  // Let every request age and every snippet leave
+  // A core reset here falls at any clk phase, so nothing may be in flight on
+  // the core side that the model would see one edge off.
+  task automatic core_idle();
+    for (int f = 0; f < ELIGIBLE_AGE + 4; f++) void'(push_frame(1, 1, 1, 1, 0));
+    wait_adc(0);
+    wait_quiet(20000);
+    if (!model.quiet(cycle)) report("the core is still busy 20,000 cycles after the traffic");
+  endtask
+
+  // APB reset that ends inside a core reset, an access at the second edge after
+  // presetn rises, then the release
+  task automatic apb_reset_in_core_reset(input int kind, input int release_kind, input int position);
+    longint n;
+    realtime edge_time;
+    realtime fall;
+    real low;
+    real width;
+    bit [31:0] held;
+    string where;
+    where = $sformatf("%s at edge 2 after presetn rises inside a core reset", access_name[kind]);
+    core_idle();
+    low = random_ns(1300.0, 1900.0);
+    pclk_rise(n);
+    edge_time = $realtime;
+    #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
+    rst_n = 1'b0;
+    rst_n_changed = $realtime;
+    fall = $realtime;
+    #(random_ns(50.0, 200.0));
+    presetn = 1'b0;
+    width = clear_of_edges(random_ns(300.0, 400.0), edge_time, 300.0, 400.0);
+    #(width);
+    presetn = 1'b1;
+    note($sformatf("apb_resets: presetn low for %0.2f ns, released %0.2f ns after rst_n fell", width,
+                   $realtime - fall));
+
+    // post at the first edge after presetn rises, so that the second decides the access
+    pclk_rise(n);
+    held = CONFIG_DEFAULT;
+    decided_access(kind, 1'b1, 32'h3, '1, -1.0, held, where);
+
+    // rst_n rises 15 to 185 ns after low has passed, 1.3 to 2.1 us after it fell
+    if (fall + low > $realtime) #(fall + low - $realtime);
+    release_access(release_kind, position, held, where);
+    note($sformatf("apb_resets: rst_n was low for %0.2f ns", rst_n_changed - fall));
+    trial_end(held, where);
+  endtask
+
+  // Core reset while both domains run, falling 15 to 85 ns before the edge
+  // that decides the access, then the release
+  task automatic core_reset_trial(input int kind, input int release_kind, input int position);
+    longint n;
+    realtime fall;
+    real lead;
+    bit accepted;
+    bit [31:0] held;
+    string where;
+    held = make_config(1, rng.range(12, 31), rng.range(0, 12), 6);
+    write_config(held, 1, accepted);
+    if (!accepted) report($sformatf("CONFIG write of %h failed ahead of a core reset", held));
+    core_idle();
+    wait_status_clear("ahead of a core reset");
+    lead = random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN);
+    where = $sformatf("%s at the first edge, %0.2f ns after rst_n fell", access_name[kind], lead);
+    pclk_rise(n);
+    fall = $realtime + PCLK_PERIOD - lead;
+    decided_access(kind, 1'b1, 32'h1, STATUS_NOT_BUSY, PCLK_PERIOD - lead, held, where);
+    if (fall + RESET_MIN > $realtime) #(fall + RESET_MIN - $realtime);
+    #(random_ns(0.0, 100.0));
+    release_access(release_kind, position, held, where);
+    trial_end(held, where);
+  endtask
+
+  // APB reset alone with the core running, and an access at the second edge after presetn rises
+  task automatic apb_reset_alone(input int kind);
+    longint n;
+    realtime edge_time;
+    real width;
+    bit [31:0] held;
+    string where;
+    where = $sformatf("%s at edge 2 after presetn rises with the core running", access_name[kind]);
+    pclk_rise(n);
+    edge_time = $realtime;
+    #(random_ns(RESET_EDGE_MARGIN, PCLK_PERIOD - RESET_EDGE_MARGIN));
+    presetn = 1'b0;
+    width = clear_of_edges(random_ns(300.0, 400.0), edge_time, 300.0, 400.0);
+    #(width);
+    presetn = 1'b1;
+    pclk_rise(n);
+    held = CONFIG_DEFAULT;
+    decided_access(kind, 1'b0, 32'h2, '1, -1.0, held, where);
+    trial_end(held, where);
+  endtask
+
+  // Accesses at the pclk edges where the APB side sees the core enter and leave reset
+  // Every CONFIG write carries enable 0 against a held value with enable 1, so
+  // the traffic after a trial shows whether the write reached the core.
+  task automatic run_apb_resets();
+    int releases;
+    start_up();
+    noise_max = 10;
+    ready_mode = 0;
+    trial_end(CONFIG_DEFAULT, "apb_resets start");
+
+    releases = 0;
+    note("apb_resets: APB resets that end inside a core reset");
+    for (int trial = 0; trial < 9; trial++) begin
+      apb_reset_in_core_reset(trial % 3, releases % 3, 2 + (releases / 3) % 2);
+      releases++;
+    end
+
+    note("apb_resets: core resets while both domains run");
+    for (int trial = 0; trial < 9; trial++) begin
+      core_reset_trial(trial % 3, releases % 3, 2 + (releases / 3) % 2);
+      releases++;
+    end
+
+    note("apb_resets: APB resets with the core running");
+    for (int trial = 0; trial < 9; trial++) apb_reset_alone(trial % 3);
+    core_idle();
+  endtask
+
   // Run selection, set-up and watchdog
 
   initial begin
@@ -2035,7 +2331,6 @@ module sed_tb;
     frame_hold_until = 0;
     hold_for_retire = 1;
     rst_n_changed = 0.0;
-    presetn_changed = 0.0;
     adc_queue.delete();
     foreach (idle_run[s]) idle_run[s] = 100;
     noise_max = 10;
@@ -2055,11 +2350,23 @@ module sed_tb;
     apb_rsp_data.delete();
     apb_rsp_err.delete();
     apb_rsp_edge.delete();
+    apb_rsp_pclk_edge.delete();
     apb_phase = 0;
     apb_complete = 0;
     apb_sampled_data = 0;
     apb_sampled_err = 0;
     apb_complete_edge = 0;
+    apb_complete_pclk_edge = 0;
+    apb_collected_pclk_edge = 0;
+    pclk_edge = 0;
+    apb_rsp_view.delete();
+    apb_complete_view = 2;
+    apb_collected_view = 2;
+    edge_view = 2;
+    decided_view = 2;
+    rst_n_seen = rst_n_changed;
+    edges_since_rst_n = 1000;
+    rst_n_close = 0;
     apb_in_reset = 0;
     apb_since_release = 1000;
     apb_checks_on = 0;
@@ -2083,7 +2390,6 @@ module sed_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     rst_n_changed = $realtime;
-    presetn_changed = $realtime;
 
     case (test_name)
       tests_listed(test_name): limit = list_limit();
@@ -2117,6 +2423,7 @@ module sed_tb;
       "sites": run_sites();
       "limits": run_limits();
       "queue": run_queue();
+      "apb_resets": run_apb_resets();
       default: report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
