@@ -56,7 +56,7 @@
    "+test=stall",
    "+test=window",
    "+test=wrap",
-   "+test=apb",
+   "+test=apb,apb_resets",
    "+test=random_resets +verilator+rand+reset+2 +verilator+seed+178",
    "+test=limits",
    "+test=queue"
