@@ -310,12 +310,14 @@ dict for {name kinds} $intruders {
 result [expr {[llength $macros] == 12 && [dict size $intruders] == 0}] keepout/halo \
     "[llength $macros] macros with a $macro_row_halo um halo, [dict size $intruders] with rows or cells inside [join $report {, }]"
 
-# Keep-outs: soft blockages in the gap mouths and the channel exit
+# Keep-outs: soft blockages in the gap mouths, the channel exit and along the last column
 set expected {}
 for {set column 0} {$column < 3} {incr column} {
     lappend expected [list $column_x1($column) $lower_top $column_x0([expr {$column + 1}]) $upper_bottom]
 }
 lappend expected [list $column_x1(3) $lower_top [expr {$column_x1(3) + $channel_exit}] $upper_bottom]
+set edge_x1 [expr {$column_x1(3) + $last_column_clearance}]
+lappend expected [list $column_x1(3) $core_y0 $edge_x1 $lower_top] [list $column_x1(3) $upper_bottom $edge_x1 $core_y1]
 set found {}
 set hard 0
 foreach blockage [$block getBlockages] {
@@ -335,7 +337,7 @@ foreach want $expected {
     if {!$hit} { incr missing }
 }
 result [expr {$missing == 0 && $hard == 0 && [llength $found] == [llength $expected]}] keepout/blockages \
-    "[llength $found] placement blockages ($hard hard), $missing of [llength $expected] gap mouths and channel exit not covered"
+    "[llength $found] placement blockages ($hard hard), $missing of [llength $expected] gap mouths, channel exit and edge stripes not covered"
 
 # Pins: side, layer and place
 proc port_group {name} {

@@ -156,6 +156,13 @@ foreach {x0 x1} $mouths {
     $blockage setSoft
 }
 
+# Keep the placer off the last column's east edge, north and south of the channel exit
+foreach {y0 y1} [list $core_y0 $lower_top $upper_y $core_y1] {
+    set blockage [odb::dbBlockage_create $block [expr {round($top_logic_x * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round(($top_logic_x + $last_column_clearance) * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
 # Keep each capture flop next to its memory's dout1 pins
 # The flops of the lower memory stand in the lower half of the channel, those of the
 # upper memory in the upper half, each within the span of the dout1 pins.

@@ -59,9 +59,14 @@ set east_logic_pattern {^u_(snippet_queue|snippet_extractor|output_framer|apb_re
 set east_logic_except {capture|config_lane}
 set east_logic_cone_fanout 32
 # Wires from the middle channel climb along the last memory column into the top logic,
-# so the region and the cells keep clear of that edge and of the channel exit.
-set east_logic_margin 45.0
+# so the region and the cells keep clear of that edge and of the channel exit. At 30 um
+# the wires from the north margin overflowed there, and at 45 um the region's cells
+# filled two thirds of it, so that its busiest gcells overflowed after repair.
+set east_logic_margin 35.0
 set channel_exit 45.0
+# The routing cells along the last column's east edge lie mostly over the memories, and
+# the climbing wires need all of their few tracks, so no cell stands flush with that edge.
+set last_column_clearance 7.0
 
 # Read capture flops, with the shank and the bit of the two memory words
 set capture_pattern {^u_snippet_extractor\.g_capture\[(\d)\]\.capture_q\[(\d+)\]}

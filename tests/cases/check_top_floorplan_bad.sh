@@ -14,7 +14,7 @@ layout_expected=(
     "FAIL memories/orientation|u_sram5.u_macro R0, not MX"
     "FAIL memories/columns|gaps"
     "FAIL keepout/halo|u_sram0.u_macro 0 rows 1 cells"
-    "FAIL keepout/blockages|3 placement blockages"
+    "FAIL keepout/blockages|5 placement blockages"
     "FAIL pins/sides|adc1_valid on north"
     "FAIL pins/adc|adc2_sample[3]"
     "FAIL pins/north_east|evt_valid"

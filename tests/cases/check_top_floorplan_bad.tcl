@@ -90,8 +90,9 @@ puts "fault: scan_lockup_0 0.5 um above u_sram0.u_macro"
 
 # Drop the channel exit blockage
 set dropped 0
+set upper_sram [[find_inst u_sram7.u_macro] getBBox]
 foreach blockage [$block getBlockages] {
-    if {[[$blockage getBBox] xMin] == [[[find_inst u_sram7.u_macro] getBBox] xMax]} {
+    if {[[$blockage getBBox] xMin] == [$upper_sram xMax] && [[$blockage getBBox] yMax] == [$upper_sram yMin]} {
         odb::dbBlockage_destroy $blockage
         incr dropped
     }
