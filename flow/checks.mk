@@ -38,13 +38,16 @@ check-%: THREADS := $(CHECK_THREADS)
     check-capture-sed_top check-clock-arrival check-bus-plan \
     check-scan-shift check-scan-shift-partitions check-event-latency check-event-latency-synth \
     check-flat-timing-fails check-flat-hops-fails check-capture-timing-fails check-clock-arrival-fails \
-    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths worst-paths-fails
+    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths worst-paths-fails \
+    check-reset-response check-reset-response-fails
 
-checks: check-flat-timing check-capture-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency
+checks: check-flat-timing check-capture-timing check-clock-arrival check-bus-plan check-scan-shift check-event-latency \
+    check-reset-response
 	@echo "[checks] passed on $(CHECK_SHANK_DB) and $(CHECK_TOP_DB)"
 
 checks-fail: check-flat-timing-fails check-flat-hops-fails check-capture-timing-fails check-clock-arrival-fails \
-    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths-fails hold-buffers-fails
+    check-bus-plan-fails check-scan-shift-fails check-event-latency-fails worst-paths-fails hold-buffers-fails \
+    check-reset-response-fails
 	@echo "[checks bad cases] every check failed on its faulty input"
 
 # One export session: database, corner, output folder, Liberty files, parasitics
@@ -165,6 +168,19 @@ check-event-latency: check-inputs
 check-event-latency-synth:
 	$(call logged,event latency synth,$(CHECKS)/synth/logs/event_latency.log,python3 scripts/event_latency.py --netlist $(SHANK)/synth/sed_shank.v --netlist $(TOP)/synth/sed_top.v --work $(CHECKS)/synth/latency)
 	@grep -h -E '^event latency: (shank|PASS)' $(CHECKS)/synth/logs/event_latency.log | sed 's/^event latency:/[event latency synth]/'
+
+# Core reset as the APB responses see it
+# A falling rst_n reaches the registers of the APB response through the clear
+# arc of its pclk synchronizer. The bound is the one core period of the reset
+# itself, well inside the 15 ns that the Interface gives.
+RESPONSE_ENV = RESPONSE_INPUTS=$(CHECK_INPUTS) SRAM_LIB=$(CHECK_SRAM_LIB) SHANK_LIB_SLOW=$(TOP_SHANK_LIB_SLOW)
+
+check-reset-response: check-inputs
+	$(call logged,reset response,$(CHECK_DIR)/logs/reset_response.log,$(RESPONSE_ENV) RESPONSE_OUTPUT=$(CHECK_DIR)/reset_response RESPONSE_BOUND=12.195 $(PNR) scripts/reset_response.tcl)
+	@grep -h '^reset response: ' $(CHECK_DIR)/logs/reset_response.log | sed 's/^reset response:/[reset response]/'
+
+check-reset-response-fails: check-inputs
+	$(call expect_failure,reset response bad case,$(RESPONSE_ENV) RESPONSE_OUTPUT=$(BAD)/reset_response RESPONSE_BOUND=1.0 $(PNR) scripts/reset_response.tcl,$(BAD)/logs/reset_response.log,FAIL u_apb_regs\.pslverr_q.* sees rst_n [0-9.]+ ns after it falls)
 
 # Hold buffers of the strip's repairs by endpoint class
 # Each mode is timed at the fast corner alone, as sign-off does. The stages'
