@@ -8,12 +8,12 @@ memories. This note tells you how to place the strip, feed it and time it.
 Ports, registers and behaviour are in the Interface document, and the
 partition's own views are described in the Partition abstract document.
 
-The placement, pins and power grid are those of release 1.0 (run C1,
-commit 02ad677), which releases 1.1 to 1.1.2 kept. The clocks, arcs, power
-and test figures come from run C5, the clean build and sign-off of release
-1.1.2 at commit 20be955. Other figures name their run. Times are in ns and lengths in
-um. The memories have only a typical view, which stands in at every corner,
-so every figure that rests on it is marked as an estimate.
+The outline, pins and power grid are those of release 1.0 (run C1,
+commit 02ad677), which every later release has kept. The pin, clock, arc,
+power and test figures come from run C6, the build of release 1.1.3 at
+commit c9054e9. Other figures name their run. Times are in ns and lengths
+in um. The memories have only a typical view, which stands in at every
+corner, so every figure that rests on it is marked as an estimate.
 
 Placement and pins
 ------------------
@@ -22,7 +22,7 @@ The strip is 5,579.80 um long and 1,014.56 um tall. Signals use met1 to met4
 only. met5 carries power only, so you can route chip-level power over the
 block on met5 and above.
 
-.. list-table:: Pins from the LEF abstract of run C1
+.. list-table:: Pins from the LEF abstract of run C6
    :header-rows: 1
 
    * - Pins
@@ -68,9 +68,10 @@ adds two figures. The first is the midway arrival at its ``clk`` pin. The
 second is the partition's mean register arrival after that pin, which the
 partition tables against the pin's transition beside each view (Partition
 abstract, Clock) and which is read at the transition that the strip gives
-the pin, 0.071 ns at ss and 0.034 ns at ff. The memory rows are estimates.
+the pin, 0.071 to 0.072 ns at ss and 0.034 ns at ff. The memory rows are
+estimates.
 
-.. list-table:: Clock insertion of run C5's layouts
+.. list-table:: Clock insertion of run C6's layouts
    :header-rows: 1
 
    * - Mode
@@ -81,107 +82,108 @@ the pin, 0.071 ns at ss and 0.034 ns at ff. The memory rows are estimates.
    * - ``func``
      - ``clk``
      - ``clk`` pins of the four partitions, late
-     - 4.899, 4.900, 4.902
-     - 1.744, 1.745, 1.746
+     - 4.874, 4.876, 4.878
+     - 1.745, 1.746, 1.747
    * - ``func``
      - ``clk``
      - ``u_shank0`` registers, midway
-     - mean 6.190
-     - mean 2.227
+     - mean 6.167
+     - mean 2.229
    * - ``func``
      - ``clk``
      - ``u_shank1`` registers, midway
-     - mean 6.187
-     - mean 2.226
+     - mean 6.163
+     - mean 2.227
    * - ``func``
      - ``clk``
      - ``u_shank2`` registers, midway
-     - mean 6.187
-     - mean 2.226
+     - mean 6.163
+     - mean 2.227
    * - ``func``
      - ``clk``
      - ``u_shank3`` registers, midway
-     - mean 6.189
-     - mean 2.227
+     - mean 6.165
+     - mean 2.228
    * - ``func``
      - ``clk``
      - top flip-flops, 6,266, midway
-     - 5.873, 6.174, 6.327
-     - 2.150, 2.234, 2.350
+     - 5.904, 6.235, 6.357
+     - 2.169, 2.246, 2.407
    * - ``func``
      - ``clk``
      - top flip-flops, 6,266, late
-     - 6.167, 6.483, 6.643
-     - 2.257, 2.345, 2.468
+     - 6.199, 6.547, 6.675
+     - 2.277, 2.358, 2.528
    * - ``func``
      - ``clk``
      - memory clock pins, 16, late (estimate)
-     - 6.233, 6.430, 6.555
-     - 2.244, 2.326, 2.427
+     - 6.371, 6.549, 6.681
+     - 2.282, 2.376, 2.506
    * - ``func``
      - ``pclk``
-     - APB flip-flops, 172, late
-     - 4.410, 4.431, 4.454
-     - 1.614, 1.627, 1.651
+     - APB flip-flops, 170, late
+     - 4.541, 4.562, 4.581
+     - 1.666, 1.679, 1.690
    * - ``shift``
      - ``scan_clk``
      - ``clk`` pins of the four partitions, late
-     - 5.305, 5.307, 5.309
-     - 1.896, 1.896, 1.897
+     - 5.227, 5.228, 5.230
+     - 1.877, 1.878, 1.879
    * - ``shift``
      - ``scan_clk``
      - ``u_shank0`` registers, midway
-     - mean 6.577
-     - mean 2.372
+     - mean 6.502
+     - mean 2.354
    * - ``shift``
      - ``scan_clk``
      - ``u_shank1`` registers, midway
-     - mean 6.574
-     - mean 2.370
+     - mean 6.499
+     - mean 2.353
    * - ``shift``
      - ``scan_clk``
      - ``u_shank2`` registers, midway
-     - mean 6.573
-     - mean 2.370
+     - mean 6.499
+     - mean 2.353
    * - ``shift``
      - ``scan_clk``
      - ``u_shank3`` registers, midway
-     - mean 6.576
-     - mean 2.371
+     - mean 6.501
+     - mean 2.354
    * - ``shift``
      - ``scan_clk``
      - top flip-flops of the core tree, 6,266, midway
-     - 6.260, 6.561, 6.714
-     - 2.294, 2.378, 2.495
+     - 6.240, 6.571, 6.693
+     - 2.295, 2.372, 2.533
    * - ``shift``
      - ``scan_clk``
      - top flip-flops of the core tree, 6,266, late
-     - 6.573, 6.889, 7.049
-     - 2.409, 2.497, 2.620
+     - 6.552, 6.900, 7.028
+     - 2.409, 2.490, 2.660
    * - ``shift``
      - ``scan_clk``
      - memory clock pins, 16, late (estimate)
-     - 6.639, 6.836, 6.961
-     - 2.395, 2.477, 2.578
+     - 6.723, 6.902, 7.034
+     - 2.414, 2.508, 2.638
    * - ``shift``
      - ``scan_clk``
-     - APB flip-flops, 172, late
-     - 6.732, 6.753, 6.775
-     - 2.485, 2.498, 2.523
+     - APB flip-flops, 170, late
+     - 6.559, 6.580, 6.599
+     - 2.432, 2.444, 2.455
 
 The four partition ``clk`` pins lie within 100 ps of each other at every
 corner, as the Specification (Timing budgets) requires. The clock arrival
-check measured 3.7 ps at ss and 1.8 ps at ff in the ``func`` mode, and
-3.8 ps and 1.7 ps in the ``shift`` mode (run C5). The top balances the
-partitions to their mean register arrival, and the flat check reads each
-partition's mean 10 to 14 ps after the top's own at ss and 8 to 9 ps
-before it at ff, in every mode. The partition rows of the table agree with
-the flat check's mean of each partition within 2 ps at ss and ff in both
-modes, and the midway rows of the top's flip-flops agree with its mean of
-the top's registers within 1 ps (runs K3 and C5). You can therefore balance a neighbour's clock against the
-midway rows directly. The ``pclk`` tree carries delay pads, so that it
-stays close to the core tree in the ``shift`` mode, where both carry
-``scan_clk``.
+check measured 3.4 ps at ss and 1.6 ps at ff in the ``func`` mode, and
+3.3 ps and 1.6 ps in the ``shift`` mode. The top balances the partitions
+to their mean register arrival, and the flat check reads each partition's
+mean 71 to 75 ps before the top's own at ss and 19 to 20 ps before it at
+ff, in every mode. In release 1.1.2 the partitions' means sat 10 to 14 ps
+after the top's at ss and 8 to 9 ps before it at ff. The partition rows of
+the table agree with the flat check's mean of each partition within 2 ps
+at ss and ff in both modes, and the midway rows of the top's flip-flops
+agree with its mean of the top's registers within 1 ps. You can therefore
+balance a neighbour's clock against the midway rows directly. The ``pclk``
+tree carries delay pads, so that it stays close to the core tree in the
+``shift`` mode, where both carry ``scan_clk``.
 
 Port budgets
 ------------
@@ -194,7 +196,7 @@ outputs and ``snip_ready``, and 50 ns for APB, each with a minimum of 0.
 falling edge. In the ``shift`` mode every input and output gets 10 ns
 outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
 
-.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C5
+.. list-table:: Mean arrival at the registers behind the functional ports, without the derate, from the flow's notes of run C6
    :header-rows: 1
 
    * - Clock
@@ -203,12 +205,12 @@ outside of the 50 ns period, with a minimum of 0, against ``scan_clk``.
      - ff
    * - ``clk``
      - 73
-     - 6.176
-     - 2.236
+     - 6.237
+     - 2.247
    * - ``pclk``
      - 51
-     - 4.220
-     - 1.550
+     - 4.345
+     - 1.599
 
 The flow's notes time the strip with the same rules of each corner as the
 table in Clocks, and with the kit's via resistance.
@@ -217,14 +219,14 @@ The Liberty views of the strip state the same budgets as arcs from the
 clock pins, with the insertion included. The reset arcs are the exception
 and are described in Resets. The tables give the worst value
 over each group at 0.1 ns transition on the clock and data pins and 0.020
-pF of load. The views were written from run C5's routed strip by
+pF of load. The views were written from run C6's routed strip by
 ``flow/top/abstract.tcl`` (``make sed_top-abstract``), which ``make
 signoff`` does not run, from the functional constraints as the layout flow
 reads them, which also time ``scan_en``, ``scan_in`` and ``scan_apb_in``.
 Every figure of the views rests on the memories' typical view and is an
 estimate.
 
-.. list-table:: Input arcs of the strip's Liberty views, run C5 (estimate)
+.. list-table:: Input arcs of the strip's Liberty views, run C6 (estimate)
    :header-rows: 1
 
    * - Inputs
@@ -235,66 +237,66 @@ estimate.
      - Hold, ff
    * - ``adc*_sample``, ``adc*_valid``, ``adc*_frame``
      - ``clk``
-     - -2.367
-     - -0.972
-     - 4.879
-     - 1.796
+     - -2.618
+     - -1.103
+     - 4.901
+     - 1.819
    * - ``snip_ready``
      - ``clk``
-     - -2.017
-     - -0.933
-     - 4.512
-     - 1.706
+     - -2.133
+     - -0.996
+     - 5.004
+     - 1.882
    * - APB inputs
      - ``pclk``
-     - 3.660
-     - 0.691
-     - 2.972
-     - 1.137
+     - 2.513
+     - 0.425
+     - 3.152
+     - 1.192
    * - ``scan_en``
      - ``clk``
-     - 2.132
-     - 0.812
-     - 3.965
-     - 1.519
+     - 2.436
+     - 0.869
+     - 4.514
+     - 1.731
    * - ``scan_en``
      - ``pclk``
-     - 0.639
-     - 0.268
-     - 2.061
-     - 0.738
+     - 0.624
+     - 0.253
+     - 2.090
+     - 0.663
    * - ``scan_in``
      - ``clk``
-     - -2.975
+     - -3.012
      - -1.209
-     - 4.801
-     - 1.747
+     - 4.853
+     - 1.808
    * - ``scan_apb_in``
      - ``pclk``
-     - -2.070
-     - -0.801
-     - 2.836
-     - 1.041
+     - -2.083
+     - -0.868
+     - 2.990
+     - 1.165
    * - ``rst_n``
      - ``clk``
-     - -0.031
-     - 0.026
+     - -0.102
+     - -0.003
      - none
      - none
    * - ``rst_n``
      - ``pclk``
-     - 3.673
-     - 1.367
+     - 2.601
+     - 1.011
      - none
      - none
    * - ``presetn``
      - ``pclk``
-     - 0.432
-     - 0.174
+     - 0.299
+     - 0.127
      - none
      - none
 
-.. list-table:: Output arcs of the strip's Liberty views, run C5 (estimate)
+.. list-table:: Output arcs of the strip's Liberty views, run C6 (estimate)
    :header-rows: 1
 
    * - Outputs
@@ -303,28 +305,27 @@ estimate.
      - Clock to output, earliest at ff
    * - ``evt_data``, ``evt_valid``, ``snip_data``, ``snip_valid``
      - ``clk`` rising
-     - 8.190
-     - 2.659
+     - 10.624
+     - 2.626
    * - APB outputs
      - ``pclk`` rising
-     - 7.067
-     - 1.800
+     - 7.322
+     - 1.826
    * - ``scan_out``
      - ``clk`` falling
-     - 8.871
-     - 2.790
+     - 8.281
+     - 2.681
    * - ``scan_apb_out``
      - ``pclk`` falling
-     - 5.672
-     - 1.883
+     - 5.721
+     - 1.915
 
 The APB inputs are the 30 inputs that reach a register. The 17 write data
 bits that no register field takes, ``apb_pwdata[31:28]``, ``[23:21]``,
 ``[15:9]`` and ``[3:1]`` (the register map in Interface, APB registers),
 have no arc in any view of the strip, the shift views included. The resets carry setup
 arcs alone, because the constraints bound them to one core period and do
-not check their hold. Their rows come from the views that release 1.1.2
-writes (run K2's writer, on run C5's layout).
+not check their hold. Their rows come from the same views of run C6.
 
 What you must balance
 ---------------------
@@ -335,7 +336,7 @@ serializer's capture registers at about the strip's mean register arrival
 above, because the budgets' minimum of 0 leaves no room for skew on the
 hold side. A chip tree that reaches the strip's ``clk`` pin at the same
 time as the ADC bank's registers would have to hold the ADC data for up to
-5.0 ns after that edge at ss (1.86 ns at ff), far longer than a register's
+4.9 ns after that edge at ss (1.82 ns at ff), far longer than a register's
 clock-to-output. The same holds for ``pclk`` and the APB master, with about
 3.2 ns at ss and 1.2 ns at ff.
 
@@ -368,7 +369,7 @@ share of your bound: the port-to-synchronizer delay plus the recovery
 margin. Leave the rest of one core period for your own reset tree if you
 keep the strip's bound at chip level.
 
-.. list-table:: Reset arcs of the strip's views at 0.1 ns transitions, run C5 (estimate)
+.. list-table:: Reset arcs of the strip's views at 0.1 ns transitions, run C6 (estimate)
    :header-rows: 1
 
    * - Port
@@ -380,31 +381,31 @@ keep the strip's bound at chip level.
    * - ``rst_n``
      - ``clk``
      - ``u_core_reset_sync``
-     - -0.031
-     - 0.016
-     - 0.026
+     - -0.102
+     - -0.024
+     - -0.003
    * - ``rst_n``
      - ``pclk``
      - ``u_core_reset_apb_sync``
-     - 3.673
-     - 2.081
-     - 1.367
+     - 2.601
+     - 1.494
+     - 1.011
    * - ``presetn``
      - ``pclk``
      - ``u_apb_reset_sync``
-     - 0.432
-     - 0.256
-     - 0.174
+     - 0.299
+     - 0.185
+     - 0.127
 
-The shift views give the same values from ``scan_clk``. ``rst_n`` runs
-about 3.7 mm from its pin at the west end of the landing region to the APB
-synchronizer at the east end. Up to release 1.1.1 the layout's repair
-buffered that wire as it chose, and the arc to ``pclk`` moved within the
-bound from one release to the next: 10.456 ns at ss on release 1.1's layout
-and 3.081 ns on release 1.1.1's, as the writer of release 1.1.2 gives them
-(run K2); the views delivered then credited the insertion. From release 1.1.2 on the wire carries five
-repeaters on a straight line, and the arc is 3.673 ns. Take the arcs of
-the release that you integrate.
+The shift views give each reset port one arc from ``scan_clk``, with the
+value of its worst row above. ``rst_n`` runs about 3.7 mm from its pin at
+the west end of the landing region to the APB synchronizer at the east
+end. Up to release 1.1.1 the layout's repair buffered that wire as it
+chose, and the arc to ``pclk`` moved within the bound from one release to
+the next (run K2). Since release 1.1.2 the wire carries five repeaters on
+a straight line, but the arc still moved, from 3.673 ns at ss in release
+1.1.2 to 2.601 ns in release 1.1.3. Take the arcs of the release that you
+integrate.
 
 The arcs leave out the clock insertion at the synchronizers (5.87 ns at
 ``clk`` and 4.01 ns at ``pclk`` at ss), because the strip's bound does not
@@ -423,7 +424,7 @@ chain ends in a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) that opens
 while its clock is low, one in each partition and one at the top, so a
 core chain holds five latches.
 
-.. list-table:: Scan chains, from the flow's notes of run C2
+.. list-table:: Scan chains of run C6, from the top's floorplan check and the scan shift check
    :header-rows: 1
 
    * - Chain
@@ -448,8 +449,8 @@ core chain holds five latches.
      - 5
    * - APB
      -
-     - 172
-     - 172
+     - 170
+     - 170
      - 1
 
 A full load of the core chains takes 2,840 shift cycles, 142 us at
@@ -499,7 +500,7 @@ related to the ``scan_clk`` pin, the APB arcs too, because ``scan_pclk`` is
 no arc, and neither does ``apb_pready``, which stays 1 while ``test_mode``
 holds the APB logic out of reset.
 
-.. list-table:: Scan port arcs of the strip's shift views, run V4 (estimate)
+.. list-table:: Scan port arcs of the strip's shift views, run C6 (estimate)
    :header-rows: 1
 
    * - Port
@@ -508,28 +509,28 @@ holds the APB logic out of reset.
      - ff
    * - ``scan_in``
      - setup, rising edge
-     - -3.083
+     - -3.341
      - -1.332
    * - ``scan_in``
      - hold, rising edge
-     - 4.960
-     - 1.957
+     - 5.217
+     - 1.944
    * - ``scan_apb_in``
      - setup, rising edge
-     - -4.220
-     - -1.604
+     - -4.090
+     - -1.620
    * - ``scan_apb_in``
      - hold, rising edge
-     - 5.239
-     - 1.957
+     - 5.208
+     - 1.996
    * - ``scan_out``
      - clock to output, falling edge, latest at ss and earliest at ff
-     - 8.802
-     - 2.833
+     - 8.608
+     - 2.808
    * - ``scan_apb_out``
      - clock to output, falling edge, latest at ss and earliest at ff
      - 7.805
-     - 2.718
+     - 2.715
 
 The values are taken at the same transitions and load as the functional
 tables, and the worst over each group is given. The outputs change on the
@@ -545,7 +546,7 @@ whole length, which land on the partitions' and the memories' met4. The
 memories' supplies are ``vccd1`` and ``vssd1``, joined to the strip's
 ``VDD`` and ``VSS``.
 
-.. list-table:: met5 feed points from the LEF abstract of run C1
+.. list-table:: met5 feed points from the LEF abstract of run C6
    :header-rows: 1
 
    * - Net
@@ -569,22 +570,22 @@ about 25 um of met5 strap width in total (Specification, Power), and the
 grid gives it 80 um. The static drop budget is 3% per rail, shared as 2.0%
 for the top and 1.0% inside each partition, counting 4 mW per memory.
 
-.. list-table:: Power of run C5
+.. list-table:: Power of run C6
    :header-rows: 1
 
    * - Figure
      - Value
    * - power of the strip at the sign-off workload, tt
-     - 45.3 mW, of which 32 mW are the limits' fixed 4 mW a memory
+     - 45.4 mW, of which 32 mW are the limits' fixed 4 mW a memory
        (estimate; 110.7 mW in release 1.0)
    * - power of one partition at its workload, tt
      - 1.57 mW (7.24 mW in release 1.0)
    * - power of the top's own cells, tt
-     - 6.26 mW (13.39 mW in release 1.0)
+     - 6.35 mW (13.39 mW in release 1.0)
    * - power of the eight memories from their Liberty view, tt
      - 0.80 mW (estimate; 36.37 mW in release 1.0)
    * - static IR drop of the top
-     - 0.30% (5.4 mV) on ``VSS``, against 2.0% (estimate)
+     - 0.30% (5.45 mV) on ``VSS``, against 2.0% (estimate)
    * - static IR drop inside the partition
      - 0.008%, 0.14 mV, against 1.0%
 
