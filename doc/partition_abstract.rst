@@ -9,11 +9,12 @@ document tells you how to place, connect, clock and power the partition from
 its views alone.
 
 The outline, the pins and the grid are those of release 1.0 (run C1, commit
-02ad677), which releases 1.1 to 1.1.2 kept. The arcs, the clock insertion
+02ad677), which releases 1.1 to 1.1.3 kept. The arcs, the clock insertion
 and the power come from run C3, the clean build and sign-off of release 1.1
-at commit eaefe31. Runs C4 and C5 of releases 1.1.1 and 1.1.2 rebuilt the
-same layout of the partition, byte for byte, and repeated these figures. Other figures name their run. Times are in ns and lengths in
-um.
+at commit eaefe31. Runs C4 to C6 of releases 1.1.1 to 1.1.3 rebuilt the
+same layout of the partition, byte for byte, and repeated these figures.
+The figures of the strip around the partition come from run C6 (commit
+c9054e9). Other figures name their run. Times are in ns and lengths in um.
 
 Outline
 -------
@@ -411,28 +412,28 @@ and not the mean. At ss the mean sits about 0.15 ns below the view's
 
 The strip's tree reads the ss and ff tables at the transition each
 instance sees (about 0.07 ns at ss) and pads the partitions' feed with
-clock buffers until their mean meets the top's own registers' mean, less a
+clock buffers until their mean meets the top's own registers' mean, less an
 advance (``shank_feed_lead``, 0.195 ns at ss). The advance is there because the
 feed loses less to extraction than the top's trunk, and it is read from
 the flat check's offsets on a routed layout. A pad moves the feed by about
 0.15 ns at ss, so the last three pads are sized among the clock buffers to
 land within about 0.01 ns of the aim. Clock buffers track the top's tree
 over the corners, where delay cells do not. Routed, the partitions'
-registers sat within 10 ps of the top's at ss and ff in run C4, and within
-14 ps (ss) and 9 ps (ff) in run K1 (flat timing). Release 1.1 balanced
-to the view's clock tree path and padded with delay cells, which left them
-0.06 ns (ss) and 0.14 ns (ff) after the top's, and the flat hold at
-``snip_valid`` missed by 9 ps.
+registers sit 71 to 75 ps before the top's at ss and 19 to 20 ps before
+them at ff (flat timing, run C6), against at most 14 ps either way in
+release 1.1.2. Release 1.1 balanced to the view's clock tree path and
+padded with delay cells, which left them 0.06 ns (ss) and 0.14 ns (ff)
+after the top's, and the flat hold at ``snip_valid`` missed by 9 ps.
 
 The top must bring ``clk`` to the pins of the four instances within 100 ps
 of each other at every corner (Specification, Timing budgets). The station,
 configuration and scan hops between neighbours have almost no logic, and
-their hold depends on that balance. The strip meets it with 2.9 ps at ss
-and 1.4 ps at ff (clock arrival check, run C4), and the least hold slack of
-a hop between neighbours is +0.530 ns at ff (flat timing, run C4). If you place the partition
-in another top, balance the ``clk`` pins in the same way and time every hop
-between neighbours, because each instance's views alone cannot see the skew
-between them.
+their hold depends on that balance. The strip meets it with 3.4 ps at ss
+and 1.6 ps at ff (clock arrival check, run C6), and the least hold slack of
+a hop between neighbours is +0.530 ns at ff (flat timing, run C6). If you
+place the partition in another top, balance the ``clk`` pins in the same
+way and time every hop between neighbours, because each instance's views
+alone cannot see the skew between them.
 
 Power
 -----
