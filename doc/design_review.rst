@@ -637,10 +637,10 @@ Status
      - closed: every place stop stops the stage on its faulty database
        with its own message, in CI (run PS1)
    * - L3
-     - open: the strip's hold gap is +0.050 ns against its 0.045 ns
-       setting; no endpoint signs off under the margin on this layout,
-       and the setting changes only in a later release (run E2,
-       tb/pending)
+     - closed with release 1.1.3's layout: the strip's hold gap, +0.050 ns
+       on release 1.1.2's layouts against its 0.045 ns setting (run E2),
+       is +0.036 ns on the new layout (run E3), and the setting is
+       unchanged
    * - L4
      - closed: release 1.0 rebuilt from a clean clone passes the release
        bars at both levels and repeats run R1's figures (run R5)
