@@ -407,8 +407,9 @@ a straight line, but the arc still moved, from 3.673 ns at ss in release
 1.1.2 to 2.601 ns in release 1.1.3. Take the arcs of the release that you
 integrate.
 
-The arcs leave out the clock insertion at the synchronizers (5.87 ns at
-``clk`` and 4.01 ns at ``pclk`` at ss), because the strip's bound does not
+The arcs leave out the clock insertion at the synchronizers (6.03 ns at
+``clk`` and 4.13 ns at ``pclk`` at ss, from the hand-off read-back of run
+R6), because the strip's bound does not
 grant it. They are therefore pessimistic by that insertion if you release
 a reset synchronously and time it against ``clk`` as an ordinary input.
 Do not time ``rst_n`` against ``pclk`` synchronously. That path is a
