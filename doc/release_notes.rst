@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 1.1.3
+-------------
+
+Release 1.1.3 of GARGZDAI-SED mends the APB side's view of the core reset
+and carries that RTL change into a new layout of the strip. The partition's
+RTL and layout are those of release 1.1.2. The release is not signed off,
+for the reason that release 1.1.2 was not: the partition's mutation bars
+and the strip's control bar are still missed, because the survivors lie in
+logic that no port input reaches. Every other sign-off check passes at
+both levels, and so does every project check.
+
+Run C6, one clean ``make signoff SIGNOFF_FLAGS=--record`` of commit
+c9054e9 (runs/c6_clean_signoff.rst), gave::
+
+  SIGNOFF OPEN sed_shank (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF OPEN sed_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
+
+Release 1.1.3 is commit 8f4cabe, which adds run C6's runs/signoff.csv,
+its pending rows and its figures in the integration notes and the bus
+plan to c9054e9. Run R6 then applied the release bars to C6's build at that
+commit, one level at a time (runs/r6_release.rst)::
+
+  SIGNOFF FAIL sed_shank (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
+
+What changed from release 1.1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``STATUS.core_reset`` and the write check of ``CONFIG`` and ``CONTROL``
+  read the ``pclk`` copy of the core reset itself, which also holds the
+  handshake in reset and which the APB reset does not touch. Up to
+  release 1.1.2 they read a second synchronizer of that copy, which the
+  APB reset cleared: an APB reset that ended inside a core reset let a
+  ``CONFIG`` write through, acknowledged a ``CONTROL`` write that was then
+  lost, and read ``core_reset`` 0, and so did an access decided 15 to
+  85 ns after ``rst_n`` fell (run AR1). The second synchronizer's two
+  flip-flops are gone, so the APB scan chain holds 170.
+* The Interface gives the ``pclk`` edges at which the APB side sees the
+  core in and out of reset, and ``STATUS``'s value while the core is in
+  reset. It also corrects three statements that were false of the design
+  (frame starts on all four shanks, lane values while ``rst_n`` is low,
+  event latency behind the shank's own records) and gives the figures that
+  it left out: the placement delay of a candidate, the queue's size, when
+  a stale word counts, the handshakes' times, ``config_busy`` around
+  resets, a core reset during a snapshot, the edge at which a partition
+  takes its configuration, ``snip_valid`` until the take and the edges of
+  the stale window.
+* The testbench run ``apb_resets`` checks the first accesses after an APB
+  reset inside a core reset, at the first edge after ``rst_n`` falls,
+  after an APB reset alone and at the release, and the testbench judges
+  every access by the core's state at the edge that decided it. A planted
+  fault puts the second synchronizer back (run AR1).
+* ``make check-reset-response`` times a falling ``rst_n`` through the
+  ``pclk`` synchronizer's clear arc to the APB response registers: 6.705 ns
+  at ss, against the reset's bound of 12.195 ns.
+* The strip's floorplan keeps cells off the last memory column's east edge
+  with soft blockages 7 um wide, and the east logic region starts 35 um
+  east of that column, not 45 um. On the new netlist global routing had
+  overflowed by one track at the foot of that edge, and then by one track
+  inside the east logic region after repair (run C6).
+
+Figures against release 1.1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1.2 (run C5)
+     - Release 1.1.3 (run C6)
+   * - strip setup / hold at sign-off (ns)
+     - +1.930 / +0.148
+     - +1.779 / +0.133
+   * - flat hold, ``func`` / ``shift`` / capture (ns)
+     - +0.146 / +0.146 / +0.146
+     - +0.058 / +0.121 / +0.122
+   * - flat setup, ``shift`` and capture (ns)
+     - +8.532
+     - +9.594
+   * - partitions' mean register arrival against the top's, ss / ff (ps)
+     - +10 to +14 / -8 to -9
+     - -71 to -75 / -19 to -20
+   * - ``clk`` pin spread, ss / ff (ps)
+     - 3.7 / 1.8
+     - 3.4 / 1.6
+   * - bus plan, least setup / hold (ns)
+     - +2.903 / +0.351
+     - +2.933 / +0.359
+   * - hold cells of the strip's repairs
+     - 1,543
+     - 1,887
+   * - ``rst_n`` to ``pclk`` setup arc of the slow view (ns)
+     - +3.673
+     - +2.601
+   * - the top's own cells, the strip (mW, sign-off, tt)
+     - 6.258, 45.32
+     - 6.350, 45.42
+   * - the strip's widest hold gap, flow minus sign-off (ns)
+     - +0.050 (run E2)
+     - +0.036 (run E3)
+
+The partition's layout, slacks and power, flat setup in the ``func`` mode
+(+0.587 ns), the hops, the partition's insertion, the IR drop, the latency
+and the mutation verdicts are those of release 1.1.2.
+
+Open points and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutation bars, listed in tb/pending with the three attempts, as in
+  release 1.1.2.
+* Five strip figures are below release 1.1.2's, listed in tb/pending: the
+  partitions' balance against the top's mean and the flat hold
+  (``strip:feed_balance``), and the strip's sign-off setup and hold and
+  its hold cells (``strip:layout_1_1_3``). The ``clk`` pin spread and the
+  bus plan's hold are better than release 1.1.2's but still below release
+  1.1.1's, and stay listed.
+* The strip's hold gap is +0.036 ns on this layout (run E3), within the
+  ECO's 0.045 ns, so the pending row of release 1.1.2 is closed. Flat
+  setup in the ``shift`` and capture modes is above release 1.1.1's again,
+  so that row is closed too.
+* The twelve testbench runs take about 51 s together, over the 40 s that
+  the sign-off asks for (run AR1).
+* The memories have a typical-only timing and power model, so their paths,
+  the memory and strip power and the IR drop are estimates.
+
 Release 1.1.2
 -------------
 

@@ -635,3 +635,55 @@ files named in the last column.
      -
      -
      - ``ci1_ci_time.rst``
+   * - AR1
+     - 8ce557e
+     - both
+     - testbench run ``apb_resets`` on the APB side's view of the core
+       reset: 54 failures on release 1.1.2's RTL, passes on the mend
+       (9e04fef); its planted fault fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ar1_apb_core_reset.rst``
+   * - C6
+     - c9054e9
+     - both
+     - clean ``make signoff --record`` of release 1.1.3: every sign-off
+       check but the mutation bars, every project check; the strip laid
+       out again with the last column's edge kept clear and the east
+       region 35 um from it, after one-track overflows at both
+     - +0.443, +1.779 (flat +0.587)
+     - 0
+     - +0.157, +0.133 (flat +0.058)
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``c6_clean_signoff.rst``
+   * - E3
+     - 8f4cabe
+     - strip
+     - ``make correlation`` on C6's strip: widest hold gap +0.036 ns at ss,
+       +0.026 ns at ff, within the ECO's 0.045 ns
+     - +1.779
+     - 0
+     - +0.133
+     -
+     -
+     -
+     - ``r6_release.rst``
+   * - R6
+     - 8f4cabe
+     - both
+     - ``signoff run --release`` on C6's build at the release commit of
+       release 1.1.3, one level after the other; ``make handoff``
+       beside it
+     - +0.443, +1.779
+     - 0
+     - +0.157, +0.133
+     - 0
+     - 0
+     - 337 x 919 um, 5,580 x 1,015 um
+     - ``r6_release.rst``
