@@ -322,9 +322,9 @@ Snippets
 --------
 
 Every event record also makes a snippet request (shank, row, column and
-frame ``p``). Requests wait in a queue of 192, not counting the request
-in service, in the order of their records. A request that finds the queue full is dropped and counted in
-``SNIPPETS_DROPPED``.
+frame ``p``). Requests wait in a queue of 192, not counting the request in
+service, in the order of their records. A request that finds the queue
+full is dropped and counted in ``SNIPPETS_DROPPED``.
 
 The history memory holds the last 32 frames of every site. Let ``F`` be
 the frame that is being written for a shank, that is the frame of the
@@ -388,10 +388,10 @@ bits 9:0.
 
 Bit 30 marks a header, so a receiver finds the start of every snippet
 without counting. A header always starts a new snippet and ends any
-snippet that was cut short by a core reset. Once ``snip_valid`` is high
-it stays high, with ``snip_data`` stable, until ``snip_ready`` takes the
-word or the core is reset. While ``snip_valid`` is
-low, ``snip_data`` keeps the last word presented (0 after reset).
+snippet that was cut short by a core reset. Once ``snip_valid`` is high it
+stays high, with ``snip_data`` stable, until ``snip_ready`` takes the word
+or the core is reset. While ``snip_valid`` is low, ``snip_data`` keeps the
+last word presented (0 after reset).
 
 A data word is stale when, in the cycle in which it is first presented
 with ``snip_valid`` high, any of its samples of frame ``q`` meets one of:
@@ -430,10 +430,11 @@ APB registers
 
 The registers are on APB3 with zero wait states. An access is decided at
 the rising ``pclk`` edge that samples its setup phase, and completes at
-the next. ``apb_pready`` is 1 whenever the APB logic is out of reset. ``apb_prdata`` is 0 except in the
-access phase of a read. Addresses are byte addresses of 32-bit words.
-An access to an address not listed, or a write to a read-only register,
-completes with ``apb_pslverr`` set, writes nothing and reads 0.
+the next. ``apb_pready`` is 1 whenever the APB logic is out of reset.
+``apb_prdata`` is 0 except in the access phase of a read. Addresses are
+byte addresses of 32-bit words. An access to an address not listed, or a
+write to a read-only register, completes with ``apb_pslverr`` set, writes
+nothing and reads 0.
 
 .. list-table::
    :header-rows: 1
