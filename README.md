@@ -131,9 +131,9 @@ with the RTL and early sign-off, the antenna check's bad cases, the early
 sign-off of the placed top, the top's floorplan and scan check with
 its bad case, and the top's place stage on a faulty database for each of
 its four stops (`make place-stops-fail`). `.ci/run` installs what it needs
-and calls it. At commit c9054e9 it took 21 minutes on this machine ("ci: 7
-passed, 0 failed", 1,278 s), with run C6 beside it; at commit cf6aa61 it
-took 25 minutes alone (run CI1).
+and calls it. At commit 9487e0e it took 19 minutes on this machine alone
+("ci: 7 passed, 0 failed", 1,157 s), and 21 minutes (1,278 s) at commit
+c9054e9 with run C6 beside it.
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the partition and then the top, and runs the
