@@ -620,8 +620,8 @@ Status
        cell on the limiting path, and the strip's hold cells fell from
        1,835 to 1,543 (runs K1, C5); the bus segments keep 141 hold cells,
        and the ``clk`` pin spread, the bus plan's least hold and the
-       ``rst_n`` bound's setup are below release 1.1.1's, each listed in
-       tb/pending
+       ``rst_n`` bound's setup were below release 1.1.1's; release 1.1.3's
+       figures for them stand in the release notes
    * - K2
      - closed: every reset arc of the six strip views matches the strip's
        own timing of its path within 0.01 ns, and the faulty case fails

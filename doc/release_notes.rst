@@ -111,16 +111,36 @@ Open points and estimates
 
 * Mutation bars, listed in tb/pending with the three attempts, as in
   release 1.1.2.
-* Five strip figures are below release 1.1.2's, listed in tb/pending: the
-  partitions' balance against the top's mean and the flat hold
-  (``strip:feed_balance``), and the strip's sign-off setup and hold and
-  its hold cells (``strip:layout_1_1_3``). The ``clk`` pin spread and the
-  bus plan's hold are better than release 1.1.2's but still below release
-  1.1.1's, and stay listed.
-* The strip's hold gap is +0.036 ns on this layout (run E3), within the
-  ECO's 0.045 ns, so the pending row of release 1.1.2 is closed. Flat
-  setup in the ``shift`` and capture modes is above release 1.1.1's again,
-  so that row is closed too.
+* The partitions' registers come 71 to 75 ps before the top's mean at ss
+  and 19 to 20 ps before it at ff, against 10 to 14 ps after and 8 to 9 ps
+  before in release 1.1.2. The feed's advance of 0.195 ns was aimed on
+  release 1.1.2's layout, and the new east end moved the top's mean. Two
+  probes on the same placement, at advances of 0.125 and 0.150 ns, put the
+  partitions 39 to 42 and 82 to 85 ps after the top's mean at ss. The tree
+  does not follow the advance in proportion, so the setting was kept (run
+  C6).
+* Flat hold, which does not rest on that balance, is +0.058 ns in the
+  ``func`` mode at ff, on ``scan_out[7]`` behind its lock-up latch, and
+  +0.121 ns in the ``shift`` and capture modes, against +0.146 ns in every
+  mode in release 1.1.2.
+* The strip's sign-off setup is +1.779 ns against +1.930 ns, on the output
+  ``evt_data[27]`` (the ``snip_ready`` port buffer's delay cell set it in
+  release 1.1.2), its sign-off hold +0.133 ns against +0.148 ns, and its
+  repairs keep 1,887 hold cells against 1,543. They follow the new
+  placement of the east end, and their causes were not examined one by
+  one.
+* The ``clk`` pin spread, 3.4 and 1.6 ps at ss and ff, and the bus plan's
+  least hold, +0.359 ns on ``u_shank3`` to writer 0, are better than
+  release 1.1.2's but below release 1.1.1's (2.9 and 1.4 ps, +0.361 ns).
+  Both are far inside their limits. On release 1.1.2's layout the west
+  reset trunk's buffers stood where two spine taps are placed (run K1);
+  that was not examined again. The bus segments keep 154 hold cells, 131
+  of them into the landing, none on the setup path that limits a segment.
+* None of these fails a limit, so tb/pending, which lists the misses,
+  holds none of them. The strip's hold gap is +0.036 ns on this layout
+  (run E3), within the ECO's 0.045 ns, and flat setup in the ``shift`` and
+  capture modes is above release 1.1.1's again, so release 1.1.2's rows
+  for them are closed.
 * The twelve testbench runs take about 51 s together, over the 40 s that
   the sign-off asks for (run AR1).
 * The memories have a typical-only timing and power model, so their paths,

@@ -687,3 +687,15 @@ files named in the last column.
      - 0
      - 337 x 919 um, 5,580 x 1,015 um
      - ``r6_release.rst``
+   * - CI2
+     - 9487e0e
+     - both
+     - ``.ci/run`` in a clean clone with an empty HOME: 7 passed in 1,157 s
+       alone; 1,278 s at c9054e9 with run C6 beside it
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``c6_clean_signoff.rst``

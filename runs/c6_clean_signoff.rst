@@ -83,7 +83,7 @@ built again, gave:
 .. list-table::
    :header-rows: 1
 
-   * - Lead (ns)
+   * - Advance of the feed (ns)
      - Partitions against the top's mean, ss / ff (ps)
      - Flat hold, ``func`` / ``shift`` at ff (ns)
    * - 0.195 (kept)
@@ -96,8 +96,8 @@ built again, gave:
      - +82 to +85 / +32 to +33
      - +0.123 / +0.146
 
-The tree does not answer the lead smoothly, so the setting was kept and
-the balance is listed in tb/pending (``strip:feed_balance``). Flat hold
+The tree does not follow the advance in proportion, so the setting was kept and
+the balance is listed in the release notes. Flat hold
 in the ``func`` mode is set by ``scan_out[7]`` behind its lock-up latch,
 not by the balance.
 
@@ -143,7 +143,7 @@ the sign-off command, the others from the project's checks in the same
      - 1.034, 0.864
    * - partitions' mean register arrival against the top's, ss / ff
      - +10 to +14 ps / -8 to -9 ps
-     - -71 to -75 ps / -19 to -20 ps (listed)
+     - -71 to -75 ps / -19 to -20 ps
    * - ``clk`` pin spread, ss / ff
      - 3.7 / 1.8 ps
      - 3.4 / 1.6 ps
@@ -161,7 +161,7 @@ the sign-off command, the others from the project's checks in the same
      - 7 cycles on every shank
    * - hold cells of the strip (``make hold-buffers``)
      - 1,543
-     - 1,887 (listed)
+     - 1,887
    * - ``rst_n`` to the APB response registers (``make check-reset-response``)
      - not timed
      - 6.705 ns, bound 12.195 ns
@@ -217,6 +217,21 @@ Hold cells
   other              640    103    137    400   396   0.185 func    2.438    2.438  +0.000   0.073  u_history_writer0.first_row_q[0]$_DFFE_PP_/Q to u_history_writer0.g_word[0].data_q[0]$_DFF_P_/D
   -----------------------------------------------------------------------------------------------------------
   total             1887
+
+CI (run CI2)
+------------
+
+``.ci/run`` in a clean clone with an empty HOME passed at c9054e9, beside
+this run, in 1,278 s, and alone at 9487e0e, which adds only records and
+documents, in 1,157 s::
+
+  [ci] bench-fails passed
+  [ci] ci-top-check passed
+  ci: 7 passed, 0 failed
+
+Its planted faults now include the second status synchronizer::
+
+  bench_fails: bench_core_reset_status failed as it must: BENCH FAIL CONFIG write at edge 2 after presetn rises inside a core reset: CONFIG write of 0f0b00e0 completed with pslverr 0, expected 1
 
 Not run or not checked
 ----------------------

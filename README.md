@@ -37,7 +37,7 @@ the sign-off figure at the testbench's workload at tt.
 | Core clock at ss, 1.60 V, 100 C | 12.195 ns | setup +0.443 (partition), +1.779 (top; +1.930), +0.587 (flat strip, `func`), +9.594 (flat strip, `shift` and capture; +8.532) | C6 |
 | Hold, 50 ps uncertainty, 5% OCV, both modes | no negative slack | +0.157 (partition), +0.133 (top; +0.148), +0.058 (flat strip, `func`), +0.121 (flat strip, `shift` and capture; +0.146 in every mode) | C6 |
 | Capture cycle, the project's own check | no negative slack | setup +0.310 (partition), +9.594 (top and flat; +8.532); hold +0.160, +0.134 (+0.151), +0.122 (flat; +0.146) | C6 |
-| Partitions' mean register arrival against the top's | as close as the tree allows | -71 to -75 ps at ss, -19 to -20 ps at ff (+10 to +14, -8 to -9; listed) | C6 |
+| Partitions' mean register arrival against the top's | as close as the tree allows | -71 to -75 ps at ss, -19 to -20 ps at ff (+10 to +14, -8 to -9; see the release notes) | C6 |
 | Hops between neighbouring partitions | no negative hold slack | +0.530 at ff | C6 |
 | Event latency, each shank alone | at most 10 cycles, equal | 7 cycles on every shank, spread 0, on RTL, synthesized and routed netlists | C6 |
 | Snippets per frame | at least 16 | 31.24 | C6 |
@@ -49,7 +49,7 @@ the sign-off figure at the testbench's workload at tt.
 | Static IR drop, 3% per rail over both levels | 1.0% partition, 2.0% top | 0.008%, 0.30% (estimate, 4 mW per memory) | C6 |
 | Signal layers | met1 to met4, met5 power only | as required | C6 |
 | Bus-plan segments | non-negative routed slack | least +2.933 setup (+2.903), +0.359 hold (+0.351) | C6 |
-| Hold cells of the strip's repairs | as few as the skews need | 1,887 (1,543; listed) | C6 |
+| Hold cells of the strip's repairs | as few as the skews need | 1,887 (1,543; see the release notes) | C6 |
 | Mutation bars | 26 of 30, 14 of 20 | partition 22 and 12 (listed), strip 26 and 13 (listed) | C6 |
 | Window occupancy from the ports | at most 32 entries, no overflow | 16 entries at most, derived and driven; entry 15 the highest | C6 |
 | APB response to a falling `rst_n` (Interface, APB registers) | within 15 ns | 6.705 ns to `apb_pslverr`'s register at ss, against the reset's bound of 12.195 ns | C6 |
@@ -84,8 +84,9 @@ entries (Specification, Suppression window), while the requirements fix
 the window at 32 to 48 entries. The strip's `levels` follows the
 partition's verdict. Every other check of the sign-off command and every
 project check passes at both levels in each of these releases. tb/pending
-lists the misses with the three attempts made at them, and the strip
-figures that release 1.1.3 leaves below release 1.1.2 or 1.1.1.
+lists the misses with the three attempts made at them. The strip figures
+that release 1.1.3 leaves below release 1.1.2 or 1.1.1, none of which
+fails a limit, are in the release notes with their causes.
 
 This is release 1.1.3, commit 8f4cabe, described in
 [doc/release_notes.rst](doc/release_notes.rst). Its RTL mends the APB
