@@ -544,7 +544,7 @@ reset of either side until the core holds the value sent then. A write
 during a transfer is sent after it, so the core always ends with the last
 value written. An access decided at the 5th rising ``pclk`` edge after the
 one at which the write completes, or later, reads ``config_busy`` 0. For a
-write that completes during an earlier transfer it is the 9th. The core
+write that completes during an earlier transfer it is the 10th. The core
 does not apply a new value at once: it puts it on the partitions'
 configuration lane at the next frame start, and all four shanks use it
 from the frame start after that, in the same frame.

@@ -106,8 +106,9 @@ figures to c9054e9, one level after the other
     SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
 The commits after 8f4cabe add the records of runs C6, E3 and R6, this
-state, the release notes and the README's figures, and change no RTL,
-testbench, constraint, setting or flow script.
+state, the release notes and the README's figures, and mend the
+Interface's wording, and change no RTL, testbench, constraint, setting or
+flow script.
 
 The strip's earlier layouts needed no ECO or metal patch outside the
 flow: its ECO stage is part of the flow and ran again on the new layout,
