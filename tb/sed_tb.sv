@@ -1532,15 +1532,8 @@ module sed_tb;
     note($sformatf("test %s done, %0d failures so far", test_name, error_count));
   endtask
 
-  // Put the bench back to its time-zero state, with both resets low
-  // Everything the set-up block assigns is assigned again, and the cycle count
-  // restarts, so the next test sees the state and stimulus of a run of its own.
-  // Only the phase of pclk against clk differs from time zero.
-  task automatic restart_bench(input string name);
-    @(negedge clk);
-    checks_on = 0;
-    finished = 0;
-    model_ready = 0;
+  // Drive the inputs that every test starts from, with both resets high
+  task automatic idle_inputs();
     rst_n = 1'b1;
     presetn = 1'b1;
     snip_ready = 1'b0;
@@ -1561,13 +1554,16 @@ module sed_tb;
     adc1_frame = 0;
     adc2_frame = 0;
     adc3_frame = 0;
-    cycle = 0;
+  endtask
+
+  // Clear the bench's own state, with the core in reset
+  // rst_n_changed is set first by the caller, since the APB view starts from it.
+  task automatic clear_bench_state();
     core_in_reset = 1;
     reset_edges = 0;
     release_guard = 0;
     frame_hold_until = 0;
     hold_for_retire = 1;
-    rst_n_changed = $realtime;
     adc_queue.delete();
     foreach (idle_run[s]) idle_run[s] = 100;
     noise_max = 10;
@@ -1612,6 +1608,21 @@ module sed_tb;
     counter_known = 1;
     config_phase = 0;
     foreach (spike[s, i]) spike[s][i] = 0;
+  endtask
+
+  // Put the bench back to its time-zero state, with both resets low
+  // Everything the set-up block assigns is assigned again, and the cycle count
+  // restarts, so the next test sees the state and stimulus of a run of its own.
+  // Only the phase of pclk against clk differs from time zero.
+  task automatic restart_bench(input string name);
+    @(negedge clk);
+    checks_on = 0;
+    finished = 0;
+    model_ready = 0;
+    idle_inputs();
+    cycle = 0;
+    rst_n_changed = $realtime;
+    clear_bench_state();
 
     test_name = name;
     rng = new(longint'(seed) * 1000003 + test_name.len());
@@ -2295,86 +2306,19 @@ module sed_tb;
 
   initial begin
     real limit;
-    rst_n = 1'b1;
-    presetn = 1'b1;
+    idle_inputs();
     scan_clk = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'h0;
     scan_apb_in = 1'b0;
-    snip_ready = 1'b0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = 12'h0;
-    apb_pwdata = 32'h0;
-    adc0_sample = 0;
-    adc1_sample = 0;
-    adc2_sample = 0;
-    adc3_sample = 0;
-    adc0_valid = 0;
-    adc1_valid = 0;
-    adc2_valid = 0;
-    adc3_valid = 0;
-    adc0_frame = 0;
-    adc1_frame = 0;
-    adc2_frame = 0;
-    adc3_frame = 0;
     cycle = 0;
     error_count = 0;
     checks_on = 0;
     finished = 0;
     model_ready = 0;
-    core_in_reset = 1;
-    reset_edges = 0;
-    release_guard = 0;
-    frame_hold_until = 0;
-    hold_for_retire = 1;
     rst_n_changed = 0.0;
-    adc_queue.delete();
-    foreach (idle_run[s]) idle_run[s] = 100;
-    noise_max = 10;
-    noise_signed = 0;
-    last_frame_edge = 0;
-    frames_sent = 0;
-    ready_mode = 0;
-    ready_percent = 100;
-    records_seen = 0;
-    latency_worst = 0;
-    foreach (latency_from[s]) begin
-      latency_from[s] = -1;
-      latency_min[s] = 1000;
-      latency_max[s] = -1;
-    end
-    apb_queue.delete();
-    apb_rsp_data.delete();
-    apb_rsp_err.delete();
-    apb_rsp_edge.delete();
-    apb_rsp_pclk_edge.delete();
-    apb_phase = 0;
-    apb_complete = 0;
-    apb_sampled_data = 0;
-    apb_sampled_err = 0;
-    apb_complete_edge = 0;
-    apb_complete_pclk_edge = 0;
-    apb_collected_pclk_edge = 0;
-    pclk_edge = 0;
-    apb_rsp_view.delete();
-    apb_complete_view = 2;
-    apb_collected_view = 2;
-    edge_view = 2;
-    decided_view = 2;
-    rst_n_seen = rst_n_changed;
-    edges_since_rst_n = 1000;
-    rst_n_close = 0;
-    apb_in_reset = 0;
-    apb_since_release = 1000;
-    apb_checks_on = 0;
-    reg_config = CONFIG_DEFAULT;
-    foreach (counter_reg[i]) counter_reg[i] = 0;
-    counter_known = 1;
-    config_phase = 0;
-    foreach (spike[s, i]) spike[s][i] = 0;
+    clear_bench_state();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
