@@ -699,3 +699,40 @@ files named in the last column.
      -
      -
      - ``c6_clean_signoff.rst``
+   * - TB1
+     - 37ad00c, 171ef7e
+     - both
+     - bench and coverage groups before and after the testbench's state
+       reset moved into tasks: 24 run logs identical but for path and
+       wall clock; ``make four-state`` passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tb1_bench_state_reset.rst``
+   * - CI3
+     - 37ad00c
+     - both
+     - ``.ci/run`` in a clean clone with an empty HOME: 7 passed in 1,197 s
+       alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tb1_bench_state_reset.rst``
+   * - CI4
+     - 171ef7e
+     - both
+     - ``.ci/run`` in a clean clone with an empty HOME: 7 passed in 1,148 s
+       alone; mutant groups as at release 1.1.3 (22 and 26 of 30)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tb1_bench_state_reset.rst``

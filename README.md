@@ -105,10 +105,13 @@ figures to c9054e9, one level after the other
     SIGNOFF FAIL sed_shank (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF FAIL sed_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
-The commits after 8f4cabe add the records of runs C6, E3 and R6, this
-state, the release notes and the README's figures, and mend the
-Interface's wording, and change no RTL, testbench, constraint, setting or
-flow script.
+The commits after 8f4cabe add the records of runs C6, E3, R6, TB1 and
+the CI runs, this state, the release notes and the README's figures, and
+mend the Interface's wording. They change no RTL, constraint, setting or
+flow script. One of them, 171ef7e, moves the testbench's repeated state
+reset into two tasks; the bench's 24 run logs at both levels are the same
+before and after it, but for the checkout path and the wall clock (run
+TB1).
 
 The strip's earlier layouts needed no ECO or metal patch outside the
 flow: its ECO stage is part of the flow and ran again on the new layout,
@@ -133,9 +136,9 @@ with the RTL and early sign-off, the antenna check's bad cases, the early
 sign-off of the placed top, the top's floorplan and scan check with
 its bad case, and the top's place stage on a faulty database for each of
 its four stops (`make place-stops-fail`). `.ci/run` installs what it needs
-and calls it. At commit 9487e0e it took 19 minutes on this machine alone
-("ci: 7 passed, 0 failed", 1,157 s), and 21 minutes (1,278 s) at commit
-c9054e9 with run C6 beside it.
+and calls it. At commit 171ef7e it took 19 minutes on this machine alone
+("ci: 7 passed, 0 failed", 1,148 s, run CI4), and 20 minutes (1,197 s) at
+commit 37ad00c (run CI3).
 
 `make signoff` builds every level from the sources to GDS, runs the
 sign-off command on the partition and then the top, and runs the
